@@ -1,0 +1,54 @@
+# Elbaite-PTM top level: sign-off configuration
+include = "signoff/ptm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ptm/1_synth.v"
+odb = "build/ptm/6_final.odb"
+gds = "build/ptm/6_final.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/ptm_func.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptm_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "ptm_lane"
+lef = "build/ptm_lane/ptm_lane.lef"
+gds = "build/ptm_lane/6_final.gds"
+lib = { slow = "build/ptm_lane/ptm_lane_SS.lib", typical = "build/ptm_lane/ptm_lane_TT.lib", fast = "build/ptm_lane/ptm_lane_FF.lib" }
+
+# asynchronous resets, each synchronized by two flip-flops in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized in their own clock domains"
+
+# test mode passes the reset ports straight to the logic
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers so that the tester controls reset directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones and are stitched into eight chains after placement"
+
+[power]
+workload = "test=sustained"

@@ -1,0 +1,28 @@
+# Elbaite-PTM log lane: sign-off configuration
+include = "signoff/ptm_lane.limits.toml"
+design = "designs/ptm_lane.json"
+patience = 3
+
+[files]
+synth = "build/ptm_lane/1_synth.v"
+odb = "build/ptm_lane/6_final.odb"
+gds = "build/ptm_lane/6_final.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/ptm_lane_func.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptm_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones and are stitched into two chains after placement"
+
+[power]
+workload = "test=sustained"
