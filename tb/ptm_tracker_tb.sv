@@ -92,9 +92,9 @@ module ptm_tracker_tb;
     end
     $display("tracker bench: %0d snapshots", count);
 
-    repeat (4) @(posedge clk);
-    reset <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (4) @(posedge clk) #1;
+    reset = 1'b0;
+    repeat (2) @(posedge clk) #1;
 
     for (int n = 0; n < count; n++) begin
       vector = inputs[n];
@@ -104,34 +104,34 @@ module ptm_tracker_tb;
       hist_seen = 0;
       alarm_seen = 1'b0;
       record_seen = 1'b0;
-      cfg_tracker_enable <= vector[196];
-      cfg_summary_enable <= vector[192];
-      cfg_threshold <= vector[191:176];
-      cfg_window <= vector[174:168];
-      cfg_dgd_shift <= vector[167:164];
-      cfg_speed_shift <= vector[163:160];
-      fit_ts <= vector[159:112];
-      fit_sop <= vector[111:64];
-      fit_pmd <= vector[63:16];
-      fit_dgd <= vector[15:0];
-      fit_valid <= 1'b1;
-      @(posedge clk);
-      fit_valid <= 1'b0;
+      cfg_tracker_enable = vector[196];
+      cfg_summary_enable = vector[192];
+      cfg_threshold = vector[191:176];
+      cfg_window = vector[174:168];
+      cfg_dgd_shift = vector[167:164];
+      cfg_speed_shift = vector[163:160];
+      fit_ts = vector[159:112];
+      fit_sop = vector[111:64];
+      fit_pmd = vector[63:16];
+      fit_dgd = vector[15:0];
+      fit_valid = 1'b1;
+      @(posedge clk) #1;
+      fit_valid = 1'b0;
 
       // disturb inputs and configuration while the snapshot runs
-      fit_ts <= 'x;
-      fit_sop <= 'x;
-      fit_pmd <= 'x;
-      fit_dgd <= 'x;
-      cfg_tracker_enable <= !vector[196];
-      cfg_threshold <= ~vector[191:176];
-      cfg_window <= ~vector[174:168];
-      cfg_dgd_shift <= ~vector[167:164];
-      cfg_speed_shift <= ~vector[163:160];
+      fit_ts = 'x;
+      fit_sop = 'x;
+      fit_pmd = 'x;
+      fit_dgd = 'x;
+      cfg_tracker_enable = !vector[196];
+      cfg_threshold = ~vector[191:176];
+      cfg_window = ~vector[174:168];
+      cfg_dgd_shift = ~vector[167:164];
+      cfg_speed_shift = ~vector[163:160];
 
       cycles = 0;
       while (!summary_valid) begin
-        @(posedge clk);
+        @(posedge clk) #1;
         cycles++;
         if (cycles > DEADLINE) break;
       end
@@ -140,7 +140,7 @@ module ptm_tracker_tb;
         errors++;
         $display("snapshot %0d: no summary within %0d cycles", n, DEADLINE);
       end
-      @(posedge clk);
+      @(posedge clk) #1;
 
       // compare against the model
       flags = want[199:192];
@@ -162,7 +162,7 @@ module ptm_tracker_tb;
       check(n, "summary_dgd", summary_dgd, vector[15:0]);
       check(n, "summary_send", summary_send, vector[192]);
 
-      repeat (SPACING - cycles - 2) @(posedge clk);
+      repeat (SPACING - cycles - 2) @(posedge clk) #1;
       if (n % 500 == 0) $display("snapshot %0d of %0d, errors %0d", n, count, errors);
     end
 
