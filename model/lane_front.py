@@ -141,10 +141,9 @@ def trig(phase: int) -> tuple[int, int]:
 def derotate(components: list[tuple[int, int]], cosine: int, sine: int) -> tuple[int, ...]:
     """Re(q e^-i phi) for each component, sign fixed so that w >= 0."""
     sums = [real * cosine + imag * sine for real, imag in components]
-    rounded = [narrow(value, OUT_SHIFT, OUT_WIDTH) for value in sums]
     if sums[0] < 0:
-        rounded = [saturate(-value, OUT_WIDTH) for value in rounded]
-    return tuple(rounded)
+        sums = [-value for value in sums]
+    return tuple(narrow(value, OUT_SHIFT, OUT_WIDTH) for value in sums)
 
 
 def front(bin96: int) -> tuple[int, int, int, int]:

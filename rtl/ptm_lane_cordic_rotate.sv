@@ -4,7 +4,8 @@ module ptm_lane_cordic_rotate #(
   parameter int ANGLE_WIDTH = 21,
   parameter int ANGLE_FRACTION = 20,
   parameter int FIRST = 0,
-  parameter int COUNT = 16
+  parameter int COUNT = 16,
+  parameter int STEPS = 2
 ) (
   input  logic clk_core,
   input  logic signed [WIDTH-1:0] in_x,
@@ -14,7 +15,7 @@ module ptm_lane_cordic_rotate #(
   output logic signed [WIDTH-1:0] out_y
 );
 
-  localparam int STAGES = (COUNT + 1) / 2;
+  localparam int STAGES = (COUNT + STEPS - 1) / STEPS;
 
   // atan(2^-i) in 2^-32 turn
   localparam logic [31:0] ATAN_TABLE [32] = '{
@@ -53,49 +54,42 @@ module ptm_lane_cordic_rotate #(
   assign y_pipe[0] = in_y;
   assign angle_pipe[0] = in_angle;
 
-  // two iterations a stage
+  // STEPS iterations a stage
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int SHIFT = FIRST + 2 * stage;
-    localparam bit PAIR = 2 * stage + 1 < COUNT;
-    localparam logic signed [ANGLE_WIDTH-1:0] STEP_FIRST = atan_entry(SHIFT);
-    localparam logic signed [ANGLE_WIDTH-1:0] STEP_SECOND = atan_entry(SHIFT + 1);
+    localparam int DONE = STEPS * stage;
+    localparam int HERE = COUNT - DONE < STEPS ? COUNT - DONE : STEPS;
+    localparam int SHIFT [2] = '{FIRST + DONE, FIRST + DONE + 1};
+    localparam logic signed [ANGLE_WIDTH-1:0] STEP [2] = '{atan_entry(FIRST + DONE), atan_entry(FIRST + DONE + 1)};
 
-    logic signed [WIDTH-1:0] x_middle;
-    logic signed [WIDTH-1:0] y_middle;
-    logic signed [ANGLE_WIDTH-1:0] angle_middle;
-    logic signed [WIDTH-1:0] x_next;
-    logic signed [WIDTH-1:0] y_next;
-    logic signed [ANGLE_WIDTH-1:0] angle_next;
     logic signed [WIDTH-1:0] x_register;
     logic signed [WIDTH-1:0] y_register;
     logic signed [ANGLE_WIDTH-1:0] angle_register;
+    logic signed [WIDTH-1:0] x_next;
+    logic signed [WIDTH-1:0] y_next;
+    logic signed [ANGLE_WIDTH-1:0] angle_next;
 
     // drive the angle towards zero
     always_comb begin
-      if (!angle_pipe[stage][ANGLE_WIDTH-1]) begin
-        x_middle = x_pipe[stage] - (y_pipe[stage] >>> SHIFT);
-        y_middle = y_pipe[stage] + (x_pipe[stage] >>> SHIFT);
-        angle_middle = angle_pipe[stage] - STEP_FIRST;
-      end else begin
-        x_middle = x_pipe[stage] + (y_pipe[stage] >>> SHIFT);
-        y_middle = y_pipe[stage] - (x_pipe[stage] >>> SHIFT);
-        angle_middle = angle_pipe[stage] + STEP_FIRST;
+      logic signed [WIDTH-1:0] x;
+      logic signed [WIDTH-1:0] y;
+      logic signed [WIDTH-1:0] x_step;
+      logic signed [WIDTH-1:0] y_step;
+      logic signed [ANGLE_WIDTH-1:0] angle;
+      logic negative;
+      x = x_pipe[stage];
+      y = y_pipe[stage];
+      angle = angle_pipe[stage];
+      for (int step = 0; step < HERE; step++) begin
+        x_step = x;
+        y_step = y;
+        negative = angle[ANGLE_WIDTH-1];
+        x = x_step + ($signed(y_step ^ {WIDTH{!negative}}) >>> SHIFT[step]) + $signed({1'b0, !negative});
+        y = y_step + ($signed(x_step ^ {WIDTH{negative}}) >>> SHIFT[step]) + $signed({1'b0, negative});
+        angle = negative ? angle + STEP[step] : angle - STEP[step];
       end
-
-      x_next = x_middle;
-      y_next = y_middle;
-      angle_next = angle_middle;
-      if (PAIR) begin
-        if (!angle_middle[ANGLE_WIDTH-1]) begin
-          x_next = x_middle - (y_middle >>> (SHIFT + 1));
-          y_next = y_middle + (x_middle >>> (SHIFT + 1));
-          angle_next = angle_middle - STEP_SECOND;
-        end else begin
-          x_next = x_middle + (y_middle >>> (SHIFT + 1));
-          y_next = y_middle - (x_middle >>> (SHIFT + 1));
-          angle_next = angle_middle + STEP_SECOND;
-        end
-      end
+      x_next = x;
+      y_next = y;
+      angle_next = angle;
     end
 
     always_ff @(posedge clk_core) begin

@@ -2,7 +2,7 @@
 module ptm_lane_derotate #(
   parameter int COMPONENT_WIDTH = 14,
   parameter int TRIG_WIDTH = 17,
-  parameter int LOW_WIDTH = 8,
+  parameter int PART_WIDTH = 6,
   parameter int SHIFT = 11,
   parameter int OUT_WIDTH = 18
 ) (
@@ -19,18 +19,6 @@ module ptm_lane_derotate #(
   localparam logic signed [OUT_WIDTH-1:0] OUT_MAX = {1'b0, {(OUT_WIDTH-1){1'b1}}};
   localparam logic signed [OUT_WIDTH-1:0] OUT_MIN = {1'b1, {(OUT_WIDTH-1){1'b0}}};
 
-  // round half to even and saturate
-  function automatic logic signed [OUT_WIDTH-1:0] narrow(input logic signed [SUM_WIDTH-1:0] value);
-    logic signed [SUM_WIDTH-SHIFT:0] quotient;
-    logic round_up;
-    quotient = value >>> SHIFT;
-    round_up = value[SHIFT-1] & ((|value[SHIFT-2:0]) | value[SHIFT]);
-    quotient = quotient + $signed({1'b0, round_up});
-    if (quotient > OUT_MAX) return OUT_MAX;
-    if (quotient < OUT_MIN) return OUT_MIN;
-    return OUT_WIDTH'(quotient);
-  endfunction
-
   logic signed [PRODUCT_WIDTH-1:0] real_product [4];
   logic signed [PRODUCT_WIDTH-1:0] imag_product [4];
   logic signed [SUM_WIDTH-1:0] component_sum [4];
@@ -40,7 +28,7 @@ module ptm_lane_derotate #(
     ptm_lane_multiply #(
       .A_WIDTH(COMPONENT_WIDTH),
       .B_WIDTH(TRIG_WIDTH),
-      .LOW_WIDTH(LOW_WIDTH)
+      .PART_WIDTH(PART_WIDTH)
     ) u_real (
       .clk_core(clk_core),
       .in_a(in_real[index]),
@@ -51,7 +39,7 @@ module ptm_lane_derotate #(
     ptm_lane_multiply #(
       .A_WIDTH(COMPONENT_WIDTH),
       .B_WIDTH(TRIG_WIDTH),
-      .LOW_WIDTH(LOW_WIDTH)
+      .PART_WIDTH(PART_WIDTH)
     ) u_imag (
       .clk_core(clk_core),
       .in_a(in_imag[index]),
@@ -65,17 +53,23 @@ module ptm_lane_derotate #(
     end
   end
 
-  // round, then flip the sign so that w is not negative
+  // flip the sign so that w is not negative, round half to even, saturate
   always_ff @(posedge clk_core) begin
+    logic flip;
+    flip = component_sum[0][SUM_WIDTH-1];
     for (int index = 0; index < 4; index++) begin
-      logic signed [OUT_WIDTH-1:0] rounded;
-      rounded = narrow(component_sum[index]);
-      if (!component_sum[0][SUM_WIDTH-1])
-        out_component[index] <= rounded;
-      else if (rounded == OUT_MIN)
+      logic signed [SUM_WIDTH-SHIFT:0] quotient;
+      logic round_up;
+      quotient = component_sum[index] >>> SHIFT;
+      round_up = component_sum[index][SHIFT-1]
+                 & ((|component_sum[index][SHIFT-2:0]) | component_sum[index][SHIFT]);
+      quotient = (quotient ^ {(SUM_WIDTH-SHIFT+1){flip}}) + $signed({1'b0, round_up ^ flip});
+      if (quotient > OUT_MAX)
         out_component[index] <= OUT_MAX;
+      else if (quotient < OUT_MIN)
+        out_component[index] <= OUT_MIN;
       else
-        out_component[index] <= -rounded;
+        out_component[index] <= OUT_WIDTH'(quotient);
     end
   end
 

@@ -12,9 +12,9 @@ module ptm_lane_front (
 );
 
   localparam int DET_LATENCY = 3;
-  localparam int VECTOR_LATENCY = 9;
+  localparam int VECTOR_LATENCY = 17;
   localparam int PHASE_LATENCY = 1;
-  localparam int ROTATE_LATENCY = 8;
+  localparam int ROTATE_LATENCY = 16;
   localparam int TRIG_LATENCY = 1;
   localparam int DEROTATE_LATENCY = 4;
   localparam int FRONT_LATENCY = DET_LATENCY + VECTOR_LATENCY + PHASE_LATENCY
@@ -59,7 +59,7 @@ module ptm_lane_front (
     ptm_lane_multiply #(
       .A_WIDTH(12),
       .B_WIDTH(12),
-      .LOW_WIDTH(6)
+      .PART_WIDTH(4)
     ) u_multiply (
       .clk_core(clk_core),
       .in_a(det_left[index]),
@@ -88,6 +88,7 @@ module ptm_lane_front (
     .ANGLE_FRACTION(20),
     .FIRST(0),
     .COUNT(16),
+    .STEPS(1),
     .PREROTATE(1)
   ) u_vector (
     .clk_core(clk_core),
@@ -119,7 +120,8 @@ module ptm_lane_front (
     .ANGLE_WIDTH(21),
     .ANGLE_FRACTION(20),
     .FIRST(0),
-    .COUNT(16)
+    .COUNT(16),
+    .STEPS(1)
   ) u_rotate (
     .clk_core(clk_core),
     .in_x(ROTATE_START),
@@ -186,7 +188,7 @@ module ptm_lane_front (
   ptm_lane_derotate #(
     .COMPONENT_WIDTH(14),
     .TRIG_WIDTH(17),
-    .LOW_WIDTH(8),
+    .PART_WIDTH(5),
     .SHIFT(11),
     .OUT_WIDTH(18)
   ) u_derotate (
