@@ -1,0 +1,282 @@
+Elbaite-PTM design review
+=========================
+
+The plan was checked for faults before design work started. Each finding below
+was shown with a concrete failing case, and the plan was changed before any RTL
+was written. A row gives the failing case, its severity, the fix (or the reason
+for none) and the testbench run or model test that covers it. Testbench runs are
+named as in tests/cases, and model tests are methods of the reference model's
+unit tests. The fixes are described in full in the Elbaite-PTM specification,
+and the outcomes seen at the ports in the Elbaite-PTM interface.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The common phase passes half a turn between bins 100 and 101. The
+       determinant's angle wraps, the recovered phase jumps by half a turn and
+       bin 101 arrives as the negated matrix. With the half angle taken as the
+       rotation, bin 101 reads -0.4 turn where 0.1 turn is expected, and no
+       whole number of turns puts it back, so every later bin is half a turn off.
+     - serious
+     - The quaternion is negated when its real part w is negative, the angle is
+       2 atan2(\|v\|, w) in 0 to 0.5 turn and the branch is a whole turn along
+       the axis.
+     - phase_wrap run, test_phase_wrap_between_bins
+   * - O2
+     - The rotation at bin 0 drifts from 0.49 to 0.51 turn over a few snapshots.
+       The intercept jumps by one turn, the speed reads about 49 times too high
+       and an event opens on slow drift. An intercept beyond 0.5 turn also
+       overflows its 16-bit field.
+     - serious
+     - The intercept is folded to its principal value, and the tracker takes
+       each SOP on the branch nearest the previous one by the unwrap's d rule.
+     - drift run, test_sop_drift_across_half_turn
+   * - O3
+     - The lane clock enables drop after the deal's last read while about 35
+       bins per lane and the fit's moment read are still to come. A lone
+       snapshot's result appears only when the next snapshot arrives.
+     - serious
+     - The lane and unwrap clock enable is the deal's busy flag, or a drain
+       counter covering the lane pipeline and the k round trip, or the fit
+       reading moments.
+     - lone run
+   * - O4
+     - The unwrap registers only the odd bin's k, so lane 0 receives k(4w) a
+       cycle before lane 1 receives k(4w+1). Since both lanes are the same
+       macro, lane 0 applies k(4w+2) to bin 4w, one turn off at every branch
+       crossing between bin pairs.
+     - serious
+     - Both bins' k are registered at the same edge and only the odd bin's k
+       feeds back. The k latency is a constant of the lane.
+     - branch run (crossings at even and odd bins)
+   * - O5
+     - With back-to-back snapshots the deal's last read of one bank and
+       ingest's first write of the next snapshot fall in adjacent cycles. A
+       registered bank-free flag is a cycle late, fde_tready misses a write
+       slot and snapshots complete every 258 cycles.
+     - serious
+     - With two lanes a bank is released when the deal starts to read it, and
+       the deal starts on ingest's last-write strobe. With one lane the bank
+       is released after its last read.
+     - sustained run, FIGURE snapshot_cycles at most 256
+   * - O6
+     - Bin 0 always starts at k = 0. When the rotation at bin 0 is close to
+       0.5 turn, one LSB of noise moves its principal value to the other side
+       of the half turn, the whole snapshot unwraps onto the other branch and
+       the fitted SOP moves by about 0.18 turn between two snapshots that
+       differ only in noise.
+     - serious
+     - Bin 0 takes the previous snapshot's saved bin 0 (r, effective axis, k)
+       as its neighbour and computes its k by the same rule as every other
+       bin. Only the first snapshot after a reset forces k(0) to 0.
+     - drift run, test_bin_zero_near_half_turn
+   * - O7
+     - A bin whose rotation is exactly a whole turn has v = 0 and no axis.
+       With a zero axis the sign s reads +1 and the next bin's k continues
+       with the wrong sign, so every remaining bin of the snapshot is two
+       turns off.
+     - serious
+     - Axis substitution: a bin without an axis uses the last defined axis
+       across both lanes, both for its own unwrapped vector and as the next
+       bin's neighbour.
+     - branch run, test_whole_turn_bin_keeps_branch
+   * - O8
+     - A host read of a result that is wider than 32 bits can return words
+       from two different snapshots.
+     - minor
+     - The upper words are latched when the lowest word is read.
+     - host run
+   * - O9
+     - With one lane, the unwrap's second step would compose a bin that does
+       not exist.
+     - minor
+     - The second step is bypassed when LANES is 1.
+     - lone run with LANES = 1
+   * - O10
+     - The snapshot SRAM gives read data for one cycle only, and the deal
+       would lose it while it is still dealing the previous word.
+     - minor
+     - The deal captures each word in the write slot that follows the read.
+     - sustained run
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - clk_axil logic is reset alone while the request and acknowledge toggles
+       are both 1. Only the host side returns to 0, so the core sees a new
+       request and replays the last write. A read in flight returns its
+       acknowledge after release and every later read returns the data of the
+       access before it. A core reset alone replays the last host write into
+       the freshly reset registers.
+     - serious
+     - Each domain sees the other's reset. While either is in reset the core
+       discards a captured request and sets the acknowledge equal to the
+       request, and the host side keeps its ready outputs low until the two are
+       equal after both resets. The minimum rst_axil_n length covers the
+       longest host access.
+     - reset_axil, reset_core and reset_both runs, with the reset in each cycle
+       of a host transfer
+   * - L2
+     - At power-up or a reset while idle, the synchronous reset of a clock-gate
+       enable closes the gate first. Telemetry, tracker and lane clocks stop,
+       and tlm_tvalid, alarm and the lane valid bits keep random values.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable, port valid
+       and ready registers are on ungated clocks, and the gate latch and the
+       lane input register count in the minimum reset length.
+     - four-state simulation after reset, reset runs from a random start
+   * - L3
+     - rst_core_n falls and the core flip-flops reset at clk_core edge 3, but the
+       AXI4-Lite ready outputs first fall at clk_axil edge 4, so a transfer is
+       accepted after the logic behind it is in reset. fde_tready falls at the
+       edge at which ingest resets, and a beat is lost.
+     - serious
+     - Resets are staged. Ready and valid outputs clear from the synchronizer's
+       second stage and the logic behind them enters reset one clk_axil cycle
+       later. On release the ready outputs rise last.
+     - reset_core, reset_axil and reset_both runs, with a transfer offered in
+       every cycle around assertion and release
+   * - L4
+     - The first snapshot after a reset has no previous SOP, timestamp or window
+       entry. Registers without reset give an unknown speed and alarm, and
+       registers reset to zero give a saturated speed and a false event after
+       every reset.
+     - serious
+     - A previous-valid flag and a valid bit on every window entry. The first
+       snapshot after a reset, or after the tracker is enabled, gives no speed,
+       no histogram count and no window entry.
+     - reset_core and reset_both runs, test_first_snapshot_after_reset
+   * - L5
+     - A host write or clear lands between the tracker's read and write of the
+       same histogram word, and one of the two changes is lost although the
+       host received OKAY.
+     - serious
+     - One sequencer owns the histogram SRAM and holds it from the read to the
+       write of every read-modify-write. The later-accepted operation wins.
+     - host run, with writes and clears on the words that updates reach
+   * - L6
+     - With telemetry held off, the event log can overrun records that were
+       never sent, and with 8-bit pointers a full log reads as empty.
+     - minor
+     - A 9-bit unsent count, a lost-record counter and a stated drop rule (the
+       oldest unsent record is overwritten).
+     - events run
+   * - L7
+     - The 48-bit timestamp and a 128-bit record can tear across 32-bit reads.
+     - minor
+     - The remaining words are latched when the first word is read.
+     - host and events runs
+   * - L8
+     - A window length or threshold written during the window scan, or a
+       window of 0 or above 64, gives an undefined maximum.
+     - minor
+     - Configuration is latched once per snapshot and out-of-range fields are
+       clamped.
+     - host run
+   * - L9
+     - A stream beat with fde_tlast before beat 127, or beat 127 without it,
+       leaves ingest out of step with the stream for every later snapshot.
+     - minor
+     - The snapshot is dropped and counted in STREAM_ERRORS. After an early
+       fde_tlast the next beat starts a snapshot, and after a missing one the
+       beats up to and including the next fde_tlast are discarded.
+     - events run
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Four dependent CORDIC vectorings of 16 iterations, at about 310 ps an
+       iteration at SS, fit two to a 941 ps stage. The lane needs about 50
+       stages, not 30, and its CORDIC adders alone reach 19,000 to 24,000
+       cells, above the 18,000 estimated.
+     - serious
+     - Quaternion extraction with eight real multiplies replaces projection by
+       rotators, a stage holds at most two iterations, the lane is estimated
+       at 20,000 to 25,000 cells, the lane is synthesized before the outline
+       is fixed and the floorplan is drawn for both lane counts.
+     - cell count per level at the first synthesis, placed timing at the slow
+       corner
+   * - B2
+     - Sign-off counts each lane at its outline, so the planned floorplan reads
+       62% utilization where 48% was meant.
+     - serious
+     - Utilization is defined as the standard-cell area of both levels plus the
+       SRAM area over the top's core area, measured by the project's own
+       script. The outline is derived from it at RTL freeze.
+     - floorplan check in CI
+   * - B3
+     - Three 256x128 SRAMs with a 12 um channel each need 86 um in a 75 um
+       column, and 84 + 42 + 42 um of SRAM stacked in 170 um of height leave
+       no halo.
+     - serious
+     - S0 (R0) faces an ingest channel on the west edge, S1 (MY) sits back to
+       back with it and S2 (R0) shares a channel with S1, 74 um in all. The
+       small SRAMs move east beside the tracker.
+     - floorplan script, macro placement checks
+   * - B4
+     - The unwrap loop is two steps of about 300 ps, not 200 ps. The lane
+       flip-flops clock about 85 ps after the top's, so the d to k path uses
+       about 880 of 941 ps, and about 430 lane inputs miss hold at FF by about
+       58 ps.
+     - serious
+     - The bin pair's map is composed a cycle ahead so that the loop holds one
+       select, one add and one clamp. The lane clock is tapped early against
+       the routed lane's insertion delay, and lane timing views are written one
+       corner per session without a driving cell on the clock.
+     - flat timing across the hierarchy at SS and FF
+   * - B5
+     - The growth allowance leaves out known hold buffers: about 640 SRAM
+       inputs at 50 ps of hold, scan hold repair and lane inputs, about 6,000
+       cells in all, which moves the total and the lane-count choice.
+     - serious
+     - Hold repair is part of the estimates before LANES and the outline are
+       fixed. The top is planned at 18,000 cells.
+     - placed cell counts at the trial placement and the first route
+   * - B6
+     - 2.0% plus 1.0% of static IR drop is not under 3%.
+     - minor
+     - The top takes 2.0% and each lane 0.9%.
+     - static IR drop at both levels
+   * - B7
+     - A lane abstract written with every layer blocked closes M7 over the
+       lanes.
+     - minor
+     - The floorplan needs no top-level routing over the lanes.
+     - routing of the top
+   * - B8
+     - Stock M6 straps over the SRAMs leave too few tracks for the 384 wires
+       that cross them.
+     - minor
+     - No M6 straps over the SRAMs. The crossing load is about a third of the
+       M6 tracks.
+     - power grid script, routing congestion of the top
