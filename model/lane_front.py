@@ -10,16 +10,17 @@ ATAN_TABLE = (
 
 # front formats
 DET_WIDTH = 26
-VECTOR_WIDTH = 27
-ROTATE_WIDTH = 20
+NORMAL_TOP = 16
+VECTOR_WIDTH = 19
+ROTATE_WIDTH = 19
 ANGLE_WIDTH = 21
 ANGLE_FRACTION = 20
 VECTOR_COUNT = 16
 ROTATE_COUNT = 16
 PHASE_WIDTH = 16
-ROTATE_START = 159188
+ROTATE_START = 79594
 TRIG_WIDTH = 17
-TRIG_SHIFT = 3
+TRIG_SHIFT = 2
 OUT_WIDTH = 18
 OUT_SHIFT = 11
 
@@ -122,9 +123,21 @@ def quaternion(bin96: int) -> list[tuple[int, int]]:
     ]
 
 
+def ones_magnitude(value: int) -> int:
+    return value if value >= 0 else ~value
+
+
+def normalize(real: int, imag: int) -> tuple[int, int]:
+    """Scale det by 2^(NORMAL_TOP - L), L the bit length of the larger part, rounding half to even."""
+    length = (ones_magnitude(real) | ones_magnitude(imag)).bit_length()
+    shift = DET_WIDTH - 1 - length
+    drop = DET_WIDTH - 1 - NORMAL_TOP
+    return (round_half_even(real << shift, drop), round_half_even(imag << shift, drop))
+
+
 def twice_phase(bin96: int) -> int:
     """arg(det) in 2^-16 turn, 16-bit, wrapping at half a turn."""
-    real, imag = determinant(bin96)
+    real, imag = normalize(*determinant(bin96))
     _, _, angle = cordic_vector(real, imag, VECTOR_WIDTH, ANGLE_WIDTH, ANGLE_FRACTION,
                                 0, VECTOR_COUNT, True)
     return wrap(round_half_even(angle, ANGLE_FRACTION - 16), PHASE_WIDTH)

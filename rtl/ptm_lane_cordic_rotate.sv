@@ -5,7 +5,7 @@ module ptm_lane_cordic_rotate #(
   parameter int ANGLE_FRACTION = 20,
   parameter int FIRST = 0,
   parameter int COUNT = 16,
-  parameter int STEPS = 2
+  parameter int STEPS = 1
 ) (
   input  logic clk_core,
   input  logic signed [WIDTH-1:0] in_x,

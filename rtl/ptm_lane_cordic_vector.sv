@@ -5,7 +5,7 @@ module ptm_lane_cordic_vector #(
   parameter int ANGLE_FRACTION = 20,
   parameter int FIRST = 0,
   parameter int COUNT = 16,
-  parameter int STEPS = 2,
+  parameter int STEPS = 1,
   parameter bit PREROTATE = 0
 ) (
   input  logic clk_core,

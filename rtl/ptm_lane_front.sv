@@ -12,17 +12,20 @@ module ptm_lane_front (
 );
 
   localparam int DET_LATENCY = 3;
-  localparam int VECTOR_LATENCY = 17;
+  localparam int NORMAL_LATENCY = 3;
+  localparam int VECTOR_LATENCY = 16;
   localparam int PHASE_LATENCY = 1;
   localparam int ROTATE_LATENCY = 16;
   localparam int TRIG_LATENCY = 1;
   localparam int DEROTATE_LATENCY = 4;
-  localparam int FRONT_LATENCY = DET_LATENCY + VECTOR_LATENCY + PHASE_LATENCY
+  localparam int FRONT_LATENCY = DET_LATENCY + NORMAL_LATENCY + VECTOR_LATENCY + PHASE_LATENCY
                                  + ROTATE_LATENCY + TRIG_LATENCY + DEROTATE_LATENCY;
   localparam int BIN_DELAY = FRONT_LATENCY - DEROTATE_LATENCY - 1;
 
-  // 1/K of 16 iterations, 1.0 = 2^18
-  localparam logic signed [19:0] ROTATE_START = 20'sd159188;
+  // 1/K of 16 iterations, 1.0 = 2^17
+  localparam logic signed [18:0] ROTATE_START = 19'sd79594;
+
+  localparam logic signed [20:0] QUARTER = 21'sd262144;
 
   // valid bits
   logic [FRONT_LATENCY-1:0] valid_pipe;
@@ -77,46 +80,100 @@ module ptm_lane_front (
     det_imag <= 26'(det_product[4]) + 26'(det_product[5]) - 26'(det_product[6]) - 26'(det_product[7]);
   end
 
-  // arg(det) in 2^-20 turn
-  logic signed [26:0] vector_x;
-  logic signed [26:0] vector_y;
+  // bit length of the larger part
+  logic signed [25:0] normal_real;
+  logic signed [25:0] normal_imag;
+  logic [4:0] normal_shift;
+
+  always_ff @(posedge clk_core) begin
+    logic [24:0] magnitude;
+    logic [4:0] length;
+    magnitude = (det_real[24:0] ^ {25{det_real[25]}}) | (det_imag[24:0] ^ {25{det_imag[25]}});
+    length = '0;
+    for (int index = 0; index < 25; index++)
+      if (magnitude[index]) length = 5'(index + 1);
+    normal_real <= det_real;
+    normal_imag <= det_imag;
+    normal_shift <= 5'd25 - length;
+  end
+
+  // shift the larger part up to bit 24
+  logic signed [16:0] scaled_real;
+  logic signed [16:0] scaled_imag;
+  logic round_real;
+  logic round_imag;
+
+  always_ff @(posedge clk_core) begin
+    logic [25:0] shifted_real;
+    logic [25:0] shifted_imag;
+    shifted_real = normal_real << normal_shift;
+    shifted_imag = normal_imag << normal_shift;
+    scaled_real <= shifted_real[25:9];
+    scaled_imag <= shifted_imag[25:9];
+    round_real <= shifted_real[8] & ((|shifted_real[7:0]) | shifted_real[9]);
+    round_imag <= shifted_imag[8] & ((|shifted_imag[7:0]) | shifted_imag[9]);
+  end
+
+  // round and turn into the right half-plane
+  logic signed [18:0] turned_x;
+  logic signed [18:0] turned_y;
+  logic turned_down;
+
+  always_ff @(posedge clk_core) begin
+    logic down;
+    down = scaled_imag[16] & !(&scaled_imag & round_imag);
+    turned_x <= $signed(19'(scaled_imag) ^ {19{down}}) + $signed({1'b0, round_imag ^ down});
+    turned_y <= $signed(19'(scaled_real) ^ {19{!down}}) + $signed({1'b0, round_real ^ !down});
+    turned_down <= down;
+  end
+
+  // arg(det) in 2^-20 turn, less the quarter turn
+  logic signed [18:0] vector_x;
+  logic signed [18:0] vector_y;
   logic signed [20:0] vector_angle;
+  logic [VECTOR_LATENCY-1:0] down_delay;
 
   ptm_lane_cordic_vector #(
-    .WIDTH(27),
+    .WIDTH(19),
     .ANGLE_WIDTH(21),
     .ANGLE_FRACTION(20),
     .FIRST(0),
     .COUNT(16),
     .STEPS(1),
-    .PREROTATE(1)
+    .PREROTATE(0)
   ) u_vector (
     .clk_core(clk_core),
-    .in_x(27'(det_real)),
-    .in_y(27'(det_imag)),
+    .in_x(turned_x),
+    .in_y(turned_y),
     .out_x(vector_x),
     .out_y(vector_y),
     .out_angle(vector_angle)
   );
 
+  always_ff @(posedge clk_core) begin
+    down_delay <= {down_delay[VECTOR_LATENCY-2:0], turned_down};
+  end
+
   // round 2 phi to 2^-16 turn, wrapping
   logic signed [15:0] twice_phase;
 
   always_ff @(posedge clk_core) begin
+    logic signed [20:0] angle;
     logic signed [16:0] quotient;
     logic round_up;
-    quotient = vector_angle >>> 4;
-    round_up = vector_angle[3] & ((|vector_angle[2:0]) | vector_angle[4]);
+    angle = vector_angle + (down_delay[VECTOR_LATENCY-1] ? -QUARTER : QUARTER);
+    quotient = angle >>> 4;
+    round_up = angle[3] & ((|angle[2:0]) | angle[4]);
     quotient = quotient + $signed({1'b0, round_up});
     twice_phase <= quotient[15:0];
   end
 
   // cos and sin of phi, phi = twice_phase in 2^-17 turn
-  logic signed [19:0] rotate_x;
-  logic signed [19:0] rotate_y;
+  logic signed [18:0] rotate_x;
+  logic signed [18:0] rotate_y;
 
   ptm_lane_cordic_rotate #(
-    .WIDTH(20),
+    .WIDTH(19),
     .ANGLE_WIDTH(21),
     .ANGLE_FRACTION(20),
     .FIRST(0),
@@ -125,7 +182,7 @@ module ptm_lane_front (
   ) u_rotate (
     .clk_core(clk_core),
     .in_x(ROTATE_START),
-    .in_y(20'sd0),
+    .in_y(19'sd0),
     .in_angle(21'($signed({twice_phase, 3'b000}))),
     .out_x(rotate_x),
     .out_y(rotate_y)
@@ -135,11 +192,11 @@ module ptm_lane_front (
   logic signed [16:0] cosine;
   logic signed [16:0] sine;
 
-  function automatic logic signed [16:0] narrow_trig(input logic signed [19:0] value);
+  function automatic logic signed [16:0] narrow_trig(input logic signed [18:0] value);
     logic signed [17:0] quotient;
     logic round_up;
-    quotient = value >>> 3;
-    round_up = value[2] & (value[1] | value[0] | value[3]);
+    quotient = value >>> 2;
+    round_up = value[1] & (value[0] | value[2]);
     quotient = quotient + $signed({1'b0, round_up});
     if (quotient > 18'sd65535) return 17'sd65535;
     if (quotient < -18'sd65536) return -17'sd65536;

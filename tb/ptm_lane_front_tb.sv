@@ -3,7 +3,7 @@
 module ptm_lane_front_tb;
 
   localparam int CAPACITY = 16384;
-  localparam int LATENCY = 42;
+  localparam int LATENCY = 44;
   localparam logic [167:0] EMPTY = '1;
 
   logic clk_core = 1'b0;
