@@ -193,14 +193,6 @@ Limits, errors and mode changes
      - Configuration is latched once per snapshot and out-of-range fields are
        clamped.
      - host run
-   * - L9
-     - A stream beat with fde_tlast before beat 127, or beat 127 without it,
-       leaves ingest out of step with the stream for every later snapshot.
-     - minor
-     - The snapshot is dropped and counted in STREAM_ERRORS. After an early
-       fde_tlast the next beat starts a snapshot, and after a missing one the
-       beats up to and including the next fde_tlast are discarded.
-     - events run
 
 Budgets
 -------
