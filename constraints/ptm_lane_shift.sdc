@@ -1,0 +1,4 @@
+# Elbaite-PTM lane, scan shift mode
+set core_period 10000
+set test_value 1
+source [file join [file dirname [info script]] ptm_lane.sdc]

@@ -1,0 +1,84 @@
+# Elbaite-PTM flow stages
+# Included from the top Makefile. Targets: <stage>-<level>, for example place-ptm_lane.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_OUT ?= $(FLOW_ROOT)/build
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_LEVELS := ptm_lane ptm
+FLOW_STAGES := synth floorplan pdn scan place
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and the scan stage swaps those for SDFH.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS call for one level, with every output folder under FLOW_OUT/<level>
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_OUT)/$(1) \
+  RESULTS_DIR=$(FLOW_OUT)/$(1) \
+  LOG_DIR=$(FLOW_OUT)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_OUT)/$(1)/reports \
+  OBJECTS_DIR=$(FLOW_OUT)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  FLOW_OUT=$(FLOW_OUT) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(FLOW_ORFS_ARGS)
+
+# Stage inputs
+# A stage is redone when the hash of its inputs differs from the one in its stamp.
+# A stage's inputs are its own files plus the stamp of the stage before it, never that stage's dates.
+flow_common = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/flow/load.tcl
+flow_rtl_ptm_lane = $(FLOW_ROOT)/rtl/ptm_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/ptm_lane*.sv))
+flow_rtl_ptm = $(filter-out $(wildcard $(FLOW_ROOT)/rtl/ptm_lane_*.sv),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+flow_sdc = $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_ROOT)/constraints/$(1)_shift.sdc
+
+flow_inputs_synth = $(call flow_common,$(1)) $(flow_rtl_$(1)) $(call flow_sdc,$(1)) $(FLOW_ROOT)/flow/synth.tcl
+flow_inputs_floorplan = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/synth.stamp $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
+  $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/abstract.stamp)
+flow_inputs_pdn = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/$(1)/pdn.tcl
+flow_inputs_scan = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/pdn.stamp $(FLOW_ROOT)/flow/scan.tcl
+flow_inputs_place = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(call flow_sdc,$(1))
+flow_inputs_abstract = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
+
+# Stage commands
+flow_run_synth = $(call orfs,$(1)) do-yosys-canonicalize do-yosys
+flow_run_tcl = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
+flow_run_floorplan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/floorplan.tcl,2_floorplan)
+flow_run_pdn = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/pdn.tcl,3_pdn)
+flow_run_scan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/scan.tcl,4_scan)
+flow_run_place = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/place.tcl,5_place)
+flow_run_abstract = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,6_abstract)
+
+# Stamp rule: hash the inputs, run the stage when the hash changed, then record it
+# $(1) level, $(2) stage, $(3) stage it follows
+define flow_stage
+$(FLOW_OUT)/$(1)/$(2).stamp: $(if $(3),$(FLOW_OUT)/$(1)/$(3).stamp) $(if $(and $(filter ptm,$(1)),$(filter floorplan,$(2))),$(FLOW_OUT)/ptm_lane/abstract.stamp) flow-force
+	@mkdir -p $(FLOW_OUT)/$(1)
+	@hash=$$$$(cat $$(call flow_inputs_$(2),$(1)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ]; then \
+	  echo "$(2) $(1): inputs unchanged"; \
+	else \
+	  echo "$(2) $(1): running"; \
+	  rm -f $$@; \
+	  $$(call flow_run_$(2),$(1)) && echo $$$$hash > $$@; \
+	fi
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(FLOW_OUT)/$(1)/$(2).stamp
+endef
+
+$(eval $(call flow_stage,ptm_lane,synth,))
+$(eval $(call flow_stage,ptm_lane,floorplan,synth))
+$(eval $(call flow_stage,ptm_lane,pdn,floorplan))
+$(eval $(call flow_stage,ptm_lane,scan,pdn))
+$(eval $(call flow_stage,ptm_lane,place,scan))
+$(eval $(call flow_stage,ptm_lane,abstract,place))
+$(eval $(call flow_stage,ptm,synth,))
+$(eval $(call flow_stage,ptm,floorplan,synth))
+$(eval $(call flow_stage,ptm,pdn,floorplan))
+$(eval $(call flow_stage,ptm,scan,pdn))
+$(eval $(call flow_stage,ptm,place,scan))
+
+.PHONY: flow-force
+flow-force:

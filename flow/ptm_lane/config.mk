@@ -1,0 +1,50 @@
+# Elbaite-PTM lane settings
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = ptm_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ptm_pkg.sv $(sort $(wildcard $(PROJECT_ROOT)/rtl/ptm_lane*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ptm_lane_func.sdc
+export MACRO_SLOW_LIBS =
+export MACRO_FAST_LIBS =
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export CORNER = WC
+# LVT first gives the flops and the clock buffers; RVT lets ABC downsize gates off the critical path, SLVT only where the target needs it
+export ASAP7_USE_VT = LVT RVT SLVT
+# The stock full and half adder cells make slow ripple carries; leave carries to the Kogge-Stone map and ABC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# The speed script at a 750 ps target leaves the rest of the 941 ps for wires, uncertainty, derate and the flops
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 750
+# Keep sub-units of 1,000 gates or more by name, so that reports and paths point at the RTL; small stages flatten
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# The lane has no enables, so clockgate is expected to find nothing here
+export SYNTH_CLOCK_GATE_MIN_FLOPS = 16
+
+# Floorplan
+# About 50 um tall with its pins on one long edge; cells take half the core at synthesis,
+# about 60% once scan, the clock tree and repair are in
+export FLOOR_HEIGHT_UM = 50
+export FLOOR_UTILIZATION = 0.50
+export FLOOR_PIN_EDGE = bottom
+
+# Scan
+# Two chains on clk_core; the lane has no synchronizer
+export SCAN_CHAINS = clk_core 2
+export SCAN_SYNC_PORTS =
+
+# Placement
+# The lane is a regular pipeline without macros, so a density near the utilization spreads it evenly
+export PLACE_DENSITY = 0.60
+# Hold inside the lane reads a few ps worse in flat timing than alone
+export HOLD_MARGIN_PS = 15
+
+# Routing
+# Lane signals stay on M2 to M6, so that the top can cross the lane on M7 between its supply straps
+export ROUTE_SIGNAL_LAYERS = M2-M6
+export ROUTE_CLOCK_LAYERS = M4-M6

@@ -1,0 +1,80 @@
+# Elbaite-PTM lane floorplan
+source [file join [file dirname [info script]] .. load.tcl]
+
+# Read the synthesized lane
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the outline
+# The height is fixed for the lane band of the top; the width follows from the cell area at the utilization.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set row_height 0.27
+set margin [expr {4 * $row_height}]
+set die_height $::env(FLOOR_HEIGHT_UM)
+set core_rows [expr {int(($die_height - 2 * $margin) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$cell_area / ($::env(FLOOR_UTILIZATION) * $core_height)}]
+set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
+puts "lane cell area [format %.1f $cell_area] um2, outline [format %.3f $die_width] x $die_height um"
+
+# Make rows and tracks
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$margin + $core_height}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Place the pins along the edge facing the centre, in data-flow order from west to east
+# Test and reset pins face the west column, the deal's inputs follow, then the clock,
+# the unwrap exchange and the fit's moment port.
+set pin_order {
+  scan_en scan_in* scan_out* rst_n
+  in_valid in_first in_last in_freq* in_bin*
+  clk_core
+  rv_valid rv_first rv_last rv_nz rv_r* rv_n* ax_n* nb_r* nb_n* ds_valid ds_first ds_d* ds_s k_in*
+  mom_sel* mom_done mom_data*
+}
+set pins {}
+foreach pattern $pin_order {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {$name ni $pins} {
+      lappend names $name
+    }
+  }
+  lappend pins {*}[lsort -dictionary $names]
+}
+if {[llength $pins] != [llength [$block getBTerms]]} {
+  error "pin order names [llength $pins] of [llength [$block getBTerms]] ports"
+}
+set track 0.048
+set span [expr {$die_width - 4.0}]
+set pitch [expr {floor($span / [llength $pins] / $track) * $track}]
+set x [expr {($die_width - $pitch * ([llength $pins] - 1)) / 2.0}]
+set x [expr {round(($x - 0.012) / $track) * $track + 0.012}]
+foreach name $pins {
+  place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size {0.024 0.192} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+puts "placed [llength $pins] pins on the $::env(FLOOR_PIN_EDGE) edge at a [format %.3f $pitch] um pitch"
+
+# Insert taps and end caps
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME)
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb

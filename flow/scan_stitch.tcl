@@ -1,0 +1,104 @@
+# Elbaite-PTM scan stitching
+# Sourced by the placement stage after global placement, with the functional SDC read.
+# SCAN_CHAINS lists each clock with its number of chains, in the order of the scan_in bits.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Find the first stages of the reset synchronizers
+# A chain must not end on one, so such a flop goes to the head of its chain.
+set first_stages {}
+foreach port $::env(SCAN_SYNC_PORTS) {
+  foreach cell [all_fanout -from [get_ports $port] -endpoints_only -only_cells] {
+    lappend first_stages [get_full_name $cell]
+  }
+}
+
+# Sort the scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    error "scan flop [$inst getName] has [llength $clocks] clocks"
+  }
+  dict lappend domains [get_full_name $clocks] $inst
+}
+
+# Stitch each clock's flops in a serpentine by location
+# Bands of 20 rows run from the bottom up, alternately west to east and east to west,
+# and each clock's serpentine is cut into its chains.
+set band_height [expr {round(5.4 * $dbu)}]
+set chain 0
+foreach {clock count} $::env(SCAN_CHAINS) {
+  if {![dict exists $domains $clock]} {
+    error "no scan flops on $clock"
+  }
+  set keyed {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  set size [expr {int(ceil([llength $ordered] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set heads {}
+    set rest {}
+    foreach inst $members {
+      if {[$inst getName] in $first_stages} {
+        lappend heads $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    set members [concat $heads $rest]
+
+    # Feed the chain from its scan_in bit
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      set serial_in [$inst findITerm SI]
+      $serial_in disconnect
+      $serial_in connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # Drive scan_out from the last flop
+    # The RTL ties scan_out low; a port buffer keeps its place and takes the flop's output instead.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach driver [$port_net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        set buffer_in [$cell findITerm A]
+        $buffer_in disconnect
+        $buffer_in connect $net
+      } else {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        $port disconnect
+        $port connect $net
+      }
+    }
+
+    puts "chain $chain: $clock, [llength $members] flops, [llength $heads] synchronizer stages at its head"
+    incr chain
+  }
+}
