@@ -1,0 +1,734 @@
+Elbaite-PTM specification
+=========================
+
+Elbaite-PTM is the polarization transient monitor of one line port of the
+coherent DSP. It watches the taps of the frequency-domain equalizer (FDE) and
+separates fast swings of the state of polarization (SOP) from slow PMD drift.
+Every snapshot of 512 Jones matrices is reduced to one rotation vector per
+frequency bin, the vectors are unwrapped across frequency and a straight line
+is fitted to them. The intercept is the SOP rotation, the slope is the PMD
+vector and its length is the DGD. A tracker turns the change of SOP between
+snapshots into a speed, logs transients above a threshold as events and keeps
+speed and DGD-change histograms.
+
+The block is an ASAP7 hard macro at 1.0625 GHz (941 ps) at SS, 0.63 V and
+100 C. What is seen at the ports and registers is specified in the
+Elbaite-PTM interface, and the design review's findings and their fixes are
+listed in the Elbaite-PTM design review. The Python reference model in model/
+is bit-exact to the RTL, and every rounding rule below is written there as
+code.
+
+Units and data flow
+-------------------
+
+A snapshot arrives as 128 beats of 384 bits on the west edge and is written
+into one of two banks of the snapshot buffer. The deal reads the buffer back one
+word at a time and hands one bin a cycle to each log lane. Each lane turns its
+bins into principal rotation vectors, returns them to the unwrap in the centre
+for the branch count, and accumulates the unwrapped vectors into the moments of
+the fit. The fit reads both lanes' moments once per snapshot and passes the SOP,
+PMD vector and DGD to the tracker, which feeds the histograms, the event log,
+the telemetry port and the result registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 48 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (plan)
+   * - ingest
+     - ``ptm_ingest``
+     - registers the stream, writes beats on write slots, owns the two banks,
+       stamps each snapshot, drops a snapshot with a misplaced ``fde_tlast``
+     - 1,500
+   * - snapshot buffer
+     - ``ptm_snapshot_buffer``
+     - three 256x128 SRAMs side by side, one 384-bit word a beat, bank A at
+       words 0 to 127 and bank B at 128 to 255
+     - 300
+   * - deal
+     - ``ptm_deal``
+     - reads a word on every read slot and deals its bins to the lanes with
+       their frequency index and first and last flags, drives the lane clock
+       enables
+     - 1,500
+   * - log lane (one or two)
+     - ``ptm_lane``
+     - common phase removal, matrix logarithm, unwrap terms, unwrapped vector,
+       moments
+     - 20,000 to 25,000 each
+   * - unwrap
+     - ``ptm_unwrap``
+     - axis substitution, neighbours and the branch-count loop across both
+       lanes
+     - 400
+   * - fit
+     - ``ptm_fit``
+     - adds the lanes' moments and solves the fit sequentially
+     - 3,000
+   * - tracker
+     - ``ptm_tracker``
+     - speed, window maximum, events, records, histogram updates
+     - 3,500
+   * - event log
+     - ``ptm_event_log``
+     - two 256x64 SRAMs, 256 records of 128 bits, circular
+     - 600
+   * - histograms
+     - ``ptm_histogram``
+     - one 256x64 SRAM, 512 counters of 32 bits, one sequencer
+     - 600
+   * - telemetry
+     - ``ptm_telemetry``
+     - alarm, record and summary messages on the 64-bit stream
+     - 600
+   * - registers
+     - ``ptm_regs``
+     - configuration, status, results, timestamp, windows onto the log and
+       histograms
+     - 1,500
+   * - host port
+     - ``ptm_axil``
+     - AXI4-Lite slave on ``clk_axil``, one transfer at a time
+     - 500
+   * - reset control
+     - ``ptm_reset_control``
+     - synchronizes and stages both resets
+     - 10
+
+SRAMs, clock gates and reset synchronizers are instantiated only through the
+wrappers ``ptm_sram_256x128``, ``ptm_sram_256x64``, ``ptm_clock_gate`` and
+``ptm_reset_sync``. Every flip-flop resets synchronously, because ASAP7 has no
+scan flip-flop with an asynchronous reset. Datapath registers behind a valid bit
+have no reset.
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+A phase bit, equal to timestamp bit 0, splits the ``clk_core`` cycles into write
+slots (even timestamps) and read slots. Ingest writes a beat only on a write
+slot and the deal reads only on a read slot, so one single-port SRAM row serves
+both. The SRAM gives its read data for one cycle only, so the deal captures each
+word in the write slot that follows the read.
+
+With two lanes the deal reads a word on every read slot and gives lane 0 bins
+``4w`` and ``4w+2`` and lane 1 bins ``4w+1`` and ``4w+3`` on two consecutive
+cycles. It starts on ingest's last-write strobe, and the bank is released to
+ingest as soon as the deal starts reading it, because ingest then trails the
+reader by at least 255 cycles. Back-to-back snapshots complete every 256 cycles
+with no bubble at the hand-over.
+
+With one lane the deal reads every fourth cycle, holds the word for four cycles
+and lane 0 takes all four bins. A bank is released only when it has been read in
+full, and a snapshot completes every 512 cycles.
+
+Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1, and each lane asserts
+``in_last`` on its own final bin.
+
+Log lane
+--------
+
+The lane is a feed-forward pipeline with a valid bit per stage and no stall or
+enable. It takes one bin a cycle. Every input is registered at the lane's first
+edge and every output comes from a lane register. Both lane instances are the
+same macro, so nothing inside a lane depends on which lane it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Group
+     - Ports
+     - Timing
+   * - input
+     - ``in_valid``, ``in_first``, ``in_last``, ``in_freq``, ``in_bin``
+     - lane cycle 0
+   * - A
+     - ``rv_valid``, ``rv_first``, ``rv_last``, ``rv_r``, ``rv_n``, ``rv_nz``
+     - cycle T
+   * - B
+     - ``ax_n``, ``nb_r``, ``nb_n``
+     - cycle T+1
+   * - C
+     - ``ds_valid``, ``ds_first``, ``ds_d``, ``ds_s``
+     - cycle T+4
+   * - D
+     - ``k_in``
+     - cycle T+6
+   * - moments
+     - ``mom_sel``, ``mom_data``, ``mom_done``
+     - ``mom_data`` one cycle after ``mom_sel``
+
+The total latency from ``in_valid`` to ``mom_done`` is ``LANE_LATENCY`` in the
+shared package.
+
+Common phase removal
+~~~~~~~~~~~~~~~~~~~~
+
+A bin is the matrix ``U = e^(i phi) (w I - i (x sx + y sy + z sz))`` with
+``J11 = w - iz``, ``J12 = -ix - y``, ``J21 = -ix + y`` and ``J22 = w + iz``, where
+``(w, x, y, z)`` is a real quaternion. The lane forms the exact complex values
+``2P = J11 + J22``, ``2Qx = i(J12 + J21)``, ``2Qy = J21 - J12`` and
+``2Qz = i(J11 - J22)``, which are ``e^(i phi)`` times ``2w``, ``2x``, ``2y`` and
+``2z``. The determinant ``J11 J22 - J12 J21`` is formed exactly and equals
+``e^(2i phi)`` times a positive number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Arithmetic
+   * - twice the phase
+     - CORDIC vectoring of the determinant in 27 bits, with a first rotation by
+       a quarter turn and 16 iterations, angle in 21 bits with LSB 2^-20 turn,
+       rounded to 16 bits with LSB 2^-16 turn. The 16-bit value, read with LSB
+       2^-17 turn, is ``phi`` modulo half a turn.
+   * - cosine and sine
+     - CORDIC rotation of the start value 159,188 (2^18 divided by the gain of
+       16 iterations) by ``phi`` in 20 bits, 16 iterations, rounded by 3 bits to
+       17 bits (1.0 = 2^15).
+   * - de-rotation
+     - ``Re(q e^(-i phi)) = Re(q) cos + Im(q) sin`` for each of the four
+       components, eight real multiplies, rounded by 11 bits and saturated to
+       18 bits. The outputs are 32 times ``w``, ``x``, ``y`` and ``z`` in input
+       LSBs, at most 92,682 in magnitude.
+   * - sign
+     - When the unrounded ``w`` sum is negative, all four outputs are negated
+       (saturating), so that ``w >= 0``.
+
+The phase is known only to within half a turn, and a wrap of the determinant's
+angle between two bins negates the recovered quaternion. Negating it back when
+``w < 0`` gives the same rotation on either side of the wrap, so a common phase
+that wraps between bins has no effect on the rotation vectors.
+
+Matrix logarithm
+~~~~~~~~~~~~~~~~
+
+With ``v = (x, y, z)``, the rotation angle is ``theta = 2 atan2(|v|, w)``, which
+lies in 0 to 0.5 turn because ``w >= 0``. The unit axis is ``n = v/|v|`` and the
+principal rotation vector is ``r = theta n``. One more turn about ``n`` gives the
+same matrix up to sign, so the other branches are ``r + k n`` for whole turns
+``k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Arithmetic
+   * - normalization
+     - All four components are shifted left by their common count of redundant
+       sign bits within 18 bits.
+   * - length of v
+     - CORDIC vectoring of ``(x, y)`` shifted left by 5, in 25 bits, with a
+       first quarter-turn rotation and 10 iterations, gives ``K |(x, y)|``.
+       ``z`` is scaled by ``K`` (a 14-bit fraction), and a second vectoring of
+       10 iterations in 26 bits gives ``K^2 |v|``. ``w`` is scaled by ``K^2`` to
+       match.
+   * - axis defined
+     - ``rv_nz`` is 1 when the scaled length is at least 44. Otherwise ``r``,
+       ``n`` and ``|r|`` are all zero.
+   * - half angle
+     - CORDIC vectoring of ``(K^2 w, K^2 |v|)`` in 27 bits with 18 iterations,
+       angle LSB 2^-22 turn, rounded by 5 bits and clamped to 0 to 2^15, gives
+       ``theta`` with LSB 2^-16 turn (``|r|``).
+   * - reciprocal
+     - The length is normalized to a 25-bit mantissa. Its top 8 fraction bits
+       select a seed ``1/m`` (12-bit fraction) and ``K^2`` times it, and one
+       Newton step refines the product to ``K^2/m``.
+   * - axis
+     - ``n = v K^2/m``, rounded by 23 bits and clamped to +-16,384
+       (1.0 = 2^14).
+   * - rotation
+     - ``r = theta n``, rounded by 14 bits and saturated to 16 bits (LSB 2^-16
+       turn).
+
+Unwrap terms, unwrapped vector and moments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane receives its bin's effective axis ``ax_n`` and the neighbour's ``r``
+and effective axis from the unwrap (group B) and returns ``d`` and ``s``
+(group C):
+
+* ``d = clamp(round(nb_r . ax_n - |r|), -1, 1)`` in turns. The dot product is
+  exact, LSB 2^-30 turn, so ``d`` is +1 when the difference exceeds 2^29,
+  -1 when it is below -2^29, and 0 otherwise.
+* ``s`` is -1 when ``nb_n . ax_n < 0`` and +1 otherwise, including at 0.
+
+When ``k`` returns (group D) the lane forms ``R = r + 4 k ax_n`` in 22 bits with
+LSB 2^-16 turn (``4 ax_n`` is the axis in 2^-16 turn). It accumulates
+``S0 = sum R`` and ``S1 = sum f R`` per component in 40-bit two's complement with
+saturation, restarting at ``in_first`` and copying the six sums to the snapshot
+registers after ``in_last``, when ``mom_done`` pulses.
+
+Unwrap
+------
+
+The unwrap sits between the lanes. One edge after group A it chooses each bin's
+effective axis, and it runs the branch-count loop.
+
+Axis substitution
+~~~~~~~~~~~~~~~~~
+
+A bin whose rotation is a whole turn has ``v = 0`` and no axis. Its neighbour
+test would then see a zero axis, take ``s = +1`` and continue with the wrong
+sign for the rest of the snapshot. Such a bin therefore uses the last defined
+axis across both lanes:
+
+* ``e0 = nz0 ? n0 : last``
+* ``e1 = nz1 ? n1 : e0``
+* ``last <= e1``
+
+With one lane only ``e0`` is formed. The effective axis is used for the bin's
+own ``R`` and as the next bin's neighbour axis.
+
+Neighbours
+~~~~~~~~~~
+
+Lane 1's neighbour is lane 0's bin of the same pair (``r0``, ``e0``). Lane 0's
+neighbour is lane 1's bin of the previous pair, through one register. With one
+lane the lane's own output comes back one cycle later.
+
+Bin 0 takes the previous snapshot's saved bin 0 values (``r``, effective axis
+and ``k``) as its neighbour and as its substitute axis, and its ``k`` follows the
+same rule as every other bin. Without this, a bin 0 rotation near half a turn
+lets one LSB of noise move the principal value to the other branch, and the
+fitted SOP moves by about 0.18 turn between snapshots. For the first snapshot
+after a reset there is no saved bin 0: ``k(0)`` is forced to 0 and the
+substitute axis and neighbour are zero.
+
+Branch-count loop
+~~~~~~~~~~~~~~~~~
+
+``k_i = clamp(s_i k_(i-1) + d_i, -15, 15)``, 5-bit signed. This loop carries from
+bin to bin across both lanes and cannot be pipelined. One cycle ahead of the
+loop, the pair's two steps are composed into one map ``clamp(S k + D, LO, HI)``.
+The composition is exact, because a clamp of a clamped map with slope +1 or -1
+is again such a map. The loop register then sees one sign select, one add and
+one clamp, about 300 ps at SS. Both bins' ``k`` are registered at the same edge
+and driven to both lanes (group D), and only the odd bin's value feeds back.
+With one lane the second step is bypassed. Bin 0's ``k`` is saved for the next
+snapshot.
+
+Fit
+---
+
+The fit reads each lane's six moments over ``mom_sel`` and ``mom_data``, which
+replaces 480 moment wires across the centre with about 90, and adds the lanes
+with saturation to 40 bits. It then solves the fit sequentially, one
+register-to-register step a cycle with one multiplier, so no multicycle
+exception is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Result
+     - Arithmetic
+   * - intercept
+     - ``a_raw = round(S0 / 512)`` per component, LSB 2^-16 turn.
+   * - SOP
+     - ``a_raw`` folded to its principal rotation: with ``theta = |a_raw|`` and
+       ``theta_mod = theta mod 1 turn``, ``theta' = theta_mod`` or, when
+       ``theta_mod > 0.5`` turn, ``theta' = 1 - theta_mod`` with the axis
+       flipped. ``a = a_raw theta' / theta``, or 0 when ``theta`` is 0.
+   * - PMD vector
+     - ``b = round(S1 32 / 44,739,072)`` per component, LSB 2^-20 turn per
+       bin. 44,739,072 is the sum of ``f^2`` over the 512 bins, and the factor
+       32 converts per unit of ``f`` (2^-16 turn) to per bin (2^-20 turn).
+   * - DGD
+     - ``round(sqrt(bx^2 + by^2 + bz^2))`` in the LSB of ``b``.
+
+The result goes to the tracker as a one-cycle ``fit_valid`` with the snapshot's
+timestamp, SOP, PMD vector and DGD.
+
+Tracker
+-------
+
+Configuration is latched from the registers at ``fit_valid``. ``WINDOW`` is
+clamped to 1 to 64.
+
+Speed
+~~~~~
+
+The rotation between snapshots is taken on the branch of ``a_n`` nearest
+``a_(n-1)``, by the same rule as the unwrap's ``d``: when
+``|a_n| - a_n . a_(n-1) / |a_n|`` exceeds half a turn, ``a_n`` is moved by one
+turn along its own axis (each component by ``round(|a| 2^16 / |a_n|)`` towards
+zero). Slow drift through half a turn, where the folded SOP changes sign, so
+reads as a small rotation. With ``delta`` the difference and ``t`` the elapsed
+cycles, the speed is ``round(|delta| 256 / t)``, computed as
+``round(round(sqrt(|delta|^2 2^16)) / t)`` and saturated to 0xFFFF. Square roots
+round to nearest and divisions round half to even.
+
+The first snapshot after a reset, or after the tracker is enabled, has no
+predecessor. It gives no speed, no histogram count and no window entry. While
+the tracker is disabled no speed is formed and the window is emptied.
+
+Window and events
+~~~~~~~~~~~~~~~~~
+
+The last 64 speeds are kept in registers with a valid bit each. The maximum over
+the configured window is found by a sequential scan over valid entries. An event
+opens when a speed exceeds the threshold, tracks the timestamp, speed, SOP and
+DGD of its peak, and closes when the window maximum falls to the threshold or
+below. Its 128-bit record ``{dgd, sop_z, sop_y, sop_x, speed, ts}`` is then
+written to the event log and queued for telemetry. The tracker finishes a
+snapshot within 256 cycles of ``fit_valid``.
+
+Histograms
+~~~~~~~~~~
+
+The histogram SRAM holds the speed bins at words 0 to 127 and the DGD-change
+bins at words 128 to 255, two 32-bit counters a word. One sequencer owns the
+SRAM and performs every update, host read, host write and clear as a whole
+read-modify-write (read, capture, modify, write), so no operation can land
+between another's read and write. Tracker updates wait in a four-entry queue and
+are served before a waiting host access. A clear writes zero to the 256 words
+one a cycle and is started by the sequencer itself after every core reset.
+
+Event log and telemetry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The event log keeps 256 records in two 256x64 SRAMs (low and high halves), an
+8-bit write pointer, a read pointer, a 9-bit unsent count and a 16-bit lost
+counter. The shared memory port serves the tracker first, then telemetry, then
+the host. When a record arrives with 256 unsent, the oldest unsent record is
+overwritten, the read pointer skips it and the lost counter increments.
+
+Telemetry chooses its next message when the previous one is complete: alarm,
+then event record, then summary. One alarm and one summary can wait, and a newer
+one replaces the waiting one. The port has an output register and a skid
+register, and ``tlm_tready`` reaches nothing but their load enables.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Period
+     - Mode
+     - Use
+   * - ``clk_core``
+     - 941 ps
+     - func
+     - everything except the host port
+   * - ``clk_axil``
+     - 1,882 ps
+     - func
+     - host port; divided from ``clk_core`` at the source, rising edges
+       coincide
+   * - both
+     - 10 ns
+     - shift
+     - scan shift at 100 MHz, in phase
+
+The two functional clocks are synchronous and timed together, with no clock
+group and no false path between them. A host access crosses as a request toggle
+from ``ptm_axil`` and an acknowledge toggle from ``ptm_regs``, each registered on
+the receiving side. The address, data and response are held stable while their
+toggle is in flight, and every crossing path is an ordinary single-cycle path
+between coinciding edges.
+
+Each unit's clock comes through its own ``ptm_clock_gate`` (an ICG with its test
+enable on ``scan_en``). The synchronized core reset is ORed into every gate's
+enable, so every gated unit sees its reset edges. The lane gate's enable is the
+deal's busy flag, or a drain counter covering the lane pipeline and the ``k``
+round trip, or the fit reading moments, so a lone snapshot finishes without a
+successor. Port valid and ready registers are on ungated clocks.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axil_n`` are asynchronous, active low, and synchronized
+by two flip-flops in their own clock (``ptm_reset_sync``). ``ptm_reset_control``
+stages each of them:
+
+* The port reset of a domain is the synchronizer's second stage ORed with the
+  logic reset. It clears the domain's ready and valid outputs and opens every
+  clock gate.
+* The logic reset is the second stage registered once more by ``clk_axil``, so
+  the logic of both domains enters and leaves reset on a ``clk_axil`` edge, one
+  ``clk_axil`` cycle after the ports close.
+* On release the logic reset and the port reset fall at the same edge and the
+  registered ready outputs rise one cycle later.
+
+The core logic reset goes to ingest, deal, unwrap, fit, timestamp, slot phase,
+tracker, event log, histograms, telemetry and registers, and to each lane's
+``rst_n``, which the lane registers once. Each domain sees the other's reset.
+While either is in reset the core discards a captured host request and sets its
+acknowledge equal to the request. The host port offers no ready while the core
+port reset is high or while the acknowledge differs from the request, and a
+transfer it accepted as the core entered reset ends with SLVERR.
+
+A reset of the core alone clears every snapshot in flight, the tracker's
+previous SOP and window, the configuration, the counters, the event log pointers
+and the result registers. The histograms clear themselves in the 257 cycles that
+follow. The host port keeps its state and resumes when the toggles match. A
+reset of the host port alone clears the AXI4-Lite handshake and its pending
+response. The core finishes an access that it has already started (a histogram
+or event-log access) without answering it, and serves no new request until it
+has, so a request made after the reset cannot take the old answer. The stream,
+tracker and configuration are not disturbed.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 22 23
+
+   * - Stage that the reset must clear
+     - ``rst_core_n``
+     - ``rst_axil_n``
+   * - asynchronous capture, an edge may be missed
+     - 1 ``clk_core`` cycle
+     - 1 ``clk_axil`` cycle
+   * - second stage seen by the ``clk_axil`` staging flop
+     - 2 ``clk_core`` cycles
+     - 1 ``clk_axil`` cycle
+   * - clock-gate latch, opened by the port reset one cycle ahead of the logic
+     - covered
+     - none
+   * - lane input register, then one reset edge in the lane
+     - covered by the 2-cycle logic reset
+     - none
+   * - total, rounded up to whole ``clk_axil`` cycles
+     - 2 ``clk_axil`` (4 ``clk_core``, 3.8 ns)
+     - 2 ``clk_axil`` (3.8 ns)
+
+Once the second stage is high for two ``clk_core`` cycles, the ``clk_axil``
+staging flop holds the logic reset for at least one ``clk_axil`` cycle, which is
+two ``clk_core`` edges. The lane sees its registered reset at the first of them
+and resets at the second. The host handshake needs no extra length, because the
+core drains an access that it has started and matches the toggles by itself.
+
+Modes
+-----
+
+``func`` runs both clocks at their functional periods with ``scan_en`` and
+``test_mode`` at 0. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case
+analysis and both clocks run at 10 ns. ``test_mode`` makes each synchronized
+reset follow its port, so the tester controls reset directly. Every flip-flop is
+on a scan chain. There are eight chains: 0 to 3 at the top, 4 and 5 in lane 0,
+6 and 7 in lane 1. Chains never mix clock domains and never end on a
+synchronizer's first stage. Scan flip-flops replace plain ones and the chains
+are stitched after placement, so ``scan_out`` is tied low in the RTL.
+
+Levels and sizes
+----------------
+
+The lane is hardened once and placed twice (``u_lane0`` at R0 in the north,
+``u_lane1`` at MX in the south), because it is most of the logic and both copies
+are identical. Its ports are all on the long edge that faces the centre, its
+signals use M2 to M6 and its supply pins are M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Logic cells
+     - Hold repair
+     - Plan
+   * - ``ptm_lane``, each
+     - 20,000 to 25,000
+     - included
+     - 22,000
+   * - ``ptm`` own cells
+     - 14,000
+     - 4,000
+     - 18,000
+   * - block, two lanes
+     -
+     -
+     - 62,000
+   * - block, one lane
+     -
+     -
+     - 40,000
+
+The hold repair at the top covers about 640 SRAM inputs that need 50 ps of hold
+at every corner, roughly one buffer for every four scan flip-flops, and the lane
+inputs at FF. ``LANES`` is set once, after the first synthesis and a trial
+placement, to whichever value puts the placed cell count nearer 50,000. The
+lanes are never narrowed to change the count. First-synthesis counts: set after
+the first synthesis.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of both levels plus the SRAM area, over
+the top's core area, and its target is 48%. It is measured by the project's own
+script. Sign-off's own utilization figure counts each lane at its outline and
+reads higher, so it is not the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Area
+     - Two lanes
+     - One lane
+   * - standard cells (62,000 or 40,000 at about 0.14 um2)
+     - 8,700 um2
+     - 5,610 um2
+   * - SRAM: 3 x 256x128 (16.72 x 84 um) + 3 x 256x64 (16.72 x 42 um)
+     - 6,320 um2
+     - 6,320 um2
+   * - core area at 48%
+     - 31,300 um2
+     - 24,860 um2
+   * - square core side
+     - 177 um
+     - 158 um
+
+The outline is near-square (aspect at most 1.3:1) and is fixed at RTL freeze
+from the same sum with the synthesized cell areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Place
+     - Contents
+   * - west column
+     - x 0 to 75 um
+     - ingest channel on the west edge, S0 (R0, pins west), S1 (MY) back to
+       back with S0, a shared channel, S2 (R0), centred in height; host port,
+       registers and telemetry north of them; test logic south
+   * - north lane
+     - east of the column, top 50 um
+     - ``u_lane0``, pins on its south edge
+   * - centre band
+     - east of the column, middle
+     - deal at the west end, unwrap and fit in the middle, tracker with the
+       event-log and histogram SRAMs at the east end
+   * - south lane
+     - east of the column, bottom 50 um
+     - ``u_lane1``, mirrored, pins on its north edge
+
+The column width follows from the buffer SRAMs. A 12 um channel in front of
+every SRAM would need 3 x 16.72 + 3 x 12 = 86 um, so S1 is mirrored back to back
+with S0 and S1 and S2 share one channel: 12 + 16.72 + 16.72 + 12 + 16.72 =
+74.2 um. Stacking all six SRAMs in the column would need 84 + 42 + 42 um of the
+177 um height and leave no halo, so the three 256x64 SRAMs are placed east in
+the centre band beside the tracker that uses them.
+
+With two lanes the lane bands are 102 um wide (177 - 75) and 50 um high. A lane
+of 22,000 cells (about 3,090 um2) then fills its 5,100 um2 outline to about 61%,
+and the centre band keeps 77 um of height for the deal, unwrap, fit, tracker and
+the small SRAMs. With one lane ``u_lane1`` and its band go, and the 158 um core
+leaves an 83 um wide east part, so the lane outline is drawn at about 83 by
+62 um for that case. Either lane outline is fixed with the top's outline at RTL
+freeze.
+
+The FDE pins lie along the west edge beside the ingest channel. Host, telemetry,
+alarm, clock and reset pins lie on the north edge above the west column, and
+test pins on the south edge below it. East-west data crosses the buffer SRAMs on
+M6, the only horizontal layer that their views leave free, at most 384 wires
+over each SRAM, about a third of its M6 tracks. The centre band is expected to
+be the most congested place, so the deal and fit keep their wide registers next
+to the lane pins they serve, and the placer gets a density limit and soft
+blockages there.
+
+Power grid
+----------
+
+The standard-cell rows have M1 and M2 rails, with M5 and M6 straps over
+standard-cell areas only. An M8 and M9 mesh over the whole die carries nothing
+else, and the top is fed over its M9 pins. The SRAM supply pins (M4) are reached
+by M5 straps and the lanes' M7 straps by M8. Signals route up to M7.
+
+The static IR-drop limit of 3% per rail is shared between the levels because
+their drops add: at most 2.0% at the top and 0.9% inside each lane. The drop
+analysis counts 2.0 mW for each 256x128 SRAM and 1.2 mW for each 256x64, 9.6 mW
+in all. Standard-cell power at full load: set after the first synthesis.
+
+Clock tree
+----------
+
+One ICG per unit sits near the clock root, so that with no traffic only the
+root, the gates, the timestamp, the slot phase and the control state toggle.
+Idle standard-cell power must stay at or below 14% of full load, where full load
+is back-to-back snapshots. The top's tree taps each lane's clock early, against
+the routed lane's measured insertion delay, so that lane flip-flops see the
+clock within about 20 ps of the top's. The ``clk_axil`` tree is balanced to the
+insertion delay of ``clk_core`` at the crossing registers. Registers on port
+paths are kept within 30 ps of their clock's mean arrival.
+
+Lane timing views are written one corner per session, from constraints without
+a driving cell on the clock. Timing across the hierarchy is checked flat from
+both levels' netlists and parasitics.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - External delay
+     - Left inside the block (setup, less 28 ps uncertainty)
+   * - FDE stream in, ``fde_tready`` out
+     - 376 ps
+     - 537 ps
+   * - telemetry and ``alarm`` out, ``tlm_tready`` in
+     - 518 ps
+     - 395 ps
+   * - AXI4-Lite in and out
+     - 847 ps (45% of 1,882 ps)
+     - 1,007 ps
+   * - unwrap loop register to register
+     -
+     - about 300 ps used of 913 ps
+   * - lane stage, two CORDIC iterations at most
+     -
+     - about 750 ps of logic after synthesis
+
+Hold uses 8 ps of uncertainty and is met at FF as well as SS. SLVT cells are
+used only where timing needs them and never above 35% of cells, because they
+leak about ten times as much as LVT.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact and writes the stimulus and the
+expected results of every testbench run into tests/cases. The top-level
+testbench checks every telemetry message, record, histogram counter, alarm and
+register read against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - sustained
+     - back-to-back snapshots with summaries, the power workload, prints
+       ``FIGURE snapshot_cycles N``
+   * - idle
+     - no stream, registers only
+   * - lone
+     - one snapshot followed by idle
+   * - branch
+     - branch crossings at even and odd bins, a bin at a whole turn
+   * - phase_wrap
+     - common phase wrapping between bins
+   * - drift
+     - SOP drifting through half a turn, bin 0 near half a turn
+   * - host
+     - histogram updates on known words with host writes and clears on them
+   * - events
+     - events opening and closing with telemetry held off, log overrun, stream
+       errors
+   * - reset_core, reset_axil, reset_both
+     - streams interrupted by resets at their minimum length, then restarted
