@@ -16,7 +16,7 @@ ROTATE_WIDTH = 19
 ANGLE_WIDTH = 21
 ANGLE_FRACTION = 20
 VECTOR_COUNT = 16
-ROTATE_COUNT = 16
+ROTATE_COUNT = 15
 PHASE_WIDTH = 16
 ROTATE_START = 79594
 TRIG_WIDTH = 17
@@ -154,9 +154,10 @@ def trig(phase: int) -> tuple[int, int]:
 def derotate(components: list[tuple[int, int]], cosine: int, sine: int) -> tuple[int, ...]:
     """Re(q e^-i phi) for each component, sign fixed so that w >= 0."""
     sums = [real * cosine + imag * sine for real, imag in components]
+    rounded = [narrow(value, OUT_SHIFT, OUT_WIDTH) for value in sums]
     if sums[0] < 0:
-        sums = [-value for value in sums]
-    return tuple(narrow(value, OUT_SHIFT, OUT_WIDTH) for value in sums)
+        rounded = [saturate(-value, OUT_WIDTH) for value in rounded]
+    return tuple(rounded)
 
 
 def front(bin96: int) -> tuple[int, int, int, int]:

@@ -53,23 +53,37 @@ module ptm_lane_derotate #(
     end
   end
 
-  // flip the sign so that w is not negative, round half to even, saturate
+  // round half to even and saturate
+  logic signed [OUT_WIDTH-1:0] rounded [4];
+  logic flip;
+
   always_ff @(posedge clk_core) begin
-    logic flip;
-    flip = component_sum[0][SUM_WIDTH-1];
     for (int index = 0; index < 4; index++) begin
       logic signed [SUM_WIDTH-SHIFT:0] quotient;
       logic round_up;
-      quotient = component_sum[index] >>> SHIFT;
+      quotient = (SUM_WIDTH-SHIFT+1)'(component_sum[index] >>> SHIFT);
       round_up = component_sum[index][SHIFT-1]
                  & ((|component_sum[index][SHIFT-2:0]) | component_sum[index][SHIFT]);
-      quotient = (quotient ^ {(SUM_WIDTH-SHIFT+1){flip}}) + $signed({1'b0, round_up ^ flip});
-      if (quotient > OUT_MAX)
-        out_component[index] <= OUT_MAX;
-      else if (quotient < OUT_MIN)
-        out_component[index] <= OUT_MIN;
+      quotient = quotient + (SUM_WIDTH-SHIFT+1)'($signed({1'b0, round_up}));
+      if (quotient > (SUM_WIDTH-SHIFT+1)'(OUT_MAX))
+        rounded[index] <= OUT_MAX;
+      else if (quotient < (SUM_WIDTH-SHIFT+1)'(OUT_MIN))
+        rounded[index] <= OUT_MIN;
       else
-        out_component[index] <= OUT_WIDTH'(quotient);
+        rounded[index] <= OUT_WIDTH'(quotient);
+    end
+    flip <= component_sum[0][SUM_WIDTH-1];
+  end
+
+  // negate all four when w is negative
+  always_ff @(posedge clk_core) begin
+    for (int index = 0; index < 4; index++) begin
+      if (!flip)
+        out_component[index] <= rounded[index];
+      else if (rounded[index] == OUT_MIN)
+        out_component[index] <= OUT_MAX;
+      else
+        out_component[index] <= -rounded[index];
     end
   end
 

@@ -15,14 +15,14 @@ module ptm_lane_front (
   localparam int NORMAL_LATENCY = 3;
   localparam int VECTOR_LATENCY = 16;
   localparam int PHASE_LATENCY = 1;
-  localparam int ROTATE_LATENCY = 16;
+  localparam int ROTATE_LATENCY = 15;
   localparam int TRIG_LATENCY = 1;
-  localparam int DEROTATE_LATENCY = 4;
+  localparam int DEROTATE_LATENCY = 5;
   localparam int FRONT_LATENCY = DET_LATENCY + NORMAL_LATENCY + VECTOR_LATENCY + PHASE_LATENCY
                                  + ROTATE_LATENCY + TRIG_LATENCY + DEROTATE_LATENCY;
   localparam int BIN_DELAY = FRONT_LATENCY - DEROTATE_LATENCY - 1;
 
-  // 1/K of 16 iterations, 1.0 = 2^17
+  // 1/K of 15 iterations, 1.0 = 2^17
   localparam logic signed [18:0] ROTATE_START = 19'sd79594;
 
   localparam logic signed [20:0] QUARTER = 21'sd262144;
@@ -102,16 +102,20 @@ module ptm_lane_front (
   logic signed [16:0] scaled_imag;
   logic round_real;
   logic round_imag;
+  logic scaled_down;
 
   always_ff @(posedge clk_core) begin
     logic [25:0] shifted_real;
     logic [25:0] shifted_imag;
+    logic up_imag;
     shifted_real = normal_real << normal_shift;
     shifted_imag = normal_imag << normal_shift;
+    up_imag = shifted_imag[8] & ((|shifted_imag[7:0]) | shifted_imag[9]);
     scaled_real <= shifted_real[25:9];
     scaled_imag <= shifted_imag[25:9];
     round_real <= shifted_real[8] & ((|shifted_real[7:0]) | shifted_real[9]);
-    round_imag <= shifted_imag[8] & ((|shifted_imag[7:0]) | shifted_imag[9]);
+    round_imag <= up_imag;
+    scaled_down <= shifted_imag[25] & !(&shifted_imag[25:9] & up_imag);
   end
 
   // round and turn into the right half-plane
@@ -120,11 +124,9 @@ module ptm_lane_front (
   logic turned_down;
 
   always_ff @(posedge clk_core) begin
-    logic down;
-    down = scaled_imag[16] & !(&scaled_imag & round_imag);
-    turned_x <= $signed(19'(scaled_imag) ^ {19{down}}) + $signed({1'b0, round_imag ^ down});
-    turned_y <= $signed(19'(scaled_real) ^ {19{!down}}) + $signed({1'b0, round_real ^ !down});
-    turned_down <= down;
+    turned_x <= $signed(19'(scaled_imag) ^ {19{scaled_down}}) + $signed({1'b0, round_imag ^ scaled_down});
+    turned_y <= $signed(19'(scaled_real) ^ {19{!scaled_down}}) + $signed({1'b0, round_real ^ !scaled_down});
+    turned_down <= scaled_down;
   end
 
   // arg(det) in 2^-20 turn, less the quarter turn
@@ -177,7 +179,7 @@ module ptm_lane_front (
     .ANGLE_WIDTH(21),
     .ANGLE_FRACTION(20),
     .FIRST(0),
-    .COUNT(16),
+    .COUNT(15),
     .STEPS(1)
   ) u_rotate (
     .clk_core(clk_core),
@@ -245,7 +247,7 @@ module ptm_lane_front (
   ptm_lane_derotate #(
     .COMPONENT_WIDTH(14),
     .TRIG_WIDTH(17),
-    .PART_WIDTH(5),
+    .PART_WIDTH(4),
     .SHIFT(11),
     .OUT_WIDTH(18)
   ) u_derotate (
