@@ -109,8 +109,8 @@ module ptm_lane_cordic_vector #(
         x_step = x;
         y_step = y;
         negative = y[WIDTH-1];
-        x = x_step + ($signed(y_step ^ {WIDTH{negative}}) >>> SHIFT[step]) + $signed({1'b0, negative});
-        y = y_step + ($signed(x_step ^ {WIDTH{!negative}}) >>> SHIFT[step]) + $signed({1'b0, !negative});
+        x = x_step + ($signed(y_step ^ {WIDTH{negative}}) >>> SHIFT[step]) + $signed(WIDTH'(negative));
+        y = y_step + ($signed(x_step ^ {WIDTH{!negative}}) >>> SHIFT[step]) + $signed(WIDTH'(!negative));
         angle = negative ? angle - STEP[step] : angle + STEP[step];
       end
       x_next = x;

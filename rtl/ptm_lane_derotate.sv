@@ -64,7 +64,7 @@ module ptm_lane_derotate #(
       quotient = (SUM_WIDTH-SHIFT+1)'(component_sum[index] >>> SHIFT);
       round_up = component_sum[index][SHIFT-1]
                  & ((|component_sum[index][SHIFT-2:0]) | component_sum[index][SHIFT]);
-      quotient = quotient + (SUM_WIDTH-SHIFT+1)'($signed({1'b0, round_up}));
+      quotient = quotient + $signed((SUM_WIDTH-SHIFT+1)'(round_up));
       if (quotient > (SUM_WIDTH-SHIFT+1)'(OUT_MAX))
         rounded[index] <= OUT_MAX;
       else if (quotient < (SUM_WIDTH-SHIFT+1)'(OUT_MIN))

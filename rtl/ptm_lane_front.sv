@@ -124,14 +124,12 @@ module ptm_lane_front (
   logic turned_down;
 
   always_ff @(posedge clk_core) begin
-    turned_x <= $signed(19'(scaled_imag) ^ {19{scaled_down}}) + $signed({1'b0, round_imag ^ scaled_down});
-    turned_y <= $signed(19'(scaled_real) ^ {19{!scaled_down}}) + $signed({1'b0, round_real ^ !scaled_down});
+    turned_x <= $signed(19'(scaled_imag) ^ {19{scaled_down}}) + $signed(19'(round_imag ^ scaled_down));
+    turned_y <= $signed(19'(scaled_real) ^ {19{!scaled_down}}) + $signed(19'(round_real ^ !scaled_down));
     turned_down <= scaled_down;
   end
 
   // arg(det) in 2^-20 turn, less the quarter turn
-  logic signed [18:0] vector_x;
-  logic signed [18:0] vector_y;
   logic signed [20:0] vector_angle;
   logic [VECTOR_LATENCY-1:0] down_delay;
 
@@ -147,8 +145,8 @@ module ptm_lane_front (
     .clk_core(clk_core),
     .in_x(turned_x),
     .in_y(turned_y),
-    .out_x(vector_x),
-    .out_y(vector_y),
+    .out_x(),
+    .out_y(),
     .out_angle(vector_angle)
   );
 
@@ -164,9 +162,9 @@ module ptm_lane_front (
     logic signed [16:0] quotient;
     logic round_up;
     angle = vector_angle + (down_delay[VECTOR_LATENCY-1] ? -QUARTER : QUARTER);
-    quotient = angle >>> 4;
+    quotient = 17'(angle >>> 4);
     round_up = angle[3] & ((|angle[2:0]) | angle[4]);
-    quotient = quotient + $signed({1'b0, round_up});
+    quotient = quotient + $signed(17'(round_up));
     twice_phase <= quotient[15:0];
   end
 
@@ -197,9 +195,9 @@ module ptm_lane_front (
   function automatic logic signed [16:0] narrow_trig(input logic signed [18:0] value);
     logic signed [17:0] quotient;
     logic round_up;
-    quotient = value >>> 2;
+    quotient = 18'(value >>> 2);
     round_up = value[1] & (value[0] | value[2]);
-    quotient = quotient + $signed({1'b0, round_up});
+    quotient = quotient + $signed(18'(round_up));
     if (quotient > 18'sd65535) return 17'sd65535;
     if (quotient < -18'sd65536) return -17'sd65536;
     return 17'(quotient);

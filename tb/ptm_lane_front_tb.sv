@@ -55,24 +55,23 @@ module ptm_lane_front_tb;
     end
   end
 
-  // drive bins with random gaps
+  // release reset after five cycles
   initial begin
-    repeat (5) @(posedge clk_core);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk_core);
-    while (sent < count) begin
-      if ($urandom_range(0, 3) == 0) begin
-        in_valid <= 1'b0;
-        in_bin <= {$urandom, $urandom, $urandom};
-      end else begin
-        in_valid <= 1'b1;
-        in_bin <= vectors[sent][167:72];
-        sent_cycle[sent] = cycle;
-        sent++;
-      end
-      @(posedge clk_core);
+    repeat (5) @(negedge clk_core);
+    rst_n = 1'b1;
+  end
+
+  // drive bins with random gaps
+  always @(posedge clk_core) begin
+    if (!rst_n || sent >= count || $urandom_range(0, 3) == 0) begin
+      in_valid <= 1'b0;
+      in_bin <= {$urandom, $urandom, $urandom};
+    end else begin
+      in_valid <= 1'b1;
+      in_bin <= vectors[sent][167:72];
+      sent_cycle[sent] <= cycle + 1;
+      sent <= sent + 1;
     end
-    in_valid <= 1'b0;
   end
 
   // compare every result
@@ -86,7 +85,7 @@ module ptm_lane_front_tb;
         logic [71:0] actual;
         expected = vectors[checked][71:0];
         actual = {out_w, out_x, out_y, out_z};
-        if (actual !== expected || cycle - sent_cycle[checked] != LATENCY) begin
+        if (actual !== expected || cycle - sent_cycle[checked] != longint'(LATENCY)) begin
           errors++;
           if (errors <= 10)
             $display("vector %0d: bin %h got w %0d x %0d y %0d z %0d, expected w %0d x %0d y %0d z %0d, latency %0d",
