@@ -79,6 +79,9 @@ module ptm_lane_cordic_rotate #(
       x = x_pipe[stage];
       y = y_pipe[stage];
       angle = angle_pipe[stage];
+
+      // Subtract as the complement plus one, the one entering as a carry, so that no
+      // negation sits in front of the adder. This is exact.
       for (int step = 0; step < HERE; step++) begin
         x_step = x;
         y_step = y;
