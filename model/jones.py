@@ -85,6 +85,11 @@ def snapshot(channel: Channel) -> list[int]:
     return bins
 
 
+def snapshot_bin(channel: Channel, index: int) -> int:
+    """One packed bin of a snapshot, with the same noise as in the whole snapshot."""
+    return snapshot(channel)[index]
+
+
 def beats(bins: list[int]) -> list[int]:
     """128 beats of 384 bits, bin j of a beat in bits 96j+95:96j."""
     words = []
