@@ -72,9 +72,11 @@ Ordinary operation
    * - O6
      - Bin 0 always starts at k = 0. When the rotation at bin 0 is close to
        0.5 turn, one LSB of noise moves its principal value to the other side
-       of the half turn, the whole snapshot unwraps onto the other branch and
-       the fitted SOP moves by about 0.18 turn between two snapshots that
-       differ only in noise.
+       of the half turn and the whole snapshot unwraps onto the other branch.
+       The fitted SOP then moves by about 0.18 turn between two snapshots that
+       differ only in noise. The jump grows with the turn of the axis across
+       the band, and the reference model gives 0.004 to 0.32 turn over the PMD
+       vectors it was run with.
      - serious
      - Bin 0 takes the previous snapshot's saved bin 0 (r, effective axis, k)
        as its neighbour and computes its k by the same rule as every other

@@ -169,40 +169,99 @@ Common phase removal
 
 A bin is the matrix ``U = e^(i phi) (w I - i (x sx + y sy + z sz))`` with
 ``J11 = w - iz``, ``J12 = -ix - y``, ``J21 = -ix + y`` and ``J22 = w + iz``, where
-``(w, x, y, z)`` is a real quaternion. The lane forms the exact complex values
-``2P = J11 + J22``, ``2Qx = i(J12 + J21)``, ``2Qy = J21 - J12`` and
-``2Qz = i(J11 - J22)``, which are ``e^(i phi)`` times ``2w``, ``2x``, ``2y`` and
-``2z``. The determinant ``J11 J22 - J12 J21`` is formed exactly and equals
-``e^(2i phi)`` times a positive number.
+``(w, x, y, z)`` is a real quaternion. The front of the lane
+(``ptm_lane_front``, 44 stages) finds ``2 phi`` from the determinant, turns
+``phi`` into its cosine and sine, and takes the real part of each quaternion
+component after de-rotation by ``phi``. The bin waits in a delay line while the
+phase is found. CORDIC stages in the front hold one iteration, because two
+dependent iterations do not fit a 941 ps stage at SS.
+
+The front forms twice each component exactly in 14 bits:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 40 40
 
-   * - Step
-     - Arithmetic
-   * - twice the phase
-     - CORDIC vectoring of the determinant in 27 bits, with a first rotation by
-       a quarter turn and 16 iterations, angle in 21 bits with LSB 2^-20 turn,
-       rounded to 16 bits with LSB 2^-16 turn. The 16-bit value, read with LSB
-       2^-17 turn, is ``phi`` modulo half a turn.
-   * - cosine and sine
-     - CORDIC rotation of the start value 159,188 (2^18 divided by the gain of
-       16 iterations) by ``phi`` in 20 bits, 16 iterations, rounded by 3 bits to
-       17 bits (1.0 = 2^15).
-   * - de-rotation
-     - ``Re(q e^(-i phi)) = Re(q) cos + Im(q) sin`` for each of the four
-       components, eight real multiplies, rounded by 11 bits and saturated to
-       18 bits. The outputs are 32 times ``w``, ``x``, ``y`` and ``z`` in input
-       LSBs, at most 92,682 in magnitude.
-   * - sign
-     - When the unrounded ``w`` sum is negative, all four outputs are negated
-       (saturating), so that ``w >= 0``.
+   * - Component
+     - Real part
+     - Imaginary part
+   * - ``2P``
+     - ``I11 + I22``
+     - ``Q11 + Q22``
+   * - ``2Qx``
+     - ``-(Q12 + Q21)``
+     - ``I12 + I21``
+   * - ``2Qy``
+     - ``I21 - I12``
+     - ``Q21 - Q12``
+   * - ``2Qz``
+     - ``Q22 - Q11``
+     - ``I11 - I22``
 
-The phase is known only to within half a turn, and a wrap of the determinant's
-angle between two bins negates the recovered quaternion. Negating it back when
-``w < 0`` gives the same rotation on either side of the wrap, so a common phase
-that wraps between bins has no effect on the rotation vectors.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edges
+     - Operation
+   * - 1-2
+     - eight 12 x 12 products for the determinant
+   * - 3
+     - ``det = J11 J22 - J12 J21``, exact in 26 bits. It equals
+       ``P^2 + Qx^2 + Qy^2 + Qz^2`` (complex squares) and needs smaller
+       multipliers.
+   * - 4
+     - bit length ``L`` (0 to 25) of the OR of the ones' complement magnitudes
+       of both parts
+   * - 5-6
+     - both parts times ``2^(16-L)``, rounded half to even to 17 bits (exact
+       when ``L <= 16``), then turned into the right half-plane: from
+       ``(im, -re)`` with a quarter turn added when ``im >= 0``, otherwise from
+       ``(-im, re)`` with a quarter turn subtracted
+   * - 7-22
+     - 16 vectoring iterations ``i = 0`` to 15 in 19 bits, angle in 21 bits
+       with LSB 2^-20 turn
+   * - 23
+     - quarter turn added back, rounded half to even by 4 bits to 16 bits,
+       wrapping, which is ``2 phi`` in 2^-16 turn. The same bits read in
+       2^-17 turn are ``phi``, in -0.25 to 0.25 turn.
+   * - 24-38
+     - 15 rotation iterations in 19 bits from ``x = 79,594`` (2^17 times the
+       gain correction of 15 iterations), ``y = 0`` and angle ``phi``
+   * - 39
+     - ``cos phi`` and ``sin phi`` rounded half to even by 2 bits and saturated
+       to 17 bits (1.0 = 2^15); ``2P`` to ``2Qz`` formed from the delayed bin
+   * - 40-42
+     - ``a cos phi + b sin phi`` for each component ``(a, b)``, eight 14 x 17
+       products summed exactly in 32 bits
+   * - 43
+     - each sum rounded half to even by 11 bits and saturated to 18 bits
+   * - 44
+     - all four negated (saturating) when the exact ``w`` sum is negative
+
+A vectoring iteration with ``y >= 0`` does ``x += y >>> i``, ``y -= x >>> i`` and
+adds ``atan(2^-i)`` to the angle, and with ``y < 0`` the opposite. A rotation
+iteration with angle ``>= 0`` does ``x -= y >>> i``, ``y += x >>> i`` and
+subtracts ``atan(2^-i)``, and with a negative angle the opposite. Both updates
+use the values from before the iteration, ``>>>`` is an arithmetic (floor)
+shift within the stage width, and angles wrap rather than saturate.
+``atan(2^-i)`` comes from a table in 2^-32 turn rounded half to even to the
+angle LSB. A subtraction is done as the complement plus one.
+
+The outputs are 32 times ``w``, ``x``, ``y`` and ``z`` in input LSBs and stay
+below 92,690, so the 18-bit saturation never acts on them. The normalization
+makes the phase precision independent of the amplitude. The residual angle of
+the rotation is below ``atan(2^-14)``, and its effect on ``(w, x, y, z)`` is far
+below one output LSB. Against ideal unitary matrices with amplitudes from 20 to
+2,000, the outputs stay within 0.7 input LSB, which is the quantization of the
+entries.
+
+The phase is known only to within half a turn. When ``arg(det)`` crosses half a
+turn between two bins, ``phi`` jumps by half a turn and the de-rotated
+components change sign. The final negation makes ``w >= 0`` and gives the same
+rotation on either side of the wrap, so a common phase that wraps between bins
+has no effect on the rotation vectors. When the ``w`` sum is negative but rounds
+to 0, ``w`` is 0 and ``x``, ``y`` and ``z`` are still negated.
 
 Matrix logarithm
 ~~~~~~~~~~~~~~~~
@@ -295,8 +354,10 @@ lane the lane's own output comes back one cycle later.
 Bin 0 takes the previous snapshot's saved bin 0 values (``r``, effective axis
 and ``k``) as its neighbour and as its substitute axis, and its ``k`` follows the
 same rule as every other bin. Without this, a bin 0 rotation near half a turn
-lets one LSB of noise move the principal value to the other branch, and the
-fitted SOP moves by about 0.18 turn between snapshots. For the first snapshot
+lets one LSB of noise move the principal value to the other branch. Every bin
+then moves by one turn along its own axis, and because the axis turns across the
+band the fitted SOP moves by a large fraction of a turn (about 0.18 turn in a
+typical case) between snapshots that differ only in noise. For the first snapshot
 after a reset there is no saved bin 0: ``k(0)`` is forced to 0 and the
 substitute axis and neighbour are zero.
 
