@@ -75,8 +75,8 @@ Ordinary operation
        of the half turn and the whole snapshot unwraps onto the other branch.
        The fitted SOP then moves by about 0.18 turn between two snapshots that
        differ only in noise. The jump grows with the turn of the axis across
-       the band, and the reference model gives 0.004 to 0.32 turn over the PMD
-       vectors it was run with.
+       the band, and it is 0.32 turn for the pair of snapshots in
+       test_bin_zero_near_half_turn.
      - serious
      - Bin 0 takes the previous snapshot's saved bin 0 (r, effective axis, k)
        as its neighbour and computes its k by the same rule as every other

@@ -175,6 +175,17 @@ class PhysicsTest(unittest.TestCase):
         self.assertLess(jump, JUMP_TOLERANCE)
         self.assertEqual(block.fits[0]["dgd"], block.fits[1]["dgd"])
 
+        # show the hazard: without the saved bin 0, k(0) restarts at 0
+        forced = ptm.Block()
+        sops = []
+        for channel in channels:
+            forced.unwrap.saved_valid = False
+            sop, _, _, _ = forced.fit_bins(jones.snapshot(channel))
+            sops.append(sop)
+        forced_jump = rotation_distance(sops[1], sops[0]) / TURN
+        print(f"  with k(0) forced to 0 the SOP moves {forced_jump:.3f} turn", flush=True)
+        self.assertGreater(forced_jump, 0.1)
+
 
 if __name__ == "__main__":
     unittest.main()
