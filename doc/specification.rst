@@ -390,18 +390,25 @@ exception is needed.
    * - Result
      - Arithmetic
    * - intercept
-     - ``a_raw = round(S0 / 512)`` per component, LSB 2^-16 turn.
+     - ``a_raw = round(S0 / 512)`` per component, saturated to 24 bits, LSB
+       2^-16 turn.
    * - SOP
-     - ``a_raw`` folded to its principal rotation: with ``theta = |a_raw|`` and
-       ``theta_mod = theta mod 1 turn``, ``theta' = theta_mod`` or, when
-       ``theta_mod > 0.5`` turn, ``theta' = 1 - theta_mod`` with the axis
-       flipped. ``a = a_raw theta' / theta``, or 0 when ``theta`` is 0.
+     - ``theta = round(sqrt(|a_raw|^2))`` and ``theta_mod = theta mod 2^16``.
+       When ``theta_mod`` exceeds 2^15 (half a turn), ``theta' = theta_mod -
+       2^16``, which is negative and so flips the axis, otherwise
+       ``theta' = theta_mod``. Each component is
+       ``round(a_raw theta' / theta)`` saturated to 16 bits, and all are 0 when
+       ``theta`` is 0.
    * - PMD vector
-     - ``b = round(S1 32 / 44,739,072)`` per component, LSB 2^-20 turn per
-       bin. 44,739,072 is the sum of ``f^2`` over the 512 bins, and the factor
-       32 converts per unit of ``f`` (2^-16 turn) to per bin (2^-20 turn).
+     - ``b = round(S1 / 1,398,096)`` per component, saturated to 16 bits, LSB
+       2^-20 turn per bin. This is ``S1 32 / 44,739,072``, where 44,739,072 is
+       the sum of ``f^2`` over the 512 bins and the factor 32 converts from per
+       unit of ``f`` in 2^-16 turn to per bin in 2^-20 turn.
    * - DGD
-     - ``round(sqrt(bx^2 + by^2 + bz^2))`` in the LSB of ``b``.
+     - ``round(sqrt(bx^2 + by^2 + bz^2))`` in the LSB of ``b``, at most 56,755.
+
+Divisions round half to even, and square roots round to nearest (an exact half
+cannot occur).
 
 The result goes to the tracker as a one-cycle ``fit_valid`` with the snapshot's
 timestamp, SOP, PMD vector and DGD.
@@ -762,10 +769,18 @@ leak about ten times as much as LVT.
 Verification
 ------------
 
-The reference model (``model/``) is bit-exact and writes the stimulus and the
-expected results of every testbench run into tests/cases. The top-level
-testbench checks every telemetry message, record, histogram counter, alarm and
-register read against them.
+The reference model (``model/``) is bit-exact. ``model/ptm.py`` takes the
+register writes and the stream beats with their offsets and returns the
+telemetry beats, register values, histogram counters and event log records.
+``model/gen_cases.py`` builds each run's snapshots from a physical description
+(SOP rotation, PMD vector, common phase per bin, amplitude and noise, quantized
+to 12 bits with rounding half to even) and writes the stimulus and expected
+results into tests/cases/<run>. The model's own tests
+(``python3 -m unittest discover -s model``) compare fitted SOPs, PMD vectors,
+DGDs and speeds with the values the snapshots were built from.
+
+The top-level testbench checks every telemetry message, record, histogram
+counter, alarm and register read against the case files.
 
 .. list-table::
    :header-rows: 1
@@ -774,22 +789,65 @@ register read against them.
    * - Run
      - Content
    * - sustained
-     - back-to-back snapshots with summaries, the power workload, prints
-       ``FIGURE snapshot_cycles N``
+     - 8 back-to-back snapshots with summaries and one event, the power
+       workload, prints ``FIGURE snapshot_cycles N``
    * - idle
-     - no stream, registers only
+     - no stream, register writes and reads only
    * - lone
      - one snapshot followed by idle
    * - branch
-     - branch crossings at even and odd bins, a bin at a whole turn
+     - rotations crossing half a turn between bins 169 and 170 and between 340
+       and 341, and a whole turn (``v = 0``) at bins 331 and 330
    * - phase_wrap
-     - common phase wrapping between bins
+     - a common phase ramp over several turns, and a jump across half a turn
+       between bins 100 and 101
    * - drift
-     - SOP drifting through half a turn, bin 0 near half a turn
+     - SOP drifting from 0.47 to 0.53 turn, then bin 0 held at half a turn
+       while noise flips its principal value
    * - host
-     - histogram updates on known words with host writes and clears on them
+     - updates on counters 0, 1, 256 and 257 only, with host writes and clears
+       on their words
    * - events
-     - events opening and closing with telemetry held off, log overrun, stream
-       errors
+     - 260 events opened and closed with ``tlm_tready`` low until the stream
+       ends, so 3 records are lost, after an early and a missing ``fde_tlast``
    * - reset_core, reset_axil, reset_both
-     - streams interrupted by resets at their minimum length, then restarted
+     - three snapshots, with the bench's resets before and during them
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - File
+     - Line (hex digits)
+     - Meaning
+   * - config.hex
+     - ``{addr[15:0], data[31:0]}`` (12)
+     - register writes before the stream, in order
+   * - stream.hex
+     - ``{offset[31:0], ctrl[7:0], data[383:0]}`` (106)
+     - a beat driven in the cycle ``offset`` cycles after the anchor, the
+       first cycle with ``fde_tready`` high after reset (timestamp 2);
+       ``ctrl[0]`` is ``fde_tlast``
+   * - tlm.hex
+     - ``{3'b0, tlast, data[63:0]}`` (17)
+     - expected telemetry beats. The order across message types follows the
+       model's priority and may be compared per type.
+   * - regs.hex
+     - ``{addr[15:0], data[31:0]}`` (12)
+     - register reads at the end and their expected values
+   * - hist.hex
+     - ``{valid[3:0], count[31:0]}`` (9)
+     - 512 counters. Valid 1 is compared, 2 marks a counter that the bench's
+       own host writes also change.
+   * - log.hex
+     - ``{valid[3:0], record[127:0]}`` (33)
+     - 256 slots, valid 1 where a record was written since the last reset
+   * - meta.hex
+     - 32-bit words (8)
+     - beats, telemetry beats, register reads, summaries enabled,
+       ``tlm_tready`` pattern (0 always ready, 1 low until the stream ends,
+       2 random with the seed in the next word), seed
+
+Every file begins with a comment line saying that it is generated. The events
+run needs 524 snapshots, because an event lasts at least two snapshots and the
+log overruns only after 257 records. The other runs hold at most eight.
