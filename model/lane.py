@@ -41,6 +41,7 @@ ROTATION_SHIFT = 14
 # unwrapped vector and moments
 UNWRAPPED_WIDTH = 22
 MOMENT_WIDTH = 40
+RUNNING_WIDTH = 48
 K_LIMIT = 15
 TURN = 1 << 16
 HALF_TURN_PRODUCT = 1 << 29
@@ -164,7 +165,7 @@ def unwrapped(r, k: int, ax_n) -> tuple[int, int, int]:
 
 
 class Moments:
-    """S0 = sum R and S1 = sum f R per component, saturating at 40 bits."""
+    """S0 = sum R and S1 = sum f R per component, held in 48 bits and saturated to 40 when copied."""
 
     def __init__(self) -> None:
         self.running = [0] * 6
@@ -174,7 +175,7 @@ class Moments:
         terms_in = list(big_r) + [f * component for component in big_r]
         for index, term in enumerate(terms_in):
             base = 0 if first else self.running[index]
-            self.running[index] = saturate(base + term, MOMENT_WIDTH)
+            self.running[index] = wrap(base + term, RUNNING_WIDTH)
         if last:
-            self.snapshot = list(self.running)
+            self.snapshot = [saturate(value, MOMENT_WIDTH) for value in self.running]
         return last

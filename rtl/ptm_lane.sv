@@ -30,8 +30,8 @@ module ptm_lane (
 );
 
   // edges from the input register to group A, and group A to the k input register
-  localparam int FRONT_LATENCY = 42;
-  localparam int LOG_LATENCY = 26;
+  localparam int FRONT_LATENCY = 44;
+  localparam int LOG_LATENCY = 45;
   localparam int PRINCIPAL_EDGE = 1 + FRONT_LATENCY + LOG_LATENCY;
   localparam int AXIS_EDGE = 2;
   localparam int K_EDGE = 7;

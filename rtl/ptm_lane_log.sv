@@ -14,7 +14,7 @@ module ptm_lane_log (
   output logic [15:0] out_absr
 );
 
-  localparam int LOG_LATENCY = 26;
+  localparam int LOG_LATENCY = 45;
 
   // guard bits below the input LSB in the magnitude and half-angle vectorings
   localparam int GUARD = 5;
@@ -27,13 +27,15 @@ module ptm_lane_log (
   localparam logic [24:0] NONZERO_MIN = 25'd44;
 
   // stage indices from the input edge
-  localparam int NORMALIZED = 1;
-  localparam int XY_DONE = NORMALIZED + 6;
-  localparam int LENGTH_DONE = XY_DONE + 5;
-  localparam int ANGLE_DONE = LENGTH_DONE + 9;
+  localparam int NORMALIZED = 2;
+  localparam int XY_DONE = NORMALIZED + 11;
+  localparam int LENGTH_DONE = XY_DONE + 10;
+  localparam int ANGLE_DONE = LENGTH_DONE + 18;
+  localparam int THETA_DONE = ANGLE_DONE + 1;
   localparam int SHIFT_DONE = LENGTH_DONE + 1;
   localparam int SCALE_DONE = LENGTH_DONE + 8;
   localparam int AXIS_DONE = SCALE_DONE + 3;
+  localparam int AXIS_HOLD = LOG_LATENCY - AXIS_DONE - 1;
 
   // valid bits
   logic [LOG_LATENCY-1:0] valid_pipe;
@@ -47,11 +49,12 @@ module ptm_lane_log (
 
   assign out_valid = valid_pipe[LOG_LATENCY-1];
 
-  // shift out the common redundant sign bits
-  logic signed [17:0] w_normal;
-  logic signed [17:0] x_normal;
-  logic signed [17:0] y_normal;
-  logic signed [17:0] z_normal;
+  // count the common redundant sign bits
+  logic signed [17:0] w_held;
+  logic signed [17:0] x_held;
+  logic signed [17:0] y_held;
+  logic signed [17:0] z_held;
+  logic [4:0] normal_shift;
 
   always_ff @(posedge clk_core) begin
     logic [16:0] used;
@@ -62,10 +65,24 @@ module ptm_lane_log (
     for (int bit_index = 0; bit_index < 17; bit_index++)
       if (used[bit_index])
         shift = 5'(16 - bit_index);
-    w_normal <= in_w <<< shift;
-    x_normal <= in_x <<< shift;
-    y_normal <= in_y <<< shift;
-    z_normal <= in_z <<< shift;
+    normal_shift <= shift;
+    w_held <= in_w;
+    x_held <= in_x;
+    y_held <= in_y;
+    z_held <= in_z;
+  end
+
+  // shift them out
+  logic signed [17:0] w_normal;
+  logic signed [17:0] x_normal;
+  logic signed [17:0] y_normal;
+  logic signed [17:0] z_normal;
+
+  always_ff @(posedge clk_core) begin
+    w_normal <= w_held <<< normal_shift;
+    x_normal <= x_held <<< normal_shift;
+    y_normal <= y_held <<< normal_shift;
+    z_normal <= z_held <<< normal_shift;
   end
 
   // K |(x, y)|
@@ -77,6 +94,7 @@ module ptm_lane_log (
     .ANGLE_FRACTION(22),
     .FIRST(0),
     .COUNT(10),
+    .STEPS(1),
     .PREROTATE(1)
   ) u_xy (
     .clk_core(clk_core),
@@ -134,6 +152,7 @@ module ptm_lane_log (
     .ANGLE_FRACTION(22),
     .FIRST(0),
     .COUNT(10),
+    .STEPS(1),
     .PREROTATE(0)
   ) u_z (
     .clk_core(clk_core),
@@ -153,6 +172,7 @@ module ptm_lane_log (
     .ANGLE_FRACTION(22),
     .FIRST(0),
     .COUNT(18),
+    .STEPS(1),
     .PREROTATE(0)
   ) u_theta (
     .clk_core(clk_core),
@@ -175,11 +195,11 @@ module ptm_lane_log (
   );
 
   // flag a defined axis
-  logic nonzero_delay [AXIS_DONE-LENGTH_DONE];
+  logic nonzero_delay [LOG_LATENCY-LENGTH_DONE-1];
 
   always_ff @(posedge clk_core) begin
     nonzero_delay[0] <= length >= $signed({1'b0, NONZERO_MIN});
-    for (int stage = 1; stage < AXIS_DONE - LENGTH_DONE; stage++)
+    for (int stage = 1; stage < LOG_LATENCY - LENGTH_DONE - 1; stage++)
       nonzero_delay[stage] <= nonzero_delay[stage-1];
   end
 
@@ -210,7 +230,7 @@ module ptm_lane_log (
     ptm_lane_multiply #(
       .A_WIDTH(21),
       .B_WIDTH(21),
-      .PART_WIDTH(7)
+      .PART_WIDTH(5)
     ) u_axis (
       .clk_core(clk_core),
       .in_a($signed(v_scaled[SCALE_DONE-SHIFT_DONE-1][component])),
@@ -234,7 +254,6 @@ module ptm_lane_log (
 
   // theta = 2 atan2(|v|, w) in 2^-16 turn, 0 when the axis is undefined
   logic [16:0] theta;
-  logic [16:0] theta_delay;
 
   always_ff @(posedge clk_core) begin
     logic signed [16:0] rounded;
@@ -247,25 +266,31 @@ module ptm_lane_log (
       theta <= 17'd32768;
     else
       theta <= 17'(rounded);
-    theta_delay <= theta;
+  end
+
+  // hold n until theta is known
+  logic [2:0][15:0] axis_hold [AXIS_HOLD];
+
+  always_ff @(posedge clk_core) begin
+    axis_hold[0] <= {axis[2], axis[1], axis[0]};
+    for (int stage = 1; stage < AXIS_HOLD; stage++)
+      axis_hold[stage] <= axis_hold[stage-1];
   end
 
   // r = theta n
   logic signed [33:0] rotation_product [3];
   logic signed [15:0] rotation [3];
-  logic [2:0][15:0] axis_delay [2];
   logic [16:0] absr_delay [2];
-  logic nonzero_out_delay [2];
 
   for (genvar component = 0; component < 3; component++) begin : g_rotation
     ptm_lane_multiply #(
       .A_WIDTH(18),
       .B_WIDTH(16),
-      .PART_WIDTH(8)
+      .PART_WIDTH(6)
     ) u_rotation (
       .clk_core(clk_core),
-      .in_a($signed({1'b0, theta_delay})),
-      .in_b(axis[component]),
+      .in_a($signed({1'b0, theta})),
+      .in_b($signed(axis_hold[THETA_DONE-AXIS_DONE-1][component])),
       .out_product(rotation_product[component])
     );
 
@@ -284,15 +309,11 @@ module ptm_lane_log (
   assign out_r = {rotation[2], rotation[1], rotation[0]};
 
   always_ff @(posedge clk_core) begin
-    axis_delay[0] <= {axis[2], axis[1], axis[0]};
-    axis_delay[1] <= axis_delay[0];
-    out_n <= axis_delay[1];
-    absr_delay[0] <= theta_delay;
+    out_n <= axis_hold[AXIS_HOLD-1];
+    absr_delay[0] <= theta;
     absr_delay[1] <= absr_delay[0];
     out_absr <= 16'(absr_delay[1]);
-    nonzero_out_delay[0] <= nonzero_delay[AXIS_DONE-LENGTH_DONE-1];
-    nonzero_out_delay[1] <= nonzero_out_delay[0];
-    out_nz <= nonzero_out_delay[1];
+    out_nz <= nonzero_delay[LOG_LATENCY-LENGTH_DONE-2];
   end
 
 endmodule

@@ -75,44 +75,73 @@ module ptm_lane_moments (
     unwrapped_delay[1] <= unwrapped_delay[0];
   end
 
-  // add one term, saturating
-  function automatic logic signed [39:0] accumulate(input logic signed [39:0] sum,
-                                                    input logic signed [39:0] term,
-                                                    input logic restart);
-    logic signed [40:0] total;
-    if (restart)
-      return term;
-    total = 41'(sum) + 41'(term);
-    if (total > 41'(MOMENT_MAX))
-      return MOMENT_MAX;
-    if (total < 41'(MOMENT_MIN))
-      return MOMENT_MIN;
-    return 40'(total);
-  endfunction
+  // gather the six terms
+  logic signed [31:0] term [6];
 
-  // accumulate S0 and S1, copy them after the last bin
-  logic signed [39:0] running [6];
+  always_comb begin
+    for (int component = 0; component < 3; component++) begin
+      term[component] = 32'(unwrapped_delay[1][component]);
+      term[component+3] = weighted[component];
+    end
+  end
+
+  // accumulate in two 24-bit halves, the carry between them a cycle late
+  logic [23:0] running_low [6];
+  logic [23:0] running_high [6];
+  logic running_carry [6];
+
+  always_ff @(posedge clk_core) begin
+    if (valid_pipe[3])
+      for (int moment = 0; moment < 6; moment++) begin
+        logic [23:0] high_term;
+        high_term = {{16{term[moment][31]}}, term[moment][31:24]};
+        if (first_pipe[3]) begin
+          running_carry[moment] <= 1'b0;
+          running_low[moment] <= term[moment][23:0];
+          running_high[moment] <= high_term;
+        end else begin
+          {running_carry[moment], running_low[moment]} <= {1'b0, running_low[moment]} + {1'b0, term[moment][23:0]};
+          running_high[moment] <= running_high[moment] + high_term + 24'(running_carry[moment]);
+        end
+      end
+  end
+
+  // resolve the last carry after the last bin
+  logic resolve;
+  logic copy;
+  logic [23:0] resolved_low [6];
+  logic signed [23:0] resolved_high [6];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      resolve <= 1'b0;
+      copy <= 1'b0;
+      out_done <= 1'b0;
+    end else begin
+      resolve <= valid_pipe[3] & last_pipe[3];
+      copy <= resolve;
+      out_done <= copy;
+    end
+    if (resolve)
+      for (int moment = 0; moment < 6; moment++) begin
+        resolved_low[moment] <= running_low[moment];
+        resolved_high[moment] <= running_high[moment] + 24'(running_carry[moment]);
+      end
+  end
+
+  // saturate the 48-bit sums to 40 bits
   logic signed [39:0] snapshot [6];
 
-  always_ff @(posedge clk_core) begin
-    logic signed [39:0] next [6];
-    for (int component = 0; component < 3; component++) begin
-      next[component] = accumulate(running[component], 40'(unwrapped_delay[1][component]), first_pipe[3]);
-      next[component+3] = accumulate(running[component+3], 40'(weighted[component]), first_pipe[3]);
-    end
-    if (valid_pipe[3]) begin
-      running <= next;
-      if (last_pipe[3])
-        snapshot <= next;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      out_done <= 1'b0;
-    else
-      out_done <= valid_pipe[3] & last_pipe[3];
-  end
+  always_ff @(posedge clk_core)
+    if (copy)
+      for (int moment = 0; moment < 6; moment++) begin
+        if (resolved_high[moment] > 24'sh007FFF)
+          snapshot[moment] <= MOMENT_MAX;
+        else if (resolved_high[moment] < -24'sh008000)
+          snapshot[moment] <= MOMENT_MIN;
+        else
+          snapshot[moment] <= {resolved_high[moment][15:0], resolved_low[moment]};
+      end
 
   // read one moment
   always_ff @(posedge clk_core) begin

@@ -103,7 +103,7 @@ module ptm_lane_reciprocal (
   ptm_lane_multiply #(
     .A_WIDTH(26),
     .B_WIDTH(13),
-    .PART_WIDTH(7)
+    .PART_WIDTH(5)
   ) u_product (
     .clk_core(clk_core),
     .in_a($signed({1'b0, seed_mantissa})),
@@ -135,7 +135,7 @@ module ptm_lane_reciprocal (
   ptm_lane_multiply #(
     .A_WIDTH(21),
     .B_WIDTH(12),
-    .PART_WIDTH(6)
+    .PART_WIDTH(4)
   ) u_correction (
     .clk_core(clk_core),
     .in_a($signed({1'b0, error_gain})),

@@ -17,7 +17,8 @@ module ptm_lane_terms (
   logic signed [24:0] rotation_low [3];
   logic signed [23:0] direction_high [3];
   logic signed [24:0] direction_low [3];
-  logic signed [33:0] absr_product;
+  logic signed [33:0] above_start;
+  logic signed [33:0] below_start;
 
   always_ff @(posedge clk_core) begin
     for (int component = 0; component < 3; component++) begin
@@ -26,22 +27,26 @@ module ptm_lane_terms (
       direction_high[component] <= $signed(in_neighbour_n[16*component +: 16]) * $signed(in_axis[16*component+8 +: 8]);
       direction_low[component] <= $signed(in_neighbour_n[16*component +: 16]) * $signed({1'b0, in_axis[16*component +: 8]});
     end
-    absr_product <= $signed({4'd0, in_absr, 14'd0});
+    above_start <= -$signed({4'd0, in_absr, 14'd0}) - HALF_TURN - 34'sd1;
+    below_start <= -$signed({4'd0, in_absr, 14'd0}) + HALF_TURN;
   end
 
-  // compare nb_r . ax_n - |r| with half a turn, and take the sign of nb_n . ax_n
+  // compare nb_r . ax_n - |r| with +-half a turn, and take the sign of nb_n . ax_n
   always_ff @(posedge clk_core) begin
-    logic signed [33:0] offset;
+    logic signed [33:0] above;
+    logic signed [33:0] below;
     logic signed [33:0] direction;
-    offset = -absr_product;
+    above = above_start;
+    below = below_start;
     direction = '0;
     for (int component = 0; component < 3; component++) begin
-      offset = offset + (34'(rotation_high[component]) <<< 8) + 34'(rotation_low[component]);
+      above = above + (34'(rotation_high[component]) <<< 8) + 34'(rotation_low[component]);
+      below = below + (34'(rotation_high[component]) <<< 8) + 34'(rotation_low[component]);
       direction = direction + (34'(direction_high[component]) <<< 8) + 34'(direction_low[component]);
     end
-    if (offset > HALF_TURN)
+    if (!above[33])
       out_d <= 2'b01;
-    else if (offset < -HALF_TURN)
+    else if (below[33])
       out_d <= 2'b11;
     else
       out_d <= 2'b00;

@@ -4,7 +4,7 @@ module ptm_lane_tb;
 
   localparam int CAPACITY = 8192;
   localparam int SNAPSHOT_CAPACITY = 64;
-  localparam int LANE_LATENCY = 81;
+  localparam int LANE_LATENCY = 104;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam string FOLDER = "tests/cases/lane";
 
