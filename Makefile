@@ -4,7 +4,9 @@ NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff-work
 
-.PHONY: all test ci model-test cases-check unit-test bench-lane bench-top early-lane early-top floorplan-check signoff clean-signoff
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: sim all test ci model-test cases-check unit-test bench-lane bench-top early-lane early-top floorplan-check signoff clean-signoff
 
 all: test
 
@@ -39,5 +41,18 @@ early-top:
 signoff:
 	signoff run signoff/ptm_lane.toml -j $(NUM_CORES)
 	signoff run signoff/ptm.toml -j $(NUM_CORES)
+
+# own Verilator build of the top-level bench: make sim TEST=sustained
+TEST ?= sustained
+SIM_DIR := build/sim
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+$(SIM_DIR)/Vptm_tb: $(RTL_FILES) tb/ptm_tb.sv tb/icg_model.sv design.json
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module ptm_tb \
+	  -Mdir $(SIM_DIR) $(RTL_FILES) $(KIT_MODELS) tb/icg_model.sv tb/ptm_tb.sv > $(SIM_DIR).log 2>&1
+
+sim: $(SIM_DIR)/Vptm_tb
+	$(SIM_DIR)/Vptm_tb +test=$(TEST) +period_ns=0.941
 
 -include flow/flow.mk
