@@ -557,8 +557,8 @@ release the logic leaves reset first and the ready outputs rise last.
        is lost. The core finishes an access already started but discards its
        answer, and drops an access not yet started.
      - The core state, stream, telemetry and configuration are unchanged. The
-       host port accepts transfers once the core has finished the discarded
-       access.
+       host port accepts transfers again, and the core serves the first one
+       after it has finished the discarded access.
    * - both
      - as for each
      - as for ``rst_core_n``
