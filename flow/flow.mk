@@ -27,35 +27,48 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stage inputs
 # A stage is redone when the hash of its inputs differs from the one in its stamp.
-# A stage's inputs are its own files plus the stamp of the stage before it, never that stage's dates.
-flow_common = $(FLOW_ROOT)/flow/flow.mk $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/flow/load.tcl
+# A stage's inputs are its own files, its sections of the level's config.mk and the stamp
+# of the stage before it, never that stage's dates.
 flow_rtl_ptm_lane = $(FLOW_ROOT)/rtl/ptm_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/ptm_lane*.sv))
 flow_rtl_ptm = $(filter-out $(wildcard $(FLOW_ROOT)/rtl/ptm_lane_*.sv),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 flow_sdc = $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_ROOT)/constraints/$(1)_shift.sdc
 
-flow_inputs_synth = $(call flow_common,$(1)) $(flow_rtl_$(1)) $(call flow_sdc,$(1)) $(FLOW_ROOT)/flow/synth.tcl
-flow_inputs_floorplan = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/synth.stamp $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
+flow_inputs_synth = $(flow_rtl_$(1)) $(call flow_sdc,$(1)) $(FLOW_ROOT)/flow/synth.tcl
+flow_inputs_floorplan = $(FLOW_OUT)/$(1)/synth.stamp $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
   $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/abstract.stamp)
-flow_inputs_pdn = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/$(1)/pdn.tcl
-flow_inputs_scan = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/pdn.stamp $(FLOW_ROOT)/flow/scan.tcl
-flow_inputs_place = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(call flow_sdc,$(1))
-flow_inputs_abstract = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
+flow_inputs_pdn = $(FLOW_OUT)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/$(1)/pdn.tcl
+flow_inputs_scan = $(FLOW_OUT)/$(1)/pdn.stamp $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/load.tcl
+flow_inputs_place = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_abstract = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
+
+flow_sections_synth = Synthesis
+flow_sections_floorplan = Floorplan
+flow_sections_pdn = Floorplan
+flow_sections_scan = Scan
+flow_sections_place = Scan Placement Routing
+flow_sections_abstract = Routing
+
+# Print the lines of config.mk ahead of its first section, then the named sections
+flow_settings = awk -v wanted=" $(flow_sections_$(2)) " \
+  '/^\# (Synthesis|Floorplan|Scan|Placement|Routing)$$/ {section = $$2} \
+   section == "" || index(wanted, " " section " ")' $(FLOW_ROOT)/flow/$(1)/config.mk
 
 # Stage commands
-flow_run_synth = $(call orfs,$(1)) do-yosys-canonicalize do-yosys
+flow_run_synth = $(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(FLOW_OUT)/$(1)/1_2_yosys.v $(FLOW_OUT)/$(1)/1_synth.v
 flow_run_tcl = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 flow_run_floorplan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/floorplan.tcl,2_floorplan)
 flow_run_pdn = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/pdn.tcl,3_pdn)
 flow_run_scan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/scan.tcl,4_scan)
 flow_run_place = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/place.tcl,5_place)
-flow_run_abstract = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,6_abstract)
+flow_run_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,6_abstract_$(corner)) ABSTRACT_CORNER=$(corner) &&) true
 
 # Stamp rule: hash the inputs, run the stage when the hash changed, then record it
 # $(1) level, $(2) stage, $(3) stage it follows
 define flow_stage
 $(FLOW_OUT)/$(1)/$(2).stamp: $(if $(3),$(FLOW_OUT)/$(1)/$(3).stamp) $(if $(and $(filter ptm,$(1)),$(filter floorplan,$(2))),$(FLOW_OUT)/ptm_lane/abstract.stamp) flow-force
 	@mkdir -p $(FLOW_OUT)/$(1)
-	@hash=$$$$(cat $$(call flow_inputs_$(2),$(1)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$$$({ cat $$(call flow_inputs_$(2),$(1)); $$(call flow_settings,$(1),$(2)); echo '$$(FLOW_DONT_USE)'; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ]; then \
 	  echo "$(2) $(1): inputs unchanged"; \
 	else \

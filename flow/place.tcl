@@ -27,7 +27,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup, then hold with a margin at both corners
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring

@@ -6,6 +6,10 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Elaborate, then keep the larger units by name
 synth -run :fine
 convert_liberty_areas
+# Mark the black boxes kept, because keep_hierarchy can't cost them
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  setattr -mod -set keep_hierarchy 1 =$module
+}
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run coarse:fine {*}$synth_args
@@ -29,6 +33,14 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Drop the black boxes' parameters, which OpenROAD's netlist reader can't take
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
 
 # Report and write the netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check

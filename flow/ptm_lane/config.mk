@@ -23,14 +23,19 @@ export ABC_CLOCK_PERIOD_IN_PS = 750
 # Keep sub-units of 1,000 gates or more by name, so that reports and paths point at the RTL; small stages flatten
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
-# The lane has no enables, so clockgate is expected to find nothing here
+# Gate register words of 16 bits or more, such as the moment snapshot
 export SYNTH_CLOCK_GATE_MIN_FLOPS = 16
 
 # Floorplan
-# About 50 um tall with its pins on one long edge; cells take half the core at synthesis,
-# about 60% once scan, the clock tree and repair are in
-export FLOOR_HEIGHT_UM = 50
-export FLOOR_UTILIZATION = 0.50
+# The lane is sized from the top's outline: the top core is near-square with all cell area of
+# both levels plus the SRAMs at 48%, the lane spans it east of the west column, and two lanes
+# leave the centre band its height. At the plan's estimates this gives about 100 x 58 um.
+export FLOOR_TOP_UTILIZATION = 0.48
+export FLOOR_TOP_CELL_AREA_UM2 = 2520
+export FLOOR_SRAM_AREA_UM2 = 6320
+export FLOOR_COLUMN_UM = 76
+export FLOOR_BAND_UM = 60
+export FLOOR_MAX_UTILIZATION = 0.70
 export FLOOR_PIN_EDGE = bottom
 
 # Scan
@@ -39,8 +44,10 @@ export SCAN_CHAINS = clk_core 2
 export SCAN_SYNC_PORTS =
 
 # Placement
-# The lane is a regular pipeline without macros, so a density near the utilization spreads it evenly
-export PLACE_DENSITY = 0.60
+# The lane is a regular pipeline without macros, so a density a little above its utilization spreads it evenly
+export PLACE_DENSITY = 0.72
+# Repair the worst fifth of the failing endpoints at placement; the rest waits for the tree
+export REPAIR_TNS_PCT = 20
 # Hold inside the lane reads a few ps worse in flat timing than alone
 export HOLD_MARGIN_PS = 15
 

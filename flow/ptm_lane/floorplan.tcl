@@ -13,21 +13,29 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the outline
-# The height is fixed for the lane band of the top; the width follows from the cell area at the utilization.
+# Size the outline from the top's derivation
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set all_area [expr {2 * $cell_area + $::env(FLOOR_TOP_CELL_AREA_UM2) + $::env(FLOOR_SRAM_AREA_UM2)}]
+set top_side [expr {sqrt($all_area / $::env(FLOOR_TOP_UTILIZATION))}]
 set row_height 0.27
 set margin [expr {4 * $row_height}]
-set die_height $::env(FLOOR_HEIGHT_UM)
-set core_rows [expr {int(($die_height - 2 * $margin) / $row_height)}]
+set die_width [expr {floor(($top_side - $::env(FLOOR_COLUMN_UM)) / 0.432) * 0.432}]
+set core_rows [expr {int((($top_side - $::env(FLOOR_BAND_UM)) / 2 - 2 * $margin) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {$cell_area / ($::env(FLOOR_UTILIZATION) * $core_height)}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
-puts "lane cell area [format %.1f $cell_area] um2, outline [format %.3f $die_width] x $die_height um"
+set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {$cell_area / (($die_width - 2 * $margin) * $core_height)}]
+puts [format "lane cell area %.1f um2, top core side %.1f um, lane outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $top_side $die_width $die_height [expr {100 * $utilization}]]
+set area_file [open $::env(RESULTS_DIR)/2_floorplan_cell_area.txt w]
+puts $area_file [format %.3f $cell_area]
+close $area_file
+if {$utilization > $::env(FLOOR_MAX_UTILIZATION)} {
+  error "the lane's cells fill [format %.0f [expr {100 * $utilization}]]% of its outline"
+}
 
 # Make rows and tracks
 initialize_floorplan \

@@ -1,0 +1,62 @@
+# Elbaite-PTM top-level settings
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_OUT = $(FLOW_OUT)/ptm_lane
+SRAM_DIR = $(PLATFORM_DIR)
+
+export DESIGN_NAME = ptm
+export PLATFORM = asap7
+export VERILOG_FILES = $(filter-out $(wildcard $(PROJECT_ROOT)/rtl/ptm_lane_*.sv),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ptm_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_OUT)/ptm_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export MACRO_SLOW_LIBS = $(ADDITIONAL_LIBS) $(LANE_OUT)/ptm_lane_SS.lib
+export MACRO_FAST_LIBS = $(ADDITIONAL_LIBS) $(LANE_OUT)/ptm_lane_FF.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export CORNER = WC
+# LVT first gives the flops and the clock buffers; RVT lets ABC downsize gates off the critical path, SLVT only where the target needs it
+export ASAP7_USE_VT = LVT RVT SLVT
+# The stock full and half adder cells make slow ripple carries; leave carries to the Kogge-Stone map and ABC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# The speed script at a 750 ps target leaves the rest of the 941 ps for wires, uncertainty, derate and the flops
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 750
+# Keep units of 1,000 gates or more by name, so that placement and paths point at the RTL
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# The lane is a hardened macro, placed from its own abstract
+export SYNTH_BLACKBOXES = ptm_lane
+# Gate register words of 16 bits or more; narrower control registers keep their enable muxes,
+# which holds the number of gated branches, and so the tree's skew, down
+export SYNTH_CLOCK_GATE_MIN_FLOPS = 16
+
+# Floorplan
+# Near-square core with all cell area of both levels plus the SRAMs at 48% (the lanes at their
+# synthesized area); the lanes take the east side at the north and south edges, the west column
+# takes what is left of the width.
+export FLOOR_UTILIZATION = 0.48
+export FLOOR_LANE_AREA_FILE = $(LANE_OUT)/2_floorplan_cell_area.txt
+# Snapshot buffer channels: ingest on the west edge, and the one that S1 and S2 share
+export FLOOR_INGEST_CHANNEL_UM = 12
+export FLOOR_SHARED_CHANNEL_UM = 12
+export FLOOR_LOG_CHANNEL_UM = 12
+export FLOOR_HALO_UM = 2
+# Placement density limit over the centre band, where the deal, unwrap and fit meet both lanes
+export FLOOR_BAND_DENSITY = 60
+
+# Scan
+# Three chains on clk_core and one on clk_axil; the lanes hold chains 4 to 7
+export SCAN_CHAINS = clk_core 3 clk_axil 1
+export SCAN_SYNC_PORTS = rst_core_n rst_axil_n
+
+# Placement
+export PLACE_DENSITY = 0.55
+export REPAIR_TNS_PCT = 100
+export HOLD_MARGIN_PS = 10
+
+# Routing
+export ROUTE_SIGNAL_LAYERS = M2-M7
+export ROUTE_CLOCK_LAYERS = M4-M7
