@@ -319,9 +319,11 @@ and effective axis from the unwrap (group B) and returns ``d`` and ``s``
 
 When ``k`` returns (group D) the lane forms ``R = r + 4 k ax_n`` in 22 bits with
 LSB 2^-16 turn (``4 ax_n`` is the axis in 2^-16 turn). It accumulates
-``S0 = sum R`` and ``S1 = sum f R`` per component in 40-bit two's complement with
-saturation, restarting at ``in_first`` and copying the six sums to the snapshot
-registers after ``in_last``, when ``mom_done`` pulses.
+``S0 = sum R`` and ``S1 = sum f R`` per component in 48 bits, restarting at
+``in_first``, and after ``in_last`` copies the six sums, saturated to 40 bits,
+to the snapshot registers, when ``mom_done`` pulses. The 48-bit sums cannot
+overflow, because 512 terms of at most 2^30 stay below 2^39, so the result is the
+same as a 40-bit saturating accumulation.
 
 Unwrap
 ------
