@@ -32,6 +32,7 @@ module ptm_event_log (
   logic [7:0] issue_slot;
   logic access_telemetry;
   logic access_host;
+  logic access_any;
   logic [7:0] access_slot;
   logic [127:0] read_data;
 
@@ -94,7 +95,6 @@ module ptm_event_log (
         sram_ce <= 1'b1;
         sram_we <= 1'b1;
         sram_address <= write_pointer;
-        sram_write_data <= record_data;
         write_pointer <= write_pointer + 8'd1;
         if (write_pointer == 8'd255) begin
           wrapped <= 1'b1;
@@ -136,18 +136,30 @@ module ptm_event_log (
     if (reset) begin
       access_telemetry <= 1'b0;
       access_host <= 1'b0;
+      access_any <= 1'b0;
       telemetry_valid <= 1'b0;
       host_done <= 1'b0;
     end else begin
       access_telemetry <= issue_telemetry;
       access_host <= issue_host;
-      access_slot <= issue_slot;
+      access_any <= issue_telemetry || issue_host;
       telemetry_valid <= access_telemetry;
       host_done <= access_host;
-      if (access_telemetry || access_host) begin
-        read_data <= sram_read_data;
-        telemetry_index <= access_slot;
-      end
+    end
+  end
+
+  // record_valid alone loads the write data, so its fan-out starts at the tracker's flop
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      sram_write_data <= record_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_slot <= issue_slot;
+    if (access_any) begin
+      read_data <= sram_read_data;
+      telemetry_index <= access_slot;
     end
   end
 

@@ -44,6 +44,10 @@ module ptm_histogram (
   logic [1:0] operation;
   logic [8:0] counter;
   logic [63:0] word;
+  logic saturated;
+  logic capture_step;
+  logic modify_step;
+  logic clear_step;
   logic [31:0] old_value;
   logic [31:0] new_value;
 
@@ -85,13 +89,13 @@ module ptm_histogram (
     end
   end
 
-  // form the new counter value
-  assign old_value = counter[0] ? word[63:32] : word[31:0];
+  // form the new counter value, the addressed half sits low in the captured word
+  assign old_value = word[31:0];
 
   always_comb begin
     new_value = old_value;
     if (!from_host) begin
-      if (old_value != 32'hFFFF_FFFF) begin
+      if (!saturated) begin
         new_value = old_value + 32'd1;
       end
     end else begin
@@ -112,10 +116,16 @@ module ptm_histogram (
       host_done <= 1'b0;
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
+      capture_step <= 1'b0;
+      modify_step <= 1'b0;
+      clear_step <= 1'b0;
     end else begin
       host_done <= 1'b0;
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
+      capture_step <= 1'b0;
+      modify_step <= 1'b0;
+      clear_step <= 1'b0;
       if (host_start) begin
         host_pending <= 1'b1;
       end
@@ -125,6 +135,7 @@ module ptm_histogram (
           if (clear_pending) begin
             from_host <= 1'b0;
             sram_address <= '0;
+            clear_step <= 1'b1;
             state <= CLEAR;
           end else if (queue_count != 3'd0) begin
             from_host <= 1'b0;
@@ -140,6 +151,7 @@ module ptm_histogram (
             counter <= host_counter;
             if (host_operation == OPERATION_CLEAR) begin
               sram_address <= '0;
+              clear_step <= 1'b1;
               state <= CLEAR;
             end else begin
               sram_ce <= 1'b1;
@@ -150,23 +162,22 @@ module ptm_histogram (
         end
 
         READ: begin
+          capture_step <= 1'b1;
           state <= CAPTURE;
         end
 
         CAPTURE: begin
-          word <= sram_read_data;
+          modify_step <= 1'b1;
           state <= MODIFY;
         end
 
         MODIFY: begin
           if (from_host && operation == OPERATION_READ) begin
-            host_read_data <= old_value;
             host_done <= 1'b1;
             state <= IDLE;
           end else begin
             sram_ce <= 1'b1;
             sram_we <= 1'b1;
-            sram_write_data <= counter[0] ? {new_value, word[31:0]} : {word[63:32], new_value};
             state <= WRITE;
           end
         end
@@ -180,7 +191,7 @@ module ptm_histogram (
         CLEAR: begin
           sram_ce <= 1'b1;
           sram_we <= 1'b1;
-          sram_write_data <= '0;
+          clear_step <= 1'b1;
           if (sram_ce) begin
             sram_address <= sram_address + 8'd1;
           end
@@ -189,13 +200,28 @@ module ptm_histogram (
             sram_we <= 1'b0;
             clear_pending <= 1'b0;
             host_done <= from_host;
-            host_read_data <= '0;
             state <= IDLE;
           end
         end
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // move data under step flops, which keeps the wide enables off the state decode
+  always_ff @(posedge clk) begin
+    if (capture_step) begin
+      word <= counter[0] ? {sram_read_data[31:0], sram_read_data[63:32]} : sram_read_data;
+      saturated <= (counter[0] ? sram_read_data[63:32] : sram_read_data[31:0]) == 32'hFFFF_FFFF;
+    end
+    if (modify_step && from_host && operation == OPERATION_READ) begin
+      host_read_data <= old_value;
+    end
+    if (modify_step) begin
+      sram_write_data <= counter[0] ? {new_value, word[63:32]} : {word[63:32], new_value};
+    end else if (clear_step) begin
+      sram_write_data <= '0;
     end
   end
 

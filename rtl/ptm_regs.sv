@@ -54,8 +54,9 @@ module ptm_regs #(
   localparam logic [1:0] OPERATION_WRITE = 2'd1;
   localparam logic [1:0] OPERATION_CLEAR = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    RESULT_WAIT,
     LOG_WAIT,
     HIST_WAIT,
     DRAIN
@@ -69,6 +70,8 @@ module ptm_regs #(
   logic [15:0] time_high;
   logic [31:0] result_latch [5];
   logic [31:0] log_latch [3];
+  logic latch_result;
+  logic log_waiting;
 
   // counters
   logic [31:0] snapshot_count;
@@ -132,6 +135,23 @@ module ptm_regs #(
     return value;
   endfunction
 
+  // fill the wide latches under their own flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 5; i++) result_latch[i] <= '0;
+      for (int i = 0; i < 3; i++) log_latch[i] <= '0;
+    end else begin
+      if (latch_result) begin
+        for (int i = 0; i < 5; i++) result_latch[i] <= result_words[i + 1];
+      end
+      if (log_done && log_waiting) begin
+        log_latch[0] <= log_data[63:32];
+        log_latch[1] <= log_data[95:64];
+        log_latch[2] <= log_data[127:96];
+      end
+    end
+  end
+
   // count snapshots and stream errors
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -168,11 +188,17 @@ module ptm_regs #(
       cfg_speed_shift <= '0;
       cfg_dgd_shift <= '0;
       time_high <= '0;
-      for (int i = 0; i < 5; i++) result_latch[i] <= '0;
-      for (int i = 0; i < 3; i++) log_latch[i] <= '0;
+      latch_result <= 1'b0;
+      log_waiting <= 1'b0;
     end else begin
       log_start <= 1'b0;
       hist_start <= 1'b0;
+      latch_result <= 1'b0;
+      if (log_start) begin
+        log_waiting <= 1'b1;
+      end else if (log_done) begin
+        log_waiting <= 1'b0;
+      end
 
       case (state)
         IDLE: begin
@@ -239,18 +265,24 @@ module ptm_regs #(
                 time_high <= timestamp[47:32];
               end
               if (word == 14'h10) begin
-                for (int i = 0; i < 5; i++) result_latch[i] <= result_words[i + 1];
+                host_acknowledge <= host_acknowledge;
+                latch_result <= 1'b1;
+                state <= RESULT_WAIT;
               end
             end
           end
         end
 
+        // answer RESULT_TS_LO from the same cycle that fills the latch
+        RESULT_WAIT: begin
+          host_read_data <= result_words[0];
+          host_acknowledge <= request_sample;
+          state <= IDLE;
+        end
+
         LOG_WAIT: begin
           if (log_done) begin
             host_read_data <= log_data[31:0];
-            log_latch[0] <= log_data[63:32];
-            log_latch[1] <= log_data[95:64];
-            log_latch[2] <= log_data[127:96];
             host_acknowledge <= request_sample;
             state <= IDLE;
           end

@@ -28,6 +28,7 @@ module ptm_telemetry (
 
   typedef enum logic [1:0] {
     IDLE,
+    LOAD,
     FETCH,
     SEND
   } state_t;
@@ -38,12 +39,19 @@ module ptm_telemetry (
   logic alarm_pending;
   logic [47:0] alarm_ts;
   logic summary_pending;
+  logic [191:0] summary_copy;
   logic summary_take;
   logic alarm_take;
 
   // message being sent
   logic [63:0] beat [3];
   logic [1:0] beat_index;
+  logic load_alarm;
+  logic fetching;
+  logic loading;
+  logic [191:0] log_message;
+  logic [191:0] local_message;
+  logic sending;
   logic [1:0] beat_last;
   logic push;
   logic [63:0] push_data;
@@ -73,7 +81,7 @@ module ptm_telemetry (
       end
 
       // A summary taken in the cycle of a newer one carries the newer values,
-      // because the tracker has already replaced them, so the older one counts as dropped.
+      // because the copy is replaced at that edge, so the older one counts as dropped.
       if (summary_valid && summary_send) begin
         summary_pending <= !summary_take;
         if (summary_pending && summary_drop_count != 16'hFFFF) begin
@@ -90,33 +98,42 @@ module ptm_telemetry (
     if (reset) begin
       state <= IDLE;
       log_start <= 1'b0;
+      load_alarm <= 1'b0;
+      fetching <= 1'b0;
+      loading <= 1'b1;
+      sending <= 1'b0;
     end else begin
       log_start <= 1'b0;
+      load_alarm <= 1'b0;
       case (state)
         IDLE: begin
           beat_index <= '0;
           if (alarm_take) begin
-            beat[0] <= {4'h3, 12'h000, alarm_ts};
+            load_alarm <= 1'b1;
             beat_last <= 2'd0;
-            state <= SEND;
+            state <= LOAD;
           end else if (log_unsent_count != 9'd0) begin
             log_start <= 1'b1;
+            fetching <= 1'b1;
+            loading <= 1'b0;
+            beat_last <= 2'd2;
             state <= FETCH;
           end else if (summary_take) begin
-            beat[0] <= {4'h1, 3'h0, summary_speed_valid, 8'h00, summary_ts};
-            beat[1] <= {summary_dgd, summary_sop};
-            beat[2] <= {summary_speed, summary_pmd};
             beat_last <= 2'd2;
-            state <= SEND;
+            state <= LOAD;
           end
+        end
+
+        LOAD: begin
+          loading <= 1'b0;
+          sending <= 1'b1;
+          state <= SEND;
         end
 
         FETCH: begin
           if (log_valid) begin
-            beat[0] <= {4'h2, 4'h0, log_index, log_data[47:0]};
-            beat[1] <= log_data[63:0];
-            beat[2] <= log_data[127:64];
-            beat_last <= 2'd2;
+            fetching <= 1'b0;
+            sending <= 1'b1;
             state <= SEND;
           end
         end
@@ -125,6 +142,8 @@ module ptm_telemetry (
           if (push) begin
             beat_index <= beat_index + 2'd1;
             if (beat_index == beat_last) begin
+              sending <= 1'b0;
+              loading <= 1'b1;
               state <= IDLE;
             end
           end
@@ -135,7 +154,31 @@ module ptm_telemetry (
     end
   end
 
-  assign push = state == SEND && !skid_valid;
+  // keep the newest summary to send
+  always_ff @(posedge clk) begin
+    if (summary_valid && summary_send) begin
+      summary_copy <= {4'h1, 3'h0, summary_speed_valid, 8'h00, summary_ts,
+                       summary_dgd, summary_sop, summary_speed, summary_pmd};
+    end
+  end
+
+  // fill the message under load flags
+  // Each select is a flop of its own, to keep the 192-bit load off shared logic.
+  assign local_message = load_alarm ? {4'h3, 12'h000, alarm_ts, 128'd0} : summary_copy;
+
+  // Loading runs freely until the message starts. The three selects are
+  // separate one-hot flops, so no shared gate carries the 192-bit load.
+  assign log_message = {4'h2, 4'h0, log_index, log_data[47:0], log_data[63:0], log_data[127:64]};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      beat[k] <= ({64{fetching}} & log_message[64*(2-k) +: 64])
+               | ({64{loading}} & local_message[64*(2-k) +: 64])
+               | ({64{sending}} & beat[k]);
+    end
+  end
+
+  assign push = sending && !skid_valid;
   assign push_data = beat[beat_index];
   assign push_last = beat_index == beat_last;
 
