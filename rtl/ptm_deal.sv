@@ -84,7 +84,7 @@ module ptm_deal
       pending_bank <= snapshot_bank;
       pending_ts <= snapshot_ts;
     end
-    if (start) begin
+    if (!reading) begin
       reading_bank <= start_bank;
       reading_ts <= start_ts;
     end
@@ -112,7 +112,6 @@ module ptm_deal
   logic [6:0] data_word;
   logic [1:0] part;
   logic [6:0] part_word;
-  logic [287:0] held;
 
   always_ff @(posedge clk_core) begin
     if (logic_reset) begin
@@ -158,24 +157,27 @@ module ptm_deal
     lane1_freq <= (LANES == 2) ? {!bin_index[8], bin_index[7:1], 2'b11} : 10'd0;
   end
 
-  // hold the other bins of the word
+  // hold the word and shift the next bins down; the load select is copied per slice
+  // to limit its fanout
+  localparam int SLICES = 12;
+  localparam int SHIFT = (LANES == 2) ? 192 : 96;
+
+  (* keep *) logic [SLICES-1:0] word_select;
+  logic [383:0] staged;
+  logic [383:0] shifted;
+
+  always_ff @(posedge clk_core)
+    word_select <= {SLICES{read_enable}};
+
+  assign shifted = staged >> SHIFT;
+
   always_ff @(posedge clk_core) begin
-    if (data_valid) begin
-      lane0_bin <= read_data[95:0];
-      if (LANES == 2) begin
-        lane1_bin <= read_data[191:96];
-        held <= {96'd0, read_data[383:192]};
-      end else begin
-        lane1_bin <= '0;
-        held <= read_data[383:96];
-      end
-    end else if (part != 2'd0) begin
-      lane0_bin <= held[95:0];
-      if (LANES == 2)
-        lane1_bin <= held[191:96];
-      held <= {96'd0, held[287:96]};
-    end
+    for (int slice = 0; slice < SLICES; slice++)
+      staged[32*slice +: 32] <= word_select[slice] ? read_data[32*slice +: 32] : shifted[32*slice +: 32];
   end
+
+  assign lane0_bin = staged[95:0];
+  assign lane1_bin = (LANES == 2) ? staged[191:96] : 96'd0;
 
   // snapshot stamp follows the last bin
   always_ff @(posedge clk_core) begin

@@ -22,20 +22,20 @@ module ptm_fit #(
   // schedule, in cycles after the start
   localparam int READ_LAST = 5;
   localparam int SQUARE_A = 9;
-  localparam int PMD_X_DIVIDE = 9;
-  localparam int THETA_ROOT = 24;
-  localparam int PMD_Y_DIVIDE = 28;
-  localparam int PMD_Z_DIVIDE = 47;
-  localparam int FOLD = 51;
-  localparam int SOP_X_PRODUCT = 60;
-  localparam int SOP_X_DIVIDE = 66;
+  localparam int PMD_X_DIVIDE = 10;
+  localparam int THETA_ROOT = 26;
+  localparam int PMD_Y_DIVIDE = 29;
+  localparam int PMD_Z_DIVIDE = 48;
+  localparam int FOLD = 53;
+  localparam int SOP_X_PRODUCT = 58;
+  localparam int SOP_X_DIVIDE = 67;
   localparam int SQUARE_B = 66;
-  localparam int DGD_ROOT = 78;
-  localparam int SOP_Y_PRODUCT = 78;
-  localparam int SOP_Y_DIVIDE = 85;
-  localparam int SOP_Z_PRODUCT = 85;
-  localparam int SOP_Z_DIVIDE = 104;
-  localparam int FINISH = 125;
+  localparam int DGD_ROOT = 80;
+  localparam int SOP_Y_PRODUCT = 80;
+  localparam int SOP_Y_DIVIDE = 89;
+  localparam int SOP_Z_PRODUCT = 89;
+  localparam int SOP_Z_DIVIDE = 108;
+  localparam int FINISH = 130;
 
   localparam logic [24:0] SLOPE_DIVISOR = 25'd1398096;
 
@@ -43,18 +43,22 @@ module ptm_fit #(
   logic [1:0] done_seen;
   logic [1:0] done_needed;
   logic running;
-  logic [6:0] step;
-  logic [6:0] step_next;
+  logic starting;
+  logic finishing;
+  logic [7:0] step;
+  logic [7:0] step_next;
   logic start;
 
   assign done_needed = (LANES == 2) ? 2'b11 : 2'b01;
-  assign start = !running && ((done_seen & done_needed) == done_needed);
-  assign step_next = step + 7'd1;
+  assign start = !running && !starting && ((done_seen & done_needed) == done_needed);
+  assign step_next = step + 8'd1;
 
   always_ff @(posedge clk_core) begin
     if (logic_reset) begin
       done_seen <= '0;
+      starting <= 1'b0;
       running <= 1'b0;
+      finishing <= 1'b0;
       step <= '0;
       reading <= 1'b0;
       fit_valid <= 1'b0;
@@ -63,23 +67,25 @@ module ptm_fit #(
         done_seen <= '0;
       else
         done_seen <= done_seen | {lane1_mom_done, lane0_mom_done};
-      if (start) begin
+      starting <= start;
+      if (starting) begin
         running <= 1'b1;
         step <= '0;
         reading <= 1'b1;
       end else if (running) begin
         step <= step_next;
-        if (step == 7'(READ_LAST))
+        if (step == 8'(READ_LAST))
           reading <= 1'b0;
-        if (step == 7'(FINISH))
+        if (finishing)
           running <= 1'b0;
       end else if (lane0_mom_done)
         reading <= 1'b1;
-      fit_valid <= running && step == 7'(FINISH);
+      finishing <= running && step_next == 8'(FINISH);
+      fit_valid <= finishing;
     end
   end
 
-  assign busy = running || (done_seen != 2'b00);
+  assign busy = running || starting || (done_seen != 2'b00);
 
   // decode the schedule a cycle ahead
   logic multiply_load;
@@ -87,8 +93,8 @@ module ptm_fit #(
   logic multiply_accumulate;
   logic multiply_by_g;
   logic [2:0] multiply_chunks;
-  logic divide_load;
-  logic [2:0] divide_target_next;
+  logic divide_prepare;
+  logic [2:0] divide_target_early;
   logic root_load;
   logic root_for_theta;
   logic fold;
@@ -100,32 +106,32 @@ module ptm_fit #(
     multiply_chunks <= 3'd3;
     multiply_source <= 3'd0;
     case (step_next)
-      7'(SQUARE_A): multiply_chunks <= 3'd4;
-      7'(SQUARE_A + 4): begin
+      8'(SQUARE_A): multiply_chunks <= 3'd4;
+      8'(SQUARE_A + 4): begin
         multiply_source <= 3'd1;
         multiply_chunks <= 3'd4;
         multiply_accumulate <= 1'b1;
       end
-      7'(SQUARE_A + 8): begin
+      8'(SQUARE_A + 8): begin
         multiply_source <= 3'd2;
         multiply_chunks <= 3'd4;
         multiply_accumulate <= 1'b1;
       end
-      7'(SOP_X_PRODUCT): multiply_by_g <= 1'b1;
-      7'(SOP_Y_PRODUCT): begin
+      8'(SOP_X_PRODUCT): multiply_by_g <= 1'b1;
+      8'(SOP_Y_PRODUCT): begin
         multiply_source <= 3'd1;
         multiply_by_g <= 1'b1;
       end
-      7'(SOP_Z_PRODUCT): begin
+      8'(SOP_Z_PRODUCT): begin
         multiply_source <= 3'd2;
         multiply_by_g <= 1'b1;
       end
-      7'(SQUARE_B): multiply_source <= 3'd3;
-      7'(SQUARE_B + 3): begin
+      8'(SQUARE_B): multiply_source <= 3'd3;
+      8'(SQUARE_B + 3): begin
         multiply_source <= 3'd4;
         multiply_accumulate <= 1'b1;
       end
-      7'(SQUARE_B + 6): begin
+      8'(SQUARE_B + 6): begin
         multiply_source <= 3'd5;
         multiply_accumulate <= 1'b1;
       end
@@ -134,21 +140,21 @@ module ptm_fit #(
     if (!running)
       multiply_load <= 1'b0;
 
-    divide_load <= running;
-    divide_target_next <= 3'd0;
-    case (step_next)
-      7'(PMD_X_DIVIDE): divide_target_next <= 3'd3;
-      7'(PMD_Y_DIVIDE): divide_target_next <= 3'd4;
-      7'(PMD_Z_DIVIDE): divide_target_next <= 3'd5;
-      7'(SOP_X_DIVIDE): divide_target_next <= 3'd0;
-      7'(SOP_Y_DIVIDE): divide_target_next <= 3'd1;
-      7'(SOP_Z_DIVIDE): divide_target_next <= 3'd2;
-      default: divide_load <= 1'b0;
+    divide_prepare <= running;
+    divide_target_early <= 3'd0;
+    case (step_next + 8'd1)
+      8'(PMD_X_DIVIDE): divide_target_early <= 3'd3;
+      8'(PMD_Y_DIVIDE): divide_target_early <= 3'd4;
+      8'(PMD_Z_DIVIDE): divide_target_early <= 3'd5;
+      8'(SOP_X_DIVIDE): divide_target_early <= 3'd0;
+      8'(SOP_Y_DIVIDE): divide_target_early <= 3'd1;
+      8'(SOP_Z_DIVIDE): divide_target_early <= 3'd2;
+      default: divide_prepare <= 1'b0;
     endcase
 
-    root_load <= running && (step_next == 7'(THETA_ROOT) || step_next == 7'(DGD_ROOT));
-    root_for_theta <= step_next == 7'(THETA_ROOT);
-    fold <= running && step_next == 7'(FOLD);
+    root_load <= running && (step_next == 8'(THETA_ROOT) || step_next == 8'(DGD_ROOT));
+    root_for_theta <= step_next == 8'(THETA_ROOT);
+    fold <= running && step_next == 8'(FOLD);
   end
 
   // read the lanes' moments, one a cycle
@@ -156,11 +162,11 @@ module ptm_fit #(
   logic [5:0] read_valid;
 
   always_ff @(posedge clk_core) begin
-    if (start)
+    if (starting)
       mom_sel <= 3'd0;
-    else if (running && step < 7'(READ_LAST))
+    else if (running && step < 8'(READ_LAST))
       mom_sel <= mom_sel + 3'd1;
-    read_valid <= {read_valid[4:0], running && step <= 7'(READ_LAST)};
+    read_valid <= {read_valid[4:0], running && step <= 8'(READ_LAST)};
     read_index[0] <= mom_sel;
     for (int stage = 1; stage < 6; stage++)
       read_index[stage] <= read_index[stage-1];
@@ -228,19 +234,21 @@ module ptm_fit #(
   logic [15:0] pmd_magnitude [3];
   logic [24:0] theta;
 
-  // multiplier, six bits of y a cycle, partial product registered
+  // multiplier, six bits of y a cycle, raw partial product registered
   logic [23:0] multiply_x;
   logic [23:0] multiply_y;
   logic [2:0] multiply_count;
   logic [1:0] multiply_position;
+  logic multiply_active;
   logic multiply_fresh;
-  logic [47:0] partial;
+  logic [29:0] partial;
+  logic [1:0] partial_position;
+  logic partial_first;
   logic partial_fresh;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
-  logic product_carry;
-  logic [24:0] low_sum;
+  logic [47:0] partial_shifted;
   logic [47:0] product;
+  logic [1:0] product_carry;
+  logic [16:0] block_sum [3];
   logic [23:0] source_value;
 
   always_comb begin
@@ -255,12 +263,16 @@ module ptm_fit #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (logic_reset)
+    if (logic_reset) begin
       multiply_count <= '0;
-    else if (multiply_load)
+      multiply_active <= 1'b0;
+    end else if (multiply_load) begin
       multiply_count <= multiply_chunks;
-    else if (multiply_count != 3'd0)
+      multiply_active <= 1'b1;
+    end else if (multiply_active) begin
       multiply_count <= multiply_count - 3'd1;
+      multiply_active <= multiply_count != 3'd1;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -274,42 +286,61 @@ module ptm_fit #(
       multiply_position <= multiply_position + 2'd1;
       multiply_fresh <= 1'b0;
     end
-    if (multiply_count != 3'd0)
-      partial <= 48'(multiply_x * multiply_y[5:0]) << (6 * multiply_position);
-    else
-      partial <= '0;
-    partial_fresh <= multiply_count != 3'd0 && multiply_fresh;
+    partial <= multiply_active ? multiply_x * multiply_y[5:0] : 30'd0;
+    partial_position <= multiply_position;
+    partial_first <= multiply_active && multiply_fresh;
+    partial_shifted <= 48'(partial) << (6 * partial_position);
+    partial_fresh <= partial_first;
   end
 
-  // accumulate in two halves, the carry entering the high half a cycle later
-  assign low_sum = (partial_fresh ? 25'd0 : 25'(product_low)) + 25'(partial[23:0]);
-  assign product = {product_high, product_low};
+  // accumulate in three 16-bit blocks, each carry entering the next block a cycle later
+
+  always_comb begin
+    for (int block = 0; block < 3; block++) begin
+      if (partial_fresh)
+        block_sum[block] = 17'(partial_shifted[16*block +: 16]);
+      else
+        block_sum[block] = 17'(product[16*block +: 16]) + 17'(partial_shifted[16*block +: 16])
+                         + 17'((block == 0) ? 1'b0 : product_carry[(block == 0) ? 0 : block - 1]);
+    end
+  end
 
   always_ff @(posedge clk_core) begin
-    product_low <= low_sum[23:0];
-    product_carry <= low_sum[24];
-    product_high <= (partial_fresh ? 24'd0 : product_high + 24'(product_carry)) + partial[47:24];
+    for (int block = 0; block < 3; block++)
+      product[16*block +: 16] <= block_sum[block][15:0];
+    product_carry <= {block_sum[1][16], block_sum[0][16]};
   end
 
-  // square root, one bit a cycle plus a rounding bit
+  // square root, non-restoring, one bit a cycle plus a rounding bit
   logic [4:0] root_count;
+  logic root_iterate;
+  logic root_final;
   logic root_target_theta;
   logic [47:0] radicand;
-  logic [26:0] root_remainder;
+  logic signed [29:0] root_remainder;
   logic [25:0] root;
-  logic [28:0] root_shifted;
-  logic [28:0] root_difference;
+  logic [29:0] root_operand;
+  logic signed [29:0] root_next;
 
-  assign root_shifted = {root_remainder, radicand[47:46]};
-  assign root_difference = root_shifted - 29'({root, 2'b01});
+  // a negative remainder adds 4q + 3, otherwise 4q + 1 is subtracted
+  assign root_operand = root_remainder[29] ? 30'({root, 2'b11}) : ~30'({root, 2'b01});
+  assign root_next = {root_remainder[27:0], radicand[47:46]} + root_operand + 30'(!root_remainder[29]);
 
   always_ff @(posedge clk_core) begin
-    if (logic_reset)
+    if (logic_reset) begin
       root_count <= '0;
-    else if (root_load)
-      root_count <= root_for_theta ? 5'd26 : 5'd18;
-    else if (root_count != 5'd0)
-      root_count <= root_count - 5'd1;
+      root_iterate <= 1'b0;
+      root_final <= 1'b0;
+    end else if (root_load) begin
+      root_count <= root_for_theta ? 5'd25 : 5'd17;
+      root_iterate <= 1'b1;
+      root_final <= 1'b0;
+    end else begin
+      if (root_iterate)
+        root_count <= root_count - 5'd1;
+      root_iterate <= root_iterate && root_count != 5'd1;
+      root_final <= root_iterate && root_count == 5'd1;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -318,11 +349,12 @@ module ptm_fit #(
       root_remainder <= '0;
       root <= '0;
       root_target_theta <= root_for_theta;
-    end else if (root_count > 5'd1) begin
+    end else begin
       radicand <= radicand << 2;
-      root_remainder <= root_difference[28] ? root_shifted[26:0] : root_difference[26:0];
-      root <= {root[24:0], !root_difference[28]};
-    end else if (root_count == 5'd1) begin
+      root_remainder <= root_next;
+      root <= {root[24:0], !root_next[29]};
+    end
+    if (root_final) begin
       if (root_target_theta)
         theta <= 25'((root >> 1) + 26'(root[0]));
       else
@@ -350,6 +382,8 @@ module ptm_fit #(
   logic [2:0] divide_target;
   logic [26:0] divide_shifted;
   logic [26:0] divide_difference;
+  logic divide_iterate;
+  logic round_now;
   logic [40:0] numerator;
   logic [17:0] quotient_rounded;
   logic finish_negative;
@@ -361,18 +395,49 @@ module ptm_fit #(
   logic signed [15:0] sop [3];
   logic signed [15:0] pmd [3];
 
-  assign numerator = (divide_target_next >= 3'd3) ? 41'(slope_magnitude[2'(divide_target_next - 3'd3)])
-                                                  : 41'(product);
-  assign divide_shifted = {divide_partial, divide_low[16]};
-  assign divide_difference = divide_shifted - 27'(divisor);
+  // prepare the operands a cycle before the load
+  logic divide_load;
+  logic [2:0] divide_target_next;
+  logic [24:0] divisor_next;
+  logic negative_next;
+  logic zero_next;
 
   always_ff @(posedge clk_core) begin
-    if (logic_reset)
+    divide_load <= divide_prepare;
+    divide_target_next <= divide_target_early;
+    if (divide_target_early >= 3'd3) begin
+      numerator <= 41'(slope_magnitude[2'(divide_target_early - 3'd3)]);
+      divisor_next <= SLOPE_DIVISOR;
+      negative_next <= slope_negative[2'(divide_target_early - 3'd3)];
+      zero_next <= 1'b0;
+    end else begin
+      numerator <= 41'(product);
+      divisor_next <= theta;
+      negative_next <= intercept_negative[2'(divide_target_early)] ^ g_negative;
+      zero_next <= theta_zero;
+    end
+  end
+  assign divide_shifted = {divide_partial, divide_low[16]};
+  // a negative partial remainder adds the divisor back, otherwise subtracts it
+  assign divide_difference = divide_shifted
+                           + (divide_partial[25] ? 27'(divisor) : ~27'(divisor))
+                           + 27'(!divide_partial[25]);
+
+  always_ff @(posedge clk_core) begin
+    if (logic_reset) begin
       divide_count <= '0;
-    else if (divide_load)
-      divide_count <= 5'd20;
-    else if (divide_count != 5'd0)
-      divide_count <= divide_count - 5'd1;
+      divide_iterate <= 1'b0;
+      round_now <= 1'b0;
+    end else if (divide_load) begin
+      divide_count <= 5'd18;
+      divide_iterate <= 1'b1;
+      round_now <= 1'b0;
+    end else begin
+      if (divide_iterate)
+        divide_count <= divide_count - 5'd1;
+      divide_iterate <= divide_iterate && divide_count != 5'd1;
+      round_now <= divide_iterate && divide_count == 5'd1;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -381,17 +446,11 @@ module ptm_fit #(
       divide_low <= numerator[16:0];
       quotient <= '0;
       divide_target <= divide_target_next;
-      if (divide_target_next >= 3'd3) begin
-        divisor <= SLOPE_DIVISOR;
-        divide_negative <= slope_negative[2'(divide_target_next - 3'd3)];
-        divide_zero <= 1'b0;
-      end else begin
-        divisor <= theta;
-        divide_negative <= intercept_negative[2'(divide_target_next)] ^ g_negative;
-        divide_zero <= theta_zero;
-      end
-    end else if (divide_count > 5'd2) begin
-      divide_partial <= divide_difference[26] ? divide_shifted[25:0] : divide_difference[25:0];
+      divisor <= divisor_next;
+      divide_negative <= negative_next;
+      divide_zero <= zero_next;
+    end else begin
+      divide_partial <= divide_difference[25:0];
       divide_low <= divide_low << 1;
       quotient <= {quotient[16:0], !divide_difference[26]};
     end
@@ -401,8 +460,8 @@ module ptm_fit #(
   logic finish_now;
 
   always_ff @(posedge clk_core) begin
-    finish_now <= divide_count == 5'd2;
-    if (divide_count == 5'd2) begin
+    finish_now <= round_now;
+    if (round_now) begin
       quotient_rounded <= 18'(quotient[17:1])
                         + 18'(quotient[0] && (divide_partial != 26'd0 || quotient[1]));
       finish_overflow <= quotient[17];
@@ -412,26 +471,39 @@ module ptm_fit #(
     end
   end
 
-  // saturate and apply the sign
+  // saturate, then apply the sign a cycle later
+  logic store_now;
+  logic store_negative;
+  logic [2:0] store_target;
+  logic [15:0] store_magnitude;
+
   assign divide_limit = finish_negative ? 16'd32768 : 16'd32767;
   assign divide_magnitude = finish_zero ? 16'd0 :
                             (finish_overflow || quotient_rounded > 18'(divide_limit)) ? divide_limit :
                             quotient_rounded[15:0];
 
   always_ff @(posedge clk_core) begin
-    if (finish_now) begin
-      if (finish_target >= 3'd3) begin
-        pmd[2'(finish_target - 3'd3)] <= finish_negative ? -divide_magnitude : divide_magnitude;
-        pmd_magnitude[2'(finish_target - 3'd3)] <= divide_magnitude;
+    store_now <= finish_now;
+    store_negative <= finish_negative;
+    store_target <= finish_target;
+    store_magnitude <= divide_magnitude;
+    if (store_now) begin
+      if (store_target >= 3'd3) begin
+        pmd[2'(store_target - 3'd3)] <= store_negative ? -store_magnitude : store_magnitude;
+        pmd_magnitude[2'(store_target - 3'd3)] <= store_magnitude;
       end else
-        sop[2'(finish_target)] <= finish_negative ? -divide_magnitude : divide_magnitude;
+        sop[2'(store_target)] <= store_negative ? -store_magnitude : store_magnitude;
     end
   end
 
   // results
+  logic [47:0] snapshot_ts;
+
   always_ff @(posedge clk_core) begin
-    if (start)
-      fit_ts <= dealt_ts;
+    if (lane0_mom_done)
+      snapshot_ts <= dealt_ts;
+    if (finishing)
+      fit_ts <= snapshot_ts;
   end
 
   assign fit_sop = {sop[2], sop[1], sop[0]};
