@@ -1,15 +1,8 @@
 // Elbaite-PTM shared constants
 package ptm_pkg;
 
-  // stream and timestamp
-  localparam int BEATS_PER_SNAPSHOT = 128;
-  localparam int BINS_PER_SNAPSHOT = 512;
-  localparam int FIRST_READY_TS = 2;
-
-  // lane pipeline
-  localparam int LANE_LATENCY = 60;
-  localparam int LANE_AXIS_RETURN = 1;
-  localparam int LANE_TERMS_DEPTH = 3;
+  // lane pipeline, from a lane's first input register to its mom_done
+  localparam int LANE_LATENCY = 104;
   localparam int LANE_K_RETURN = 2;
 
   // register map
