@@ -38,7 +38,7 @@ module ptm_tb;
   localparam int MAX_LINES = 512;
   localparam int MAX_SNAPSHOTS = 2048;
   localparam int AXI_TIMEOUT = 4000;
-  localparam int ERROR_LIMIT = 25;
+  localparam int ERROR_LIMIT = 40;
 
   // transfer outcomes
   localparam int DONE = 0;
@@ -435,12 +435,14 @@ module ptm_tb;
     if (message_position > 2) error("telemetry message runs past three beats");
     else message_beats[message_position] = tlm_tdata;
     if (telemetry_compare && message_type != 0) begin
-      int index = received_beats[message_type];
+      int index;
+      index = received_beats[message_type];
       if (index >= expected_count[message_type]) begin
         error($sformatf("unexpected telemetry beat of type %0d: %0h (expected %0d such beats)",
                         message_type, beat, expected_count[message_type]));
       end else begin
-        logic [64:0] want = shift_beat(message_type, index, expected_beats[message_type][index]);
+        logic [64:0] want;
+        want = shift_beat(message_type, index, expected_beats[message_type][index]);
         if (beat !== want)
           error($sformatf("telemetry type %0d beat %0d mismatch: expected %017h, got %017h",
                           message_type, index, want, beat));
@@ -1005,8 +1007,10 @@ module ptm_tb;
     // with telemetry always ready, each alarm message follows its rise
     if (tready_mode == 0 && alarm_rises == expected_messages[3]) begin
       for (int index = 0; index < alarm_rises && index < MAX_TELEMETRY; index++) begin
-        logic [64:0] beat = shift_beat(3, index, expected_beats[3][index]);
-        longint opened = longint'(beat[47:0]) - FIRST_READY_TS + anchor_cycle;
+        logic [64:0] beat;
+        longint opened;
+        beat = shift_beat(3, index, expected_beats[3][index]);
+        opened = longint'(beat[47:0]) - FIRST_READY_TS + anchor_cycle;
         if (alarm_rise_cycle[index] <= opened || alarm_rise_cycle[index] > opened + 2048)
           error($sformatf("alarm %0d rose %0d cycles after its snapshot, expected within 1 to 2048",
                           index, alarm_rise_cycle[index] - opened));
@@ -1026,8 +1030,10 @@ module ptm_tb;
     result_ts = shifted(result_ts);
     note($sformatf("checking %0d register reads", read_count));
     for (int index = 0; index < read_count; index++) begin
-      logic [15:0] address = read_lines[index][47:32];
-      logic [31:0] want = read_lines[index][31:0];
+      logic [15:0] address;
+      logic [31:0] want;
+      address = read_lines[index][47:32];
+      want = read_lines[index][31:0];
       if (address == ADDR_RESULT_TS_LO) want = result_ts[31:0];
       if (address == ADDR_RESULT_TS_HI) want[15:0] = result_ts[47:32];
       read_expect(address, want, OKAY, "final register");
@@ -1051,7 +1057,8 @@ module ptm_tb;
     int checked = 0;
     for (int slot = 0; slot < 256; slot++) begin
       if (log_lines[slot][131:128] == 4'd1) begin
-        logic [127:0] record = log_lines[slot][127:0];
+        logic [127:0] record;
+        record = log_lines[slot][127:0];
         record[47:0] = shifted(record[47:0]);
         for (int word = 0; word < 4; word++)
           read_expect(ADDR_LOG + 16'(16 * slot + 4 * word), record[32 * word +: 32], OKAY,
@@ -1165,6 +1172,12 @@ module ptm_tb;
     add_step(STEP_READ, ADDR_HIST + 16'(4 * 511), 32'hFFFF_FFFF, 4'h0, OKAY);
     add_step(STEP_READ, ADDR_HIST + 16'(4 * 256), 32'h1, 4'h0, OKAY);
 
+    // other registers leave the counters alone
+    add_step(STEP_WRITE, ADDR_HIST_CFG, 32'h0F0F, 4'hF, OKAY);
+    add_step(STEP_WRITE, ADDR_CTRL, 32'h1, 4'hF, OKAY);
+    add_step(STEP_READ, ADDR_HIST + 16'd8, 32'h5566_7788, 4'h0, OKAY);
+    add_step(STEP_READ, ADDR_HIST + 16'(4 * 511), 32'hFFFF_FFFF, 4'h0, OKAY);
+
     // clears need bit 0 and its strobe
     add_step(STEP_WRITE, ADDR_HIST_CLEAR, 32'h0, 4'hF, OKAY);
     add_step(STEP_READ, ADDR_HIST + 16'd8, 32'h5566_7788, 4'h0, OKAY);
@@ -1187,7 +1200,8 @@ module ptm_tb;
 
   task automatic run_script(input int first, input int last);
     for (int index = first; index < last; index++) begin
-      logic [55:0] step = script[index];
+      logic [55:0] step;
+      step = script[index];
       if (step[55:54] == STEP_WRITE) write_expect(step[53:38], step[37:6], step[5:2], step[1:0]);
       else read_expect(step[53:38], step[37:6], step[1:0], $sformatf("register step %0d", index));
     end
@@ -1258,7 +1272,6 @@ module ptm_tb;
   int probe_outcome = -1;
   int source_snapshot = 0;
   int host_snapshots = 0;
-  int previous_dgd = -1;
   bit outcome_seen [3][2];
 
   function automatic int watched_counter(input int index);
@@ -1296,11 +1309,8 @@ module ptm_tb;
     int speed_bin;
     int dgd_bin;
     int ends_before = snapshot_ends;
-    int summaries_before = summaries_seen;
     longint last;
     longint limit;
-    bit speed_valid;
-    int dgd;
     old_counts = counter_now;
 
     // one snapshot on the next write slots
@@ -1328,28 +1338,21 @@ module ptm_tb;
       error($sformatf("collision probe %0d at delay %0d: status %0d response %0d", kind, delay, status, response));
 
     // wait until the tracker has surely finished with the snapshot
-    limit = cycle + 4000;
-    while (summaries_seen == summaries_before && cycle < limit) @(negedge clk_core);
-    if (summaries_seen == summaries_before) begin
-      error("no summary for a host probe snapshot");
-      return;
-    end
-    repeat (400) @(negedge clk_core);
+    while (cycle < last + 1400) @(negedge clk_core);
     read_watched();
     new_counts = watched_values;
     probe_outcome = -1;
 
-    // expected counters for the probe landing before (early) or after (late) the update
-    speed_valid = summary_beats[summaries_before][0][52];
-    dgd = int'(summary_beats[summaries_before][1][63:48]);
-    speed_bin = speed_valid ? int'(summary_beats[summaries_before][2][63:48] >> 15) : -1;
-    dgd_bin = -1;
-    if (speed_valid && previous_dgd >= 0) dgd_bin = 256 + ((dgd > previous_dgd ? dgd - previous_dgd : previous_dgd - dgd) >> 15);
-    previous_dgd = dgd;
+    // every snapshot here has a predecessor, and with both shifts at 15 its updates land on counters 0 and 256
+    speed_bin = 0;
+    dgd_bin = 256;
     for (int index = 0; index < 4; index++) begin
-      int counter = watched_counter(index);
-      bit updated = counter == speed_bin || counter == dgd_bin;
-      logic [31:0] base = old_counts[index];
+      int counter;
+      bit updated;
+      logic [31:0] base;
+      counter = watched_counter(index);
+      updated = counter == speed_bin || counter == dgd_bin;
+      base = old_counts[index];
       case (kind)
         PROBE_WRITE, PROBE_SATURATE: begin
           if (counter == 0) begin
@@ -1371,8 +1374,10 @@ module ptm_tb;
       endcase
     end
     if (kind == PROBE_READ) begin
-      logic [31:0] read_early = old_counts[0];
-      logic [31:0] read_late = speed_bin == 0 ? plus_one(old_counts[0]) : old_counts[0];
+      logic [31:0] read_early;
+      logic [31:0] read_late;
+      read_early = old_counts[0];
+      read_late = speed_bin == 0 ? plus_one(old_counts[0]) : old_counts[0];
       if (data !== read_early && data !== read_late)
         error($sformatf("host read colliding with an update: expected 0x%08h or 0x%08h, got 0x%08h",
                         read_early, read_late, data));
@@ -1382,14 +1387,11 @@ module ptm_tb;
       end
     end
 
-    // the speed bin and the DGD bin may be unknown for the first probe, so accept either counter of a pair
     for (int index = 0; index < 4; index++) begin
-      int counter = watched_counter(index);
-      bit legal = new_counts[index] === early[index] || new_counts[index] === late[index];
-      if (dgd_bin < 0 && counter >= 256 && kind != PROBE_CLEAR)
-        legal = legal || new_counts[index] === plus_one(old_counts[index]);
-      if (dgd_bin < 0 && counter >= 256 && kind == PROBE_CLEAR)
-        legal = new_counts[index] === 32'h0 || new_counts[index] === 32'h1;
+      int counter;
+      bit legal;
+      counter = watched_counter(index);
+      legal = new_counts[index] === early[index] || new_counts[index] === late[index];
       if (!legal)
         error($sformatf("histogram counter %0d after probe %0d at delay %0d: expected 0x%08h (probe first) or 0x%08h (update first), got 0x%08h",
                         counter, kind, delay, early[index], late[index], new_counts[index]));
@@ -1410,15 +1412,16 @@ module ptm_tb;
   task automatic host_collisions();
     int early_limit;
     int late_limit;
-    int stage;
+    int phase;
+    int step;
     int delay;
     int kind;
     logic [31:0] value;
     logic [3:0] strobe;
-    // collisions: each probe rides on one more snapshot with summaries on, counters 0 and 256 take the updates
+    // collisions: each probe rides on one more snapshot of the case
     note("histogram collision sweep");
     telemetry_compare = 1'b0;
-    write_register(ADDR_CTRL, 32'h3);
+    write_register(ADDR_CTRL, 32'h1);
     write_register(ADDR_HIST_CFG, 32'h0F0F);
     read_watched();
     counter_now = watched_values;
@@ -1427,56 +1430,65 @@ module ptm_tb;
       outcome_seen[kind][1] = 1'b0;
     end
 
-    // stages: learn, write early, write late, bisect, write sweep, clear sweep, read sweep, two saturations
-    early_limit = 0;
-    late_limit = 800;
-    stage = 0;
+    // phases: one plain snapshot, then for writes, clears and reads a bisection of the delay at which the
+    // update overtakes the probe and a sweep of every clk_axil cycle around it, then two saturations
+    phase = 0;
+    step = 0;
     delay = 0;
-    while (stage < 9) begin
-      kind = PROBE_WRITE;
+    while (phase < 6) begin
       rng_host = xorshift(rng_host);
       value = {4'h5, rng_host[27:0]};
-      strobe = (host_snapshots % 3 == 0) ? 4'b1111 : ((host_snapshots % 3 == 1) ? 4'b0011 : 4'b1100);
-      case (stage)
+      strobe = 4'hF;
+      case (phase)
         0: kind = PROBE_NONE;
-        1: delay = early_limit;
-        2: delay = late_limit;
-        3: delay = ((early_limit + late_limit) / 2) & ~1;
-        4, 5, 6: kind = stage == 4 ? PROBE_WRITE : (stage == 5 ? PROBE_CLEAR : PROBE_READ);
+        1: kind = PROBE_WRITE;
+        2: kind = PROBE_CLEAR;
+        3: kind = PROBE_READ;
         default: begin
           kind = PROBE_SATURATE;
+          value = phase == 4 ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
+        end
+      endcase
+      if (phase >= 1 && phase <= 3) begin
+        if (step == 0) begin
+          early_limit = 0;
+          late_limit = 1000;
           delay = 0;
-          value = stage == 7 ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
-          strobe = 4'hF;
         end
-      endcase
+        if (step == 1) delay = late_limit;
+        if (step == 2) delay = ((early_limit + late_limit) / 2) & ~1;
+        if (step == 3 && host_snapshots % 2 == 1) strobe = 4'b0011;
+      end else begin
+        delay = 0;
+      end
       host_probe(kind, delay < 0 ? 0 : delay, value, strobe);
-      if (kind == PROBE_WRITE && stage <= 3 && probe_outcome < 0)
-        error($sformatf("write probe at delay %0d met no update of counter 0", delay));
-      case (stage)
-        1: if (probe_outcome == 1) error("a host write right after the last beat lost against the update");
-        2: if (probe_outcome == 0) error("a host write 800 cycles after the last beat came before the update");
-        3: begin
-          if (probe_outcome == 1) late_limit = delay;
-          else early_limit = delay;
-        end
-        7: if (counter_now[0] !== 32'hFFFF_FFFF)
-          error($sformatf("counter 0 mismatch: expected saturation at 0xFFFFFFFF, got 0x%08h", counter_now[0]));
-        default: ;
-      endcase
 
-      // next stage and delay
-      if (stage == 0 || stage == 1 || stage == 7 || stage == 8) stage++;
-      else if (stage == 2) stage = 3;
-      else if (stage == 3 && late_limit - early_limit <= 2) begin
-        note($sformatf("updates overtake host writes issued %0d to %0d cycles after the last beat", early_limit, late_limit));
-        stage = 4;
-        delay = early_limit - 8;
-      end else if (stage >= 4 && stage <= 6) begin
+      // judge the step and choose the next
+      if (phase >= 1 && phase <= 3 && step <= 2 && probe_outcome < 0)
+        error($sformatf("probe %0d at delay %0d met no update of counter 0", kind, delay));
+      if (phase == 0 || phase >= 4) begin
+        if (phase == 4 && counter_now[0] !== 32'hFFFF_FFFF)
+          error($sformatf("counter 0 mismatch: expected saturation at 0xFFFFFFFF, got 0x%08h", counter_now[0]));
+        phase++;
+      end else if (step == 0) begin
+        if (probe_outcome == 1) error($sformatf("probe %0d right after the last beat came after the update", kind));
+        step = 1;
+      end else if (step == 1) begin
+        if (probe_outcome == 0) error($sformatf("probe %0d 1000 cycles after the last beat came before the update", kind));
+        step = 2;
+      end else if (step == 2) begin
+        if (probe_outcome == 1) late_limit = delay;
+        else early_limit = delay;
+        if (late_limit - early_limit <= 2) begin
+          note($sformatf("updates overtake probe %0d issued %0d to %0d cycles after the last beat", kind, early_limit, late_limit));
+          step = 3;
+          delay = early_limit - 8;
+        end
+      end else begin
         delay += 2;
-        if (delay > late_limit + (stage == 4 ? 8 : 12)) begin
-          stage++;
-          delay = early_limit - 12;
+        if (delay > late_limit + 8) begin
+          phase++;
+          step = 0;
         end
       end
     end
@@ -1494,6 +1506,7 @@ module ptm_tb;
   // reset runs
 
   logic [31:0] rng_reset = 32'h5EED_0001;
+  int sweep_tally [4] = '{0, 0, 0, 0};
   bit host_traffic_on = 1'b0;
   bit host_traffic_busy = 1'b0;
   bit host_config_writes = 1'b1;
@@ -1504,6 +1517,8 @@ module ptm_tb;
   logic [31:0] threshold_value = 32'hFFFF;
   logic [31:0] threshold_alternative = 32'hFFFF;
   bit threshold_uncertain = 1'b0;
+  logic [31:0] threshold_after_reset = 0;
+  bit threshold_after_reset_valid = 1'b0;
   logic [31:0] snap_count_seen = 0;
 
   function automatic int draw(input int range);
@@ -1517,8 +1532,9 @@ module ptm_tb;
     read_expect(ADDR_ID, ID_VALUE, OKAY, {"first access after ", what});
     read_register(ADDR_THRESHOLD, data);
     if (core_was_reset) begin
-      threshold_value = 32'hFFFF;
+      threshold_value = threshold_after_reset_valid ? threshold_after_reset : 32'hFFFF;
       threshold_uncertain = 1'b0;
+      threshold_after_reset_valid = 1'b0;
     end
     if (data !== threshold_value && !(threshold_uncertain && data === threshold_alternative))
       error($sformatf("THRESHOLD after %s mismatch: expected 0x%08h%s, got 0x%08h", what, threshold_value,
@@ -1530,111 +1546,121 @@ module ptm_tb;
   // random host traffic while the stream runs and resets fall
   task automatic host_traffic();
     logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] address;
     logic [1:0] response;
     int status;
     int core_seen = core_resets;
     int axil_seen = axil_resets;
     int choice;
-    bit overlapped;
+    bit is_read;
+    bit core_overlap;
+    bit axil_overlap;
+    bit clean;
     host_traffic_busy = 1'b1;
     while (host_traffic_on) begin
       if (core_resets != core_seen || axil_resets != axil_seen) begin
-        bit core_was_reset = core_resets != core_seen;
+        bit core_was_reset;
+        core_was_reset = core_resets != core_seen;
         while (reset_busy) @(negedge clk_core);
         core_seen = core_resets;
         axil_seen = axil_resets;
         after_reset_reads(core_was_reset, core_was_reset ? "a core reset" : "a host-port reset");
-        if (core_was_reset) begin
-          spare_value = 0;
-          spare_uncertain = 1'b0;
-        end
         continue;
       end
+
+      // pick an access
       choice = draw(10);
+      is_read = 1'b1;
+      value = 0;
       case (choice)
-        0, 1: read_expect(ADDR_ID, ID_VALUE, OKAY, "ID in traffic");
-        2: begin
-          axil_read(ADDR_THRESHOLD, data, response, status);
-          overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-          if (!overlapped && status == DONE) begin
-            if (response !== OKAY || (data !== threshold_value && !(threshold_uncertain && data === threshold_alternative)))
-              error($sformatf("THRESHOLD in traffic mismatch: expected 0x%08h, got 0x%08h (response %0d)",
-                              threshold_value, data, response));
-            threshold_value = data;
-            threshold_uncertain = 1'b0;
-          end
-        end
+        0, 1: address = ADDR_ID;
+        2: address = ADDR_THRESHOLD;
         3: begin
-          if (host_config_writes) begin
-            logic [31:0] value = 32'(20 + draw(200));
-            axil_write(ADDR_THRESHOLD, value, 4'hF, response, status);
-            overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-            if (status == DONE && response == OKAY && !overlapped) begin
-              threshold_value = value;
-              threshold_uncertain = 1'b0;
-            end else begin
-              threshold_alternative = value;
-              threshold_uncertain = 1'b1;
-            end
-          end else begin
-            read_register(ADDR_STATUS, data);
-          end
+          address = host_config_writes ? ADDR_THRESHOLD : ADDR_STATUS;
+          is_read = !host_config_writes;
+          value = 32'(20 + draw(200));
         end
         4: begin
-          if (host_config_writes) write_register(ADDR_WINDOW, 32'(1 + draw(8)));
-          else read_register(ADDR_WINDOW, data);
+          address = ADDR_WINDOW;
+          is_read = !host_config_writes;
+          value = 32'(1 + draw(8));
         end
-        5: begin
-          axil_read(ADDR_SNAP_COUNT, data, response, status);
-          overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-          if (!host_config_writes && !overlapped && status == DONE) begin
-            if (data < snap_count_seen || data > 32'(snapshot_ends))
-              error($sformatf("SNAP_COUNT in traffic mismatch: expected %0d to %0d, got %0d", snap_count_seen, snapshot_ends, data));
-            snap_count_seen = data;
-          end
-        end
+        5: address = ADDR_SNAP_COUNT;
         6: begin
-          if (spare_counter >= 0) begin
-            logic [31:0] value = {8'hA5, 24'(draw(1 << 24))};
-            axil_write(ADDR_HIST + 16'(4 * spare_counter), value, 4'hF, response, status);
-            overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-            if (status == DONE && response == OKAY && !overlapped) begin
-              spare_value = value;
-              spare_uncertain = 1'b0;
-            end else begin
-              spare_alternative = value;
-              spare_uncertain = 1'b1;
-            end
-          end else begin
-            read_register(ADDR_HIST + 16'(4 * draw(512)), data);
-          end
+          address = spare_counter >= 0 ? ADDR_HIST + 16'(4 * spare_counter) : ADDR_HIST + 16'(4 * draw(512));
+          is_read = spare_counter < 0;
+          value = {8'hA5, 24'(draw(1 << 24))};
         end
         7: begin
-          if (spare_counter >= 0) begin
-            axil_read(ADDR_HIST + 16'(4 * spare_counter), data, response, status);
-            overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-            if (!overlapped && status == DONE) begin
-              if (response !== OKAY || (data !== spare_value && !(spare_uncertain && data === spare_alternative)))
-                error($sformatf("histogram counter %0d in traffic mismatch: expected 0x%08h, got 0x%08h",
-                                spare_counter, spare_value, data));
-              spare_value = data;
-              spare_uncertain = 1'b0;
-            end
-          end else begin
-            if (host_config_writes) write_register(ADDR_CTRL, 32'h3);
-          end
+          address = spare_counter >= 0 ? ADDR_HIST + 16'(4 * spare_counter) : ADDR_CTRL;
+          is_read = spare_counter >= 0 || !host_config_writes;
+          value = 32'h3;
         end
-        8: begin
-          axil_read(ADDR_TIME_LO, data, response, status);
-          overlapped = core_resets != core_seen || axil_resets != axil_seen || reset_busy;
-          if (!overlapped && status == DONE && anchor_valid && core_release_cycle >= 0) begin
-            if (response !== OKAY || longint'(data) < timestamp_of(address_cycle) || longint'(data) > timestamp_of(response_cycle))
-              error($sformatf("TIME_LO in traffic mismatch: expected %0d to %0d, got %0d",
-                              timestamp_of(address_cycle), timestamp_of(response_cycle), data));
-          end
-        end
-        default: read_register(ADDR_LOG + 16'(16 * draw(256)), data);
+        8: address = ADDR_TIME_LO;
+        default: address = ADDR_LOG + 16'(16 * draw(256));
       endcase
+      if (is_read) axil_read(address, data, response, status);
+      else axil_write(address, value, 4'hF, response, status);
+
+      // responses a reset may change
+      core_overlap = core_resets != core_seen;
+      axil_overlap = axil_resets != axil_seen;
+      clean = status == DONE && !core_overlap && !axil_overlap;
+      if (status == ABORTED && !axil_overlap) error($sformatf("access to 0x%04h aborted without a host-port reset", address));
+      if (status == DONE && response !== OKAY && !(core_overlap && response === SLVERR))
+        error($sformatf("access to 0x%04h in traffic: response mismatch, expected OKAY, got %0d", address, response));
+      if (status == DONE && is_read && response === SLVERR && data !== 0)
+        error($sformatf("SLVERR read of 0x%04h returned 0x%08h, expected 0", address, data));
+      if (status == DONE && is_read && response === OKAY && address == ADDR_ID && data !== ID_VALUE)
+        error($sformatf("ID in traffic mismatch: expected 0x%08h, got 0x%08h", ID_VALUE, data));
+
+      // shadows of THRESHOLD and the spare counter
+      if (!is_read && address == ADDR_THRESHOLD) begin
+        if (clean && response === OKAY) begin
+          threshold_value = value;
+          threshold_uncertain = 1'b0;
+        end else if (core_overlap && status == DONE && response === OKAY && core_release_cycle >= 0
+                     && address_cycle > core_release_cycle) begin
+          threshold_after_reset = value;
+          threshold_after_reset_valid = 1'b1;
+        end else if (!core_overlap) begin
+          threshold_alternative = value;
+          threshold_uncertain = 1'b1;
+        end
+      end
+      if (is_read && address == ADDR_THRESHOLD && clean) begin
+        if (data !== threshold_value && !(threshold_uncertain && data === threshold_alternative))
+          error($sformatf("THRESHOLD in traffic mismatch: expected 0x%08h, got 0x%08h", threshold_value, data));
+        threshold_value = data;
+        threshold_uncertain = 1'b0;
+      end
+      if (spare_counter >= 0 && address == ADDR_HIST + 16'(4 * spare_counter)) begin
+        if (!is_read && clean && response === OKAY) begin
+          spare_value = value;
+          spare_uncertain = 1'b0;
+        end else if (!is_read) begin
+          spare_alternative = value;
+          spare_uncertain = 1'b1;
+        end else if (clean) begin
+          if (data !== spare_value && !(spare_uncertain && data === spare_alternative))
+            error($sformatf("histogram counter %0d in traffic mismatch: expected 0x%08h, got 0x%08h", spare_counter, spare_value, data));
+          spare_value = data;
+          spare_uncertain = 1'b0;
+        end
+      end
+
+      // counters and time
+      if (address == ADDR_SNAP_COUNT && clean && !host_config_writes) begin
+        if (data < snap_count_seen || data > 32'(snapshot_ends))
+          error($sformatf("SNAP_COUNT in traffic mismatch: expected %0d to %0d, got %0d", snap_count_seen, snapshot_ends, data));
+        snap_count_seen = data;
+      end
+      if (address == ADDR_TIME_LO && clean && anchor_valid) begin
+        if (longint'(data) < timestamp_of(address_cycle) || longint'(data) > timestamp_of(response_cycle))
+          error($sformatf("TIME_LO in traffic mismatch: expected %0d to %0d, got %0d",
+                          timestamp_of(address_cycle), timestamp_of(response_cycle), data));
+      end
     end
     host_traffic_busy = 1'b0;
   endtask
@@ -1683,7 +1709,8 @@ module ptm_tb;
     // judge the transfer that the reset met
     if (status == TIMED_OUT) return;
     if (core && !axil) begin
-      bit after_release = address_at > core_release_cycle && data_at > core_release_cycle;
+      bit after_release;
+      after_release = address_at > core_release_cycle && data_at > core_release_cycle;
       if (status != DONE) error({where, ": the transfer did not complete"});
       else if (after_release && response !== OKAY)
         error($sformatf("%s: accepted after the reset, expected OKAY, got %0d", where, response));
@@ -1695,18 +1722,29 @@ module ptm_tb;
         error($sformatf("%s: read mismatch, expected 0x%08h, got 0x%08h", where, after_release ? 32'd16 : before_window, data));
     end
 
+    // tally what the reset met
+    if (status == ABORTED) sweep_tally[3]++;
+    else if (response === SLVERR) sweep_tally[1]++;
+    else if (core && address_at > core_release_cycle) sweep_tally[2]++;
+    else sweep_tally[0]++;
+
     // first access after the reset, then the state behind it
     read_register(ADDR_THRESHOLD, first);
     if (core) begin
-      bit after_release = address_at > core_release_cycle && data_at > core_release_cycle && status == DONE;
-      bit mixed = (address_at > core_release_cycle) != (data_at > core_release_cycle) && status == DONE && !axil;
-      logic [31:0] want = is_write && after_release && !axil ? written : 32'hFFFF;
+      bit after_release;
+      bit mixed;
+      logic [31:0] want;
+      after_release = address_at > core_release_cycle && data_at > core_release_cycle && status == DONE;
+      mixed = (address_at > core_release_cycle) != (data_at > core_release_cycle) && status == DONE && !axil;
+      want = is_write && after_release && !axil ? written : 32'hFFFF;
       if (first !== want && !(mixed && is_write && (first === written || first === 32'hFFFF)))
         error($sformatf("%s: THRESHOLD after the reset mismatch, expected 0x%08h, got 0x%08h", where, want, first));
       read_expect(ADDR_WINDOW, 32'd16, OKAY, where);
     end else begin
-      bit answered = status == DONE;
-      bit accepted = address_at >= 0 && data_at >= 0;
+      bit answered;
+      bit accepted;
+      answered = status == DONE;
+      accepted = address_at >= 0 && data_at >= 0;
       if (is_write && answered && first !== written)
         error($sformatf("%s: THRESHOLD mismatch after an answered write, expected 0x%08h, got 0x%08h", where, written, first));
       else if (is_write && !answered && accepted && first !== written && first !== before_threshold)
@@ -1748,6 +1786,8 @@ module ptm_tb;
     for (int step = 0; step < sweep_write_cycles + sweep_read_cycles + 6; step++)
       sweep_point(core, axil, step < sweep_write_cycles + 3,
                   step < sweep_write_cycles + 3 ? step : step - sweep_write_cycles - 3);
+    note($sformatf("sweep outcomes: %0d answered OKAY, %0d SLVERR, %0d accepted after the release, %0d cut by the host-port reset",
+                   sweep_tally[0], sweep_tally[1], sweep_tally[2], sweep_tally[3]));
     write_register(ADDR_THRESHOLD, 32'hFFFF);
     write_register(ADDR_WINDOW, 32'd16);
     threshold_value = 32'hFFFF;
