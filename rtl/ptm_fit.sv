@@ -95,6 +95,7 @@ module ptm_fit #(
   logic [2:0] multiply_chunks;
   logic divide_prepare;
   logic [2:0] divide_target_early;
+  logic [3:0] numerator_pick;
   logic root_load;
   logic root_for_theta;
   logic fold;
@@ -142,6 +143,13 @@ module ptm_fit #(
 
     divide_prepare <= running;
     divide_target_early <= 3'd0;
+    numerator_pick <= 4'b1000;
+    case (step_next + 8'd1)
+      8'(PMD_X_DIVIDE): numerator_pick <= 4'b0001;
+      8'(PMD_Y_DIVIDE): numerator_pick <= 4'b0010;
+      8'(PMD_Z_DIVIDE): numerator_pick <= 4'b0100;
+      default: ;
+    endcase
     case (step_next + 8'd1)
       8'(PMD_X_DIVIDE): divide_target_early <= 3'd3;
       8'(PMD_Y_DIVIDE): divide_target_early <= 3'd4;
@@ -405,13 +413,15 @@ module ptm_fit #(
   always_ff @(posedge clk_core) begin
     divide_load <= divide_prepare;
     divide_target_next <= divide_target_early;
+    numerator <= ({41{numerator_pick[0]}} & 41'(slope_magnitude[0]))
+               | ({41{numerator_pick[1]}} & 41'(slope_magnitude[1]))
+               | ({41{numerator_pick[2]}} & 41'(slope_magnitude[2]))
+               | ({41{numerator_pick[3]}} & 41'(product));
     if (divide_target_early >= 3'd3) begin
-      numerator <= 41'(slope_magnitude[2'(divide_target_early - 3'd3)]);
       divisor_next <= SLOPE_DIVISOR;
       negative_next <= slope_negative[2'(divide_target_early - 3'd3)];
       zero_next <= 1'b0;
     end else begin
-      numerator <= 41'(product);
       divisor_next <= theta;
       negative_next <= intercept_negative[2'(divide_target_early)] ^ g_negative;
       zero_next <= theta_zero;
