@@ -52,6 +52,7 @@ module ptm_tracker_tb;
   logic [127:0] record_got;
   int errors = 0;
   int latency_max = 0;
+  int latency_min = 1000;
 
   always @(posedge clk) begin
     if (hist_valid) begin
@@ -136,6 +137,7 @@ module ptm_tracker_tb;
         if (cycles > DEADLINE) break;
       end
       if (cycles > latency_max) latency_max = cycles;
+      if (want[192] && cycles < latency_min) latency_min = cycles;
       if (cycles > DEADLINE) begin
         errors++;
         $display("snapshot %0d: no summary within %0d cycles", n, DEADLINE);
@@ -166,7 +168,7 @@ module ptm_tracker_tb;
       if (n % 500 == 0) $display("snapshot %0d of %0d, errors %0d", n, count, errors);
     end
 
-    $display("longest fit_valid to summary_valid: %0d cycles", latency_max);
+    $display("fit_valid to summary_valid: longest %0d cycles, shortest with a speed %0d", latency_max, latency_min);
     $display("%0d snapshots, %0d mismatches", count, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
