@@ -217,7 +217,9 @@ it is open, the event keeps the timestamp, speed, SOP and DGD of its highest
 speed. It closes after the snapshot for which the maximum over the last
 ``WINDOW`` speeds is at or below ``THRESHOLD``, and its record is then written
 to the event log and queued for telemetry. Since the speed that opens an event
-is in the window, an event lasts at least two snapshots.
+is in the window, an event lasts at least two snapshots. A snapshot processed
+with the tracker disabled empties the window, so it closes an open event, and
+the snapshot after it has no speed.
 
 Every snapshot with a speed increments two histogram counters: speed bin
 ``min(speed >> speed_shift, 255)`` (counter 0 to 255) and DGD-change bin
@@ -339,8 +341,9 @@ clear).
    * - write to the event log window (0x1000 to 0x1FFF)
      - SLVERR, ignored
      -
-   * - transfer accepted while the core enters reset or is in reset
-     - SLVERR
+   * - transfer accepted but not answered when the core enters reset
+     - SLVERR, a write is either not applied or applied and then cleared by
+       the reset
      - 0
    * - unmapped address
      - DECERR, write ignored
@@ -396,7 +399,7 @@ Registers
      - ``HIST_CLEAR``
      - WO
      -
-     - write [0] = 1 to clear every counter, reads 0
+     - write [0] = 1 with ``axil_wstrb[0]`` set to clear every counter, reads 0
    * - 0x1C
      - ``SNAP_COUNT``
      - RO
@@ -469,8 +472,9 @@ Registers
      - 0
      - counter c
 
-Every address in 0x0000 to 0x00FF not listed is unmapped, as is everything
-above 0x27FF outside the two windows. The result registers follow every fit
+Address bits 1 and 0 are ignored. Every address in 0x0000 to 0x00FF not listed
+is unmapped, as is every address outside the register page and the two
+windows. The result registers follow every fit
 result, whether or not summaries are enabled.
 
 Values wider than 32 bits

@@ -104,28 +104,80 @@ wrappers ``ptm_sram_256x128``, ``ptm_sram_256x64``, ``ptm_clock_gate`` and
 scan flip-flop with an asynchronous reset. Datapath registers behind a valid bit
 have no reset.
 
-Slots and banks
-~~~~~~~~~~~~~~~
+Ingest, slots and banks
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A phase bit, equal to timestamp bit 0, splits the ``clk_core`` cycles into write
-slots (even timestamps) and read slots. Ingest writes a beat only on a write
-slot and the deal reads only on a read slot, so one single-port SRAM row serves
-both. The SRAM gives its read data for one cycle only, so the deal captures each
-word in the write slot that follows the read.
+The timestamp is a 48-bit counter that is 0 in the first ``clk_core`` cycle in
+which the core logic is out of reset and counts up by one every cycle. Its bit 0
+splits the cycles into write slots (even timestamps) and read slots. Ingest
+writes a beat only on a write slot and the deal reads only on a read slot, so one
+single-port SRAM word serves both. Bank A holds buffer words 0 to 127 and bank B
+words 128 to 255, one 384-bit word a beat across the three SRAMs.
 
-With two lanes the deal reads a word on every read slot and gives lane 0 bins
-``4w`` and ``4w+2`` and lane 1 bins ``4w+1`` and ``4w+3`` on two consecutive
-cycles. It starts on ingest's last-write strobe, and the bank is released to
-ingest as soon as the deal starts reading it, because ingest then trails the
-reader by at least 255 cycles. Back-to-back snapshots complete every 256 cycles
-with no bubble at the hand-over.
+``fde_tdata``, ``fde_tvalid`` and ``fde_tlast`` go straight to registers, and the
+data register loads only while ``fde_tready`` is high, so a beat accepted in
+write slot C is still held in write slot C+2, where it is written. ``fde_tready``
+is a register, cleared by the core port reset, loaded at the end of every read
+slot with "the bank that the next beat goes to is free" and cleared at the end
+of every write slot. It therefore first rises at timestamp 2. A beat is checked
+in the read slot after it is accepted against a 7-bit beat counter:
 
-With one lane the deal reads every fourth cycle, holds the word for four cycles
-and lane 0 takes all four bins. A bank is released only when it has been read in
-full, and a snapshot completes every 512 cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
-Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1, and each lane asserts
-``in_last`` on its own final bin.
+   * - Beat
+     - Action
+   * - ``fde_tlast`` on beat 127
+     - snapshot accepted, the bank is handed to the deal and writing moves to
+       the other bank
+   * - ``fde_tlast`` before beat 127
+     - stream error, the snapshot is dropped and the next beat is beat 0 of a
+       new snapshot in the same bank
+   * - beat 127 without ``fde_tlast``
+     - stream error, the snapshot is dropped and every later beat up to and
+       including the next ``fde_tlast`` is discarded without being written
+
+A bank is busy from the acceptance of its snapshot until the deal releases it.
+The deal issues reads in read slots, and since the SRAM gives its read data for
+one cycle only, it registers each word in the following write slot. With two
+lanes it reads on every read slot and gives lane 0 bins ``4w`` and ``4w+2`` and
+lane 1 bins ``4w+1`` and ``4w+3`` on two consecutive cycles. It starts on
+ingest's last-write strobe and releases the bank with its first read, because
+ingest then trails the reader by at least 255 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - Event
+   * - C (write slot)
+     - last beat accepted, its timestamp becomes the snapshot's
+   * - C+2 (write slot)
+     - beat 127 written, ``snapshot_valid``, ``SNAP_COUNT`` counts
+   * - C+3 (read slot)
+     - read of word 0 issued, bank released with two lanes
+   * - C+4
+     - word 0 registered by the deal
+   * - C+5
+     - bins 0 and 1 on the lane inputs (bin 0 alone with one lane)
+
+Back-to-back snapshots therefore complete every 256 cycles with no bubble at the
+hand-over. With one lane the deal reads in every second read slot, lane 0 takes
+bins ``4w`` to ``4w+3`` on four consecutive cycles, a bank is released after its
+word 127 has been read, and a snapshot completes every 512 cycles. The deal
+keeps one snapshot waiting behind the one it reads.
+
+Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1. ``in_last`` marks bin
+510 on lane 0 and bin 511 on lane 1 (bin 511 on lane 0 with one lane), and
+``in_freq`` is ``f = 2i - 511``.
+
+The lane clock enable is high while a snapshot waits or is dealt, while a drain
+counter runs, and while the fit reads the moments. The drain counter is reloaded
+with ``LANE_LATENCY + LANE_K_RETURN + 8`` on every dealt bin, which covers the
+lane pipeline, the ``k`` round trip, the gate latch and the fit raising its read
+flag after ``mom_done``. The top ORs the synchronized reset into the enable.
 
 Log lane
 --------
@@ -367,14 +419,19 @@ Branch-count loop
 ~~~~~~~~~~~~~~~~~
 
 ``k_i = clamp(s_i k_(i-1) + d_i, -15, 15)``, 5-bit signed. This loop carries from
-bin to bin across both lanes and cannot be pipelined. One cycle ahead of the
-loop, the pair's two steps are composed into one map ``clamp(S k + D, LO, HI)``.
-The composition is exact, because a clamp of a clamped map with slope +1 or -1
-is again such a map. The loop register then sees one sign select, one add and
-one clamp, about 300 ps at SS. Both bins' ``k`` are registered at the same edge
-and driven to both lanes (group D), and only the odd bin's value feeds back.
-With one lane the second step is bypassed. Bin 0's ``k`` is saved for the next
-snapshot.
+bin to bin across both lanes and cannot be pipelined. The unwrap sees group A of
+a pair in cycle T, drives group B from registers in cycle T+1, receives group C
+in cycle T+4 and drives group D in cycle T+6. In the cycle after group C the
+pair's two steps are composed into one map ``clamp(S k + D, LO, HI)`` with
+``S = s0 s1`` and ``D = s1 d0 + d1``. ``LO`` is -14 when ``d1 = 1`` and -15
+otherwise, and ``HI`` is 14 when ``d1 = -1`` and 15 otherwise. The composition
+is exact, because a clamp of a clamped map with slope +1 or -1 is again such a
+map. The loop register then sees one negation, one add and one clamp, about
+300 ps at SS. The even bin's ``k`` is computed from the same register value,
+both are registered at the same edge and driven to both lanes, and only the odd
+bin's value feeds back. A forced ``k(0)`` is obtained by composing with
+``d0 = 0`` and a zero saved ``k``. With one lane the second step is bypassed.
+Bin 0's ``k`` is saved for the next snapshot.
 
 Fit
 ---
@@ -412,67 +469,166 @@ exception is needed.
 Divisions round half to even, and square roots round to nearest (an exact half
 cannot occur).
 
-The result goes to the tracker as a one-cycle ``fit_valid`` with the snapshot's
-timestamp, SOP, PMD vector and DGD.
+The fit starts when every lane has pulsed ``mom_done`` and runs on a fixed
+schedule with one 24 x 6-bit multiplier, a non-restoring divider and a
+non-restoring square root. The divider works on the magnitude and applies the
+sign afterwards, which is exact because rounding half to even is symmetric. It
+produces 17 quotient bits and a half bit, rounds up when the half bit is 1 and
+the remainder after it is nonzero or the quotient is odd, and saturates a
+quotient of 65,536 or more. The square root produces one bit below the integer
+root and adds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Cycle after the start
+     - Operation
+   * - 0 to 5
+     - ``mom_sel`` 0 to 5, lane sums and saturation three cycles behind
+   * - 9, 13, 17
+     - squares of ``a_raw`` x, y and z, four chunks each
+   * - 10, 29, 48
+     - divisions of S1 x, y and z by 1,398,096
+   * - 26 to 53
+     - square root of ``|a_raw|^2`` (25 steps)
+   * - 53
+     - fold
+   * - 58, 80, 89
+     - products of ``a_raw`` x, y and z with ``|theta'|``
+   * - 66, 69, 72
+     - squares of b x, y and z
+   * - 67, 89, 108
+     - divisions of the products by ``theta``
+   * - 80
+     - square root for the DGD (17 steps)
+   * - 130
+     - results complete
+
+``fit_valid`` is a one-cycle pulse 133 cycles after the later ``mom_done``, with
+the snapshot's timestamp, SOP, PMD vector and DGD, which change again only while
+the next fit runs.
 
 Tracker
 -------
 
-Configuration is latched from the registers at ``fit_valid``. ``WINDOW`` is
-clamped to 1 to 64.
+The tracker handles one fit result at a time and latches the result and the
+configuration at ``fit_valid``, so a register written while a snapshot is
+processed takes effect with the next snapshot. ``WINDOW`` is clamped to 1 to 64
+at the latch. It works sequentially with one 18 x 6-bit multiplier, a
+non-restoring square root (one bit every two cycles) and a restoring divider
+(one bit a cycle), and scans the window beside the arithmetic.
+``summary_valid`` comes at most 220 cycles after ``fit_valid`` (157 on branch
+0), and ``record_valid`` and ``alarm_valid`` two cycles before it. ``fit_valid``
+must not come again within 221 cycles, which the 256-cycle snapshot period
+ensures.
 
 Speed
 ~~~~~
 
-The rotation between snapshots is taken on the branch of ``a_n`` nearest
-``a_(n-1)``, by the same rule as the unwrap's ``d``: when
-``|a_n| - a_n . a_(n-1) / |a_n|`` exceeds half a turn, ``a_n`` is moved by one
-turn along its own axis (each component by ``round(|a| 2^16 / |a_n|)`` towards
-zero). Slow drift through half a turn, where the folded SOP changes sign, so
-reads as a small rotation. With ``delta`` the difference and ``t`` the elapsed
-cycles, the speed is ``round(|delta| 256 / t)``, computed as
-``round(round(sqrt(|delta|^2 2^16)) / t)`` and saturated to 0xFFFF. Square roots
-round to nearest and divisions round half to even.
+All vectors are integers in 2^-16 turn, ``a`` is the new SOP and ``p`` the
+previous one. The rotation is taken on the branch of ``a`` nearest ``p`` by the
+same rule as the unwrap's ``d``, so slow drift through half a turn, where the
+folded SOP changes sign, reads as a small rotation.
 
-The first snapshot after a reset, or after the tracker is enabled, has no
-predecessor. It gives no speed, no histogram count and no window entry. While
-the tracker is disabled no speed is formed and the window is emptied.
+1. ``Q = |a|^2`` and ``L = round(sqrt(Q))``.
+2. ``E = Q - a . p``. The branch is one turn back along ``a`` when ``E > 0`` and
+   ``2 E > 65536 L``, which is ``round(a . p / |a| - |a|) = -1`` with an exact
+   half rounding to 0. Otherwise ``a`` is kept.
+3. On that branch each component becomes
+   ``a_c - sign(a_c) round(|a_c| 65536 / L)``.
+4. ``delta`` is the moved ``a`` less ``p`` and ``M = round(sqrt(|delta|^2 2^16))``,
+   which is ``|delta|`` in 2^-24 turn.
+5. With ``t`` the elapsed cycles (modulo 2^48), the speed is 65535 when ``t`` is
+   0 or ``floor(M / 65536) >= t``, and otherwise ``min(round(M / t), 65535)``,
+   which is ``256 |delta| / t`` in 2^-16 turn.
+
+The first snapshot after a reset, or after a snapshot processed with the tracker
+disabled, has no predecessor. It gives no speed, no window entry and no histogram
+count. A snapshot processed with the tracker disabled invalidates every window
+entry. The DGD change is ``|dgd_n - dgd_(n-1)|``.
 
 Window and events
 ~~~~~~~~~~~~~~~~~
 
-The last 64 speeds are kept in registers with a valid bit each. The maximum over
-the configured window is found by a sequential scan over valid entries. An event
-opens when a speed exceeds the threshold, tracks the timestamp, speed, SOP and
-DGD of its peak, and closes when the window maximum falls to the threshold or
-below. Its 128-bit record ``{dgd, sop_z, sop_y, sop_x, speed, ts}`` is then
-written to the event log and queued for telemetry. The tracker finishes a
-snapshot within 256 cycles of ``fit_valid``.
+The last 64 speeds are kept in registers with a valid bit each. The window
+maximum is the largest valid speed among the newest ``WINDOW`` entries, the new
+one included, or 0 when none is valid. With a speed, the event is updated in
+this order:
+
+1. With no event open and the speed above the threshold, an event opens, its
+   peak is this snapshot and an alarm is queued with this snapshot's timestamp.
+2. With an event open and the speed above the peak speed, the peak moves to this
+   snapshot (a tie keeps the earlier peak).
+3. After the window entry is written, an open event closes when the window
+   maximum is at or below the threshold. Its record ``{dgd, sop_z, sop_y, sop_x,
+   speed, ts}`` (bit 127 down to 0), all taken at the peak, is written to the
+   event log.
+
+The close test also runs on snapshots without a speed, so disabling the tracker
+closes an open event. An event never opens and closes on one snapshot, because
+the speed that opens it is in the window. ``alarm`` is high while an event is
+open.
 
 Histograms
 ~~~~~~~~~~
 
 The histogram SRAM holds the speed bins at words 0 to 127 and the DGD-change
-bins at words 128 to 255, two 32-bit counters a word. One sequencer owns the
-SRAM and performs every update, host read, host write and clear as a whole
-read-modify-write (read, capture, modify, write), so no operation can land
-between another's read and write. Tracker updates wait in a four-entry queue and
-are served before a waiting host access. A clear writes zero to the 256 words
-one a cycle and is started by the sequencer itself after every core reset.
+bins at words 128 to 255, two 32-bit counters a word, counter ``c`` in word
+``c/2`` and in the low half when ``c`` is even. A snapshot with a speed counts
+``min(speed >> speed_shift, 255)`` and ``256 + min(change >> dgd_shift, 255)``,
+saturating at 0xFFFFFFFF.
 
-Event log and telemetry
+One sequencer owns the SRAM and performs every update, host read, host write
+and clear as a whole read-modify-write (read, capture, modify, write, 5 cycles),
+so no operation can land between another's read and write and the operation
+accepted later always wins. A clear writes zero to the 256 words one a cycle
+(257 cycles). When the sequencer is free it takes, in this order, the clear that
+follows every core reset, the oldest of up to four queued tracker updates, and
+the host operation. A host write replaces the bytes selected by its strobes.
+The longest host access is therefore a clear behind four queued updates, about
+280 cycles.
+
+Event log
+~~~~~~~~~
+
+Two 256x64 SRAMs hold 256 records (low and high halves). The write pointer is
+8 bits, the unsent count 9 bits (0 to 256) and the lost counter 16 bits,
+saturating. A record is written at the write pointer. When 256 records are
+unsent, the new record overwrites the oldest unsent one, the read pointer moves
+past it and the lost counter increments. Telemetry reads the record at the read
+pointer, which then counts as sent. The SRAMs serve the tracker first, telemetry
+next and the host last, one access a cycle.
+
+Telemetry
+~~~~~~~~~
+
+A new message starts only after the last beat of the previous one has entered
+the port registers. An alarm goes first, then an unsent record, then a summary.
+One alarm and one summary can wait, a newer alarm replaces a waiting one without
+a count, and a newer summary replaces a waiting one and counts in the summary
+drop counter (16 bits, saturating). A summary is queued only when summary enable
+was latched for its snapshot.
+
+The port holds two beats in an output register and a skid register, and
+``tlm_tready`` drives nothing but their load enables. The engine takes a record
+from the log as soon as it is free, even when the port is full. With
+``tlm_tready`` held low, the first alarm and the first beat of the first record
+therefore wait in the port, that record has left the log, and later records fill
+the log up to its drop rule.
+
+Registers and host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The event log keeps 256 records in two 256x64 SRAMs (low and high halves), an
-8-bit write pointer, a read pointer, a 9-bit unsent count and a 16-bit lost
-counter. The shared memory port serves the tracker first, then telemetry, then
-the host. When a record arrives with 256 unsent, the oldest unsent record is
-overwritten, the read pointer skips it and the lost counter increments.
-
-Telemetry chooses its next message when the previous one is complete: alarm,
-then event record, then summary. One alarm and one summary can wait, and a newer
-one replaces the waiting one. The port has an output register and a skid
-register, and ``tlm_tready`` reaches nothing but their load enables.
+``ptm_regs`` decodes the register page, the event-log window and the histogram
+window, ignoring address bits 1 and 0. The result registers hold the last
+snapshot that the tracker finished, whether or not its summary was sent. A read
+of a low word copies the upper words of the same value into a latch in the same
+cycle, and reads of the upper words always return the latch. ``ptm_axil`` takes
+one transfer at a time. Its ready outputs are offered for one cycle and then
+withdrawn, read and write offers alternating, because the AXI4-Lite valid inputs
+reach its logic only through input registers. The register map and the answers
+are given in the Elbaite-PTM interface.
 
 Clocking
 --------
@@ -552,7 +708,7 @@ Minimum reset length
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 22 23
+   :widths: 34 33 33
 
    * - Stage that the reset must clear
      - ``rst_core_n``
@@ -560,24 +716,37 @@ Minimum reset length
    * - asynchronous capture, an edge may be missed
      - 1 ``clk_core`` cycle
      - 1 ``clk_axil`` cycle
-   * - second stage seen by the ``clk_axil`` staging flop
+   * - two-flop synchronizer
+     - delay only
+     - delay only
+   * - alignment to ``clk_axil`` by the staging flop
      - 2 ``clk_core`` cycles
-     - 1 ``clk_axil`` cycle
-   * - clock-gate latch, opened by the port reset one cycle ahead of the logic
-     - covered
      - none
-   * - lane input register, then one reset edge in the lane
-     - covered by the 2-cycle logic reset
+   * - clock-gate latch
+     - none, opened by the port reset a cycle ahead of the logic
      - none
-   * - total, rounded up to whole ``clk_axil`` cycles
-     - 2 ``clk_axil`` (4 ``clk_core``, 3.8 ns)
-     - 2 ``clk_axil`` (3.8 ns)
+   * - lane input register
+     - delay only
+     - none
+   * - host handshake
+     - none, the transfer is cut with SLVERR
+     - 1 ``clk_axil`` cycle, request back to acknowledge through the core
+   * - longest host access
+     - none
+     - none, the core finishes it unanswered
+   * - minimum low time
+     - 4 ``clk_core`` cycles (3.8 ns)
+     - 2 ``clk_axil`` cycles (3.8 ns)
 
-Once the second stage is high for two ``clk_core`` cycles, the ``clk_axil``
-staging flop holds the logic reset for at least one ``clk_axil`` cycle, which is
-two ``clk_core`` edges. The lane sees its registered reset at the first of them
-and resets at the second. The host handshake needs no extra length, because the
-core drains an access that it has started and matches the toggles by itself.
+A stage that only delays the reset moves it later but does not need it longer,
+so it adds no length. Once the second synchronizer stage is high for two
+``clk_core`` cycles, the ``clk_axil`` staging flop holds the logic reset for at
+least one ``clk_axil`` cycle, which is two ``clk_core`` edges. The lane sees its
+registered reset at the first of them and resets at the second. The longest host
+access (a histogram clear behind four queued updates, about 280 ``clk_core``
+cycles) does not enter the host reset length, because the core finishes it
+without an answer and holds the next request until it has, but the first
+transfer after a host reset can wait that long.
 
 Modes
 -----
