@@ -5,6 +5,7 @@ import argparse
 import math
 import pathlib
 import sys
+import tempfile
 
 import numpy as np
 
@@ -323,19 +324,45 @@ def main() -> int:
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent
                                              / "tests" / "cases"))
     parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with --out")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
 
     root = pathlib.Path(arguments.out)
+    scratch = None
+    if arguments.check:
+        scratch = tempfile.TemporaryDirectory()
+        target = pathlib.Path(scratch.name)
+    else:
+        target = root
+
     for name in arguments.runs:
-        summary = write_case(RUNS[name](), root, arguments.lanes)
+        summary = write_case(RUNS[name](), target, arguments.lanes)
         block = summary["block"]
         lost, _ = block.read(0x24)
         errors, _ = block.read(0x20)
         print(f"{name}: {summary['snapshots']} snapshots, {summary['beats']} beats, "
               f"{summary['telemetry']} telemetry beats, stream errors {errors}, "
               f"lost {lost:#010x}", flush=True)
-    return 0
+
+    if not arguments.check:
+        return 0
+
+    # compare every file with the committed one
+    differences = 0
+    for name in arguments.runs:
+        for fresh in sorted((target / name).iterdir()):
+            committed = root / name / fresh.name
+            if not committed.exists():
+                print(f"missing {committed}", flush=True)
+                differences += 1
+            elif committed.read_bytes() != fresh.read_bytes():
+                print(f"differs {committed}", flush=True)
+                differences += 1
+    scratch.cleanup()
+    print(f"cases check: {differences} files differ", flush=True)
+    return 1 if differences else 0
 
 
 if __name__ == "__main__":
