@@ -276,6 +276,7 @@ module ptm_tb;
   logic [131:0] log_lines [256];
   logic [31:0] meta [8];
   int stream_count = 0;
+  int spare_counter = -1;
   int telemetry_count = 0;
   int config_count = 0;
   int read_count = 0;
@@ -1044,6 +1045,7 @@ module ptm_tb;
   task automatic check_histograms(input bit include_own);
     int checked = 0;
     for (int counter = 0; counter < 512; counter++) begin
+      if (counter == spare_counter) continue;
       if (hist_lines[counter][35:32] == 4'd1 || (include_own && hist_lines[counter][35:32] == 4'd2)) begin
         read_expect(ADDR_HIST + 16'(4 * counter), hist_lines[counter][31:0], OKAY,
                     $sformatf("histogram counter %0d", counter));
@@ -1510,7 +1512,6 @@ module ptm_tb;
   bit host_traffic_on = 1'b0;
   bit host_traffic_busy = 1'b0;
   bit host_config_writes = 1'b1;
-  int spare_counter = -1;
   logic [31:0] spare_value = 0;
   logic [31:0] spare_alternative = 0;
   bit spare_uncertain = 1'b0;
