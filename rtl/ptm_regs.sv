@@ -312,7 +312,11 @@ module ptm_regs #(
       // drop the answer of an access whose host side is in reset
       if (axil_reset && (state == LOG_WAIT || state == HIST_WAIT)) begin
         host_acknowledge <= request_sample;
-        state <= (log_done || hist_done) ? IDLE : DRAIN;
+        if (log_done || hist_done) begin
+          state <= IDLE;
+        end else begin
+          state <= DRAIN;
+        end
       end
     end
   end

@@ -525,7 +525,11 @@ module ptm_tracker (
             correction <= '0;
             moved_write <= 3'b111;
           end
-          state <= take_branch ? DIVIDE : DELTA;
+          if (take_branch) begin
+            state <= DIVIDE;
+          end else begin
+            state <= DELTA;
+          end
         end
 
         // a' = a - a/|a| turn, one component at a time

@@ -283,6 +283,14 @@ module ptm_control_tb;
     $display("reset");
     release_resets();
 
+    // no control output is unknown once both resets have run (meaningful in four-state simulators)
+    if ($isunknown({tlm_tvalid, alarm, axil_awready, axil_wready, axil_arready, axil_bvalid,
+                    axil_rvalid, event_open, record_valid, alarm_valid, summary_valid, hist_valid,
+                    tracker_busy, hist_busy, log_unsent_count, host_request, host_acknowledge})) begin
+      errors++;
+      $display("control outputs unknown after reset");
+    end
+
     $display("register page");
     expect_read(16'h0000, 32'h5054_4D01, 2'b00);
     expect_read(16'h000C, 32'h0000_FFFF, 2'b00);
