@@ -400,6 +400,8 @@ module ptm_tb;
   logic [63:0] message_beats [3];
   logic [63:0] summary_beats [MAX_SNAPSHOTS][3];
   int summaries_seen = 0;
+  logic [63:0] record_beats [MAX_SNAPSHOTS][3];
+  int records_seen = 0;
   bit hold_pending = 1'b0;
   logic [64:0] hold_beat = '0;
   longint telemetry_beats_seen = 0;
@@ -453,6 +455,12 @@ module ptm_tb;
     message_position++;
     if (tlm_tlast) begin
       in_message = 1'b0;
+      if (message_type == 2 && message_position == 3 && records_seen < MAX_SNAPSHOTS) begin
+        record_beats[records_seen][0] = message_beats[0];
+        record_beats[records_seen][1] = message_beats[1];
+        record_beats[records_seen][2] = message_beats[2];
+        records_seen++;
+      end
       if (message_type == 1 && message_position == 3 && summaries_seen < MAX_SNAPSHOTS) begin
         summary_beats[summaries_seen][0] = message_beats[0];
         summary_beats[summaries_seen][1] = message_beats[1];
@@ -1267,6 +1275,7 @@ module ptm_tb;
   localparam int PROBE_READ = 2;
   localparam int PROBE_SATURATE = 3;
   localparam int PROBE_NONE = 4;
+  localparam int PROBE_LOG = 5;
 
   int bystander_counters [4] = '{5, 100, 300, 511};
   logic [31:0] counter_now [4];
@@ -1274,7 +1283,9 @@ module ptm_tb;
   int probe_outcome = -1;
   int source_snapshot = 0;
   int host_snapshots = 0;
-  bit outcome_seen [3][2];
+  bit outcome_seen [6][2];
+  logic [31:0] log_words [4];
+  logic [7:0] log_slot = 0;
 
   function automatic int watched_counter(input int index);
     return index < 2 ? index : 254 + index;
@@ -1311,6 +1322,10 @@ module ptm_tb;
     int speed_bin;
     int dgd_bin;
     int ends_before = snapshot_ends;
+    int records_before = records_seen;
+    logic [127:0] record;
+    bit first_word_new;
+    bit upper_words_new;
     longint last;
     longint limit;
     old_counts = counter_now;
@@ -1331,6 +1346,14 @@ module ptm_tb;
       PROBE_WRITE, PROBE_SATURATE: axil_write(ADDR_HIST, value, strobe, response, status);
       PROBE_CLEAR: axil_write(ADDR_HIST_CLEAR, 32'h1, 4'hF, response, status);
       PROBE_READ: axil_read(ADDR_HIST, data, response, status);
+      PROBE_LOG: begin
+        for (int word = 0; word < 4; word++) begin
+          axil_read(ADDR_LOG + 16'(16 * log_slot + 4 * word), data, response, status);
+          log_words[word] = data;
+          if (status != DONE || response !== OKAY)
+            error($sformatf("event log read at delay %0d: status %0d response %0d", delay, status, response));
+        end
+      end
       default: begin
         response = OKAY;
         status = DONE;
@@ -1344,6 +1367,25 @@ module ptm_tb;
     read_watched();
     new_counts = watched_values;
     probe_outcome = -1;
+
+    // a closing snapshot writes one record; the read returns it whole or not at all
+    if (kind == PROBE_LOG) begin
+      read_register(ADDR_LOG_WRPTR, data);
+      if (data[7:0] != log_slot + 8'd1)
+        error($sformatf("LOG_WRPTR mismatch after a closing snapshot: expected %0d, got %0d", log_slot + 8'd1, data[7:0]));
+      if (records_seen != records_before + 1 || record_beats[records_seen - 1][0][55:48] != log_slot) begin
+        error($sformatf("no record message for event log slot %0d after a closing snapshot", log_slot));
+      end else begin
+        record = {record_beats[records_seen - 1][2], record_beats[records_seen - 1][1]};
+        first_word_new = log_words[0] === record[31:0];
+        upper_words_new = {log_words[3], log_words[2], log_words[1]} === record[127:32];
+        if (first_word_new != upper_words_new)
+          error($sformatf("event log slot %0d read torn at delay %0d: got %08h %08h %08h %08h, new record %032h",
+                          log_slot, delay, log_words[3], log_words[2], log_words[1], log_words[0], record));
+        probe_outcome = first_word_new ? 1 : 0;
+        outcome_seen[PROBE_LOG][probe_outcome] = 1'b1;
+      end
+    end
 
     // every snapshot here has a predecessor, and with both shifts at 15 its updates land on counters 0 and 256
     speed_bin = 0;
@@ -1416,6 +1458,10 @@ module ptm_tb;
     int late_limit;
     int phase;
     int step;
+    int log_source;
+    bit log_ready;
+    bit closing;
+    logic [31:0] data;
     int delay;
     int kind;
     logic [31:0] value;
@@ -1427,17 +1473,21 @@ module ptm_tb;
     write_register(ADDR_HIST_CFG, 32'h0F0F);
     read_watched();
     counter_now = watched_values;
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 6; kind++) begin
       outcome_seen[kind][0] = 1'b0;
       outcome_seen[kind][1] = 1'b0;
     end
 
     // phases: one plain snapshot, then for writes, clears and reads a bisection of the delay at which the
-    // update overtakes the probe and a sweep of every clk_axil cycle around it, then two saturations
+    // update overtakes the probe and a sweep of every clk_axil cycle around it, then two saturations, then
+    // the same for event log reads against record writes
     phase = 0;
     step = 0;
     delay = 0;
-    while (phase < 6) begin
+    closing = 1'b0;
+    log_ready = 1'b0;
+    log_source = 0;
+    while (phase < 7) begin
       rng_host = xorshift(rng_host);
       value = {4'h5, rng_host[27:0]};
       strobe = 4'hF;
@@ -1451,7 +1501,27 @@ module ptm_tb;
           value = phase == 4 ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
         end
       endcase
-      if (phase >= 1 && phase <= 3) begin
+
+      // alternate two snapshots of the case so that every second one closes an event of window 1
+      if (phase == 6) begin
+        if (!log_ready) begin
+          note("event log collision sweep");
+          write_register(ADDR_THRESHOLD, 32'd100);
+          write_register(ADDR_WINDOW, 32'd1);
+          log_ready = 1'b1;
+          log_source = ((source_snapshot + 3) % 4) < 2 ? 0 : 3;
+        end
+        if (!closing) begin
+          kind = PROBE_NONE;
+          log_source = log_source == 0 ? 3 : 0;
+        end else begin
+          kind = PROBE_LOG;
+          read_register(ADDR_LOG_WRPTR, data);
+          log_slot = data[7:0];
+        end
+        source_snapshot = log_source;
+      end
+      if (phase >= 1 && phase <= 3 || (phase == 6 && closing)) begin
         if (step == 0) begin
           early_limit = 0;
           late_limit = 1000;
@@ -1468,17 +1538,22 @@ module ptm_tb;
       // judge the step and choose the next
       if (phase >= 1 && phase <= 3 && step <= 2 && probe_outcome < 0)
         error($sformatf("probe %0d at delay %0d met no update of counter 0", kind, delay));
-      if (phase == 0 || phase >= 4) begin
+      if (phase == 6 && !closing) begin
+        closing = 1'b1;
+      end else if (phase == 0 || phase == 4 || phase == 5) begin
         if (phase == 4 && counter_now[0] !== 32'hFFFF_FFFF)
           error($sformatf("counter 0 mismatch: expected saturation at 0xFFFFFFFF, got 0x%08h", counter_now[0]));
         phase++;
       end else if (step == 0) begin
+        closing = 1'b0;
         if (probe_outcome == 1) error($sformatf("probe %0d right after the last beat came after the update", kind));
         step = 1;
       end else if (step == 1) begin
+        closing = 1'b0;
         if (probe_outcome == 0) error($sformatf("probe %0d 1000 cycles after the last beat came before the update", kind));
         step = 2;
       end else if (step == 2) begin
+        closing = 1'b0;
         if (probe_outcome == 1) late_limit = delay;
         else early_limit = delay;
         if (late_limit - early_limit <= 2) begin
@@ -1487,6 +1562,7 @@ module ptm_tb;
           delay = early_limit - 8;
         end
       end else begin
+        closing = 1'b0;
         delay += 2;
         if (delay > late_limit + 8) begin
           phase++;
@@ -1501,6 +1577,8 @@ module ptm_tb;
       error("the clear sweep did not see both orders of clear and update");
     if (!outcome_seen[PROBE_READ][0] || !outcome_seen[PROBE_READ][1])
       error("the read sweep did not see both orders of host read and update");
+    if (!outcome_seen[PROBE_LOG][0] || !outcome_seen[PROBE_LOG][1])
+      error("the event log sweep did not see both orders of host read and record write");
   endtask
 
 
