@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage's inputs are its own files, its sections of the level's config.mk and the stamp
 # of the stage before it, never that stage's dates.
 flow_rtl_ptm_lane = $(FLOW_ROOT)/rtl/ptm_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/ptm_lane*.sv))
-flow_rtl_ptm = $(filter-out $(wildcard $(FLOW_ROOT)/rtl/ptm_lane_*.sv),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+flow_rtl_ptm = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 flow_sdc = $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_ROOT)/constraints/$(1)_shift.sdc
 
 flow_inputs_synth = $(flow_rtl_$(1)) $(call flow_sdc,$(1)) $(FLOW_ROOT)/flow/synth.tcl
@@ -95,3 +95,10 @@ $(eval $(call flow_stage,ptm,place,scan))
 
 .PHONY: flow-force
 flow-force:
+
+# Floorplan and scan check of a placed level
+# CHECK_ODB_<level> names another database, for example one made wrong on purpose.
+.PHONY: check-ptm_lane check-ptm
+check-ptm_lane check-ptm: check-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check \
+	  CHECK_ODB=$(or $(CHECK_ODB_$*),$(FLOW_OUT)/$*/5_place.odb)

@@ -6,13 +6,34 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Find the first stages of the reset synchronizers
-# A chain must not end on one, so such a flop goes to the head of its chain.
+# A chain must not end on one, so such a flop goes to the head of its chain. A first stage is
+# a flop whose D input comes from a reset port through buffers and inverters only.
+proc driving_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      set inst [$candidate getInst]
+      if {[$candidate isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
 set first_stages {}
-foreach port $::env(SCAN_SYNC_PORTS) {
-  foreach cell [all_fanout -from [get_ports $port] -endpoints_only -only_cells] {
-    lappend first_stages [get_full_name $cell]
+if {[llength $::env(SCAN_SYNC_PORTS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [driving_port [$inst findITerm D]] in $::env(SCAN_SYNC_PORTS)} {
+      lappend first_stages [$inst getName]
+    }
   }
 }
+puts "synchronizer first stages: [lsort $first_stages]"
 
 # Sort the scan flops by clock
 set domains {}

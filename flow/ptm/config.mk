@@ -5,7 +5,8 @@ SRAM_DIR = $(PLATFORM_DIR)
 
 export DESIGN_NAME = ptm
 export PLATFORM = asap7
-export VERILOG_FILES = $(filter-out $(wildcard $(PROJECT_ROOT)/rtl/ptm_lane_*.sv),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# The lane sources are read for its ports only; the lane itself is a black box here
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ptm_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_OUT)/ptm_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
