@@ -23,19 +23,19 @@ module ptm_fit #(
   localparam int READ_LAST = 5;
   localparam int SQUARE_A = 9;
   localparam int PMD_X_DIVIDE = 10;
-  localparam int THETA_ROOT = 26;
+  localparam int THETA_ROOT = 32;
   localparam int PMD_Y_DIVIDE = 29;
   localparam int PMD_Z_DIVIDE = 48;
-  localparam int FOLD = 53;
-  localparam int SOP_X_PRODUCT = 58;
-  localparam int SOP_X_DIVIDE = 67;
-  localparam int SQUARE_B = 66;
-  localparam int DGD_ROOT = 80;
-  localparam int SOP_Y_PRODUCT = 80;
-  localparam int SOP_Y_DIVIDE = 89;
-  localparam int SOP_Z_PRODUCT = 89;
-  localparam int SOP_Z_DIVIDE = 108;
-  localparam int FINISH = 130;
+  localparam int FOLD = 59;
+  localparam int SOP_X_PRODUCT = 60;
+  localparam int SOP_X_DIVIDE = 70;
+  localparam int SQUARE_B = 69;
+  localparam int DGD_ROOT = 86;
+  localparam int SOP_Y_PRODUCT = 86;
+  localparam int SOP_Y_DIVIDE = 96;
+  localparam int SOP_Z_PRODUCT = 96;
+  localparam int SOP_Z_DIVIDE = 115;
+  localparam int FINISH = 137;
 
   localparam logic [24:0] SLOPE_DIVISOR = 25'd1398096;
 
@@ -104,18 +104,18 @@ module ptm_fit #(
     multiply_load <= 1'b1;
     multiply_accumulate <= 1'b0;
     multiply_by_g <= 1'b0;
-    multiply_chunks <= 3'd3;
+    multiply_chunks <= 3'd4;
     multiply_source <= 3'd0;
     case (step_next)
-      8'(SQUARE_A): multiply_chunks <= 3'd4;
-      8'(SQUARE_A + 4): begin
+      8'(SQUARE_A): multiply_chunks <= 3'd6;
+      8'(SQUARE_A + 6): begin
         multiply_source <= 3'd1;
-        multiply_chunks <= 3'd4;
+        multiply_chunks <= 3'd6;
         multiply_accumulate <= 1'b1;
       end
-      8'(SQUARE_A + 8): begin
+      8'(SQUARE_A + 12): begin
         multiply_source <= 3'd2;
-        multiply_chunks <= 3'd4;
+        multiply_chunks <= 3'd6;
         multiply_accumulate <= 1'b1;
       end
       8'(SOP_X_PRODUCT): multiply_by_g <= 1'b1;
@@ -128,11 +128,11 @@ module ptm_fit #(
         multiply_by_g <= 1'b1;
       end
       8'(SQUARE_B): multiply_source <= 3'd3;
-      8'(SQUARE_B + 3): begin
+      8'(SQUARE_B + 4): begin
         multiply_source <= 3'd4;
         multiply_accumulate <= 1'b1;
       end
-      8'(SQUARE_B + 6): begin
+      8'(SQUARE_B + 8): begin
         multiply_source <= 3'd5;
         multiply_accumulate <= 1'b1;
       end
@@ -242,15 +242,15 @@ module ptm_fit #(
   logic [15:0] pmd_magnitude [3];
   logic [24:0] theta;
 
-  // multiplier, six bits of y a cycle, raw partial product registered
+  // multiplier, four bits of y a cycle, raw partial product registered
   logic [23:0] multiply_x;
   logic [23:0] multiply_y;
   logic [2:0] multiply_count;
-  logic [1:0] multiply_position;
+  logic [2:0] multiply_position;
   logic multiply_active;
   logic multiply_fresh;
-  logic [29:0] partial;
-  logic [1:0] partial_position;
+  logic [27:0] partial;
+  logic [2:0] partial_position;
   logic partial_first;
   logic partial_fresh;
   logic [47:0] partial_shifted;
@@ -287,17 +287,17 @@ module ptm_fit #(
     if (multiply_load) begin
       multiply_x <= source_value;
       multiply_y <= multiply_by_g ? 24'(g_magnitude) : source_value;
-      multiply_position <= 2'd0;
+      multiply_position <= 3'd0;
       multiply_fresh <= !multiply_accumulate;
     end else begin
-      multiply_y <= multiply_y >> 6;
-      multiply_position <= multiply_position + 2'd1;
+      multiply_y <= multiply_y >> 4;
+      multiply_position <= multiply_position + 3'd1;
       multiply_fresh <= 1'b0;
     end
-    partial <= multiply_active ? multiply_x * multiply_y[5:0] : 30'd0;
+    partial <= multiply_active ? multiply_x * multiply_y[3:0] : 28'd0;
     partial_position <= multiply_position;
     partial_first <= multiply_active && multiply_fresh;
-    partial_shifted <= 48'(partial) << (6 * partial_position);
+    partial_shifted <= 48'(partial) << (4 * partial_position);
     partial_fresh <= partial_first;
   end
 
