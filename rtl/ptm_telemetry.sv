@@ -48,9 +48,8 @@ module ptm_telemetry (
   logic [1:0] beat_index;
   logic load_alarm;
   logic fetching;
-  logic loading;
+  logic load_summary;
   logic [191:0] log_message;
-  logic [191:0] local_message;
   logic sending;
   logic [1:0] beat_last;
   logic push;
@@ -100,11 +99,12 @@ module ptm_telemetry (
       log_start <= 1'b0;
       load_alarm <= 1'b0;
       fetching <= 1'b0;
-      loading <= 1'b1;
+      load_summary <= 1'b0;
       sending <= 1'b0;
     end else begin
       log_start <= 1'b0;
       load_alarm <= 1'b0;
+      load_summary <= 1'b0;
       case (state)
         IDLE: begin
           beat_index <= '0;
@@ -115,17 +115,16 @@ module ptm_telemetry (
           end else if (log_unsent_count != 9'd0) begin
             log_start <= 1'b1;
             fetching <= 1'b1;
-            loading <= 1'b0;
             beat_last <= 2'd2;
             state <= FETCH;
           end else if (summary_take) begin
+            load_summary <= 1'b1;
             beat_last <= 2'd2;
             state <= LOAD;
           end
         end
 
         LOAD: begin
-          loading <= 1'b0;
           sending <= 1'b1;
           state <= SEND;
         end
@@ -143,7 +142,6 @@ module ptm_telemetry (
             beat_index <= beat_index + 2'd1;
             if (beat_index == beat_last) begin
               sending <= 1'b0;
-              loading <= 1'b1;
               state <= IDLE;
             end
           end
@@ -164,16 +162,19 @@ module ptm_telemetry (
 
   // fill the message under load flags
   // Each select is a flop of its own, to keep the 192-bit load off shared logic.
-  assign local_message = load_alarm ? {4'h3, 12'h000, alarm_ts, 128'd0} : summary_copy;
 
-  // Loading runs freely until the message starts. The three selects are
-  // separate one-hot flops, so no shared gate carries the 192-bit load.
+  // Each source has its own one-hot select flop and sending holds the message,
+  // so no shared gate carries the 192-bit load.
   assign log_message = {4'h2, 4'h0, log_index, log_data[47:0], log_data[63:0], log_data[127:64]};
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
+    beat[0] <= ({64{fetching}} & log_message[191:128])
+             | ({64{load_alarm}} & {4'h3, 12'h000, alarm_ts})
+             | ({64{load_summary}} & summary_copy[191:128])
+             | ({64{sending}} & beat[0]);
+    for (int k = 1; k < 3; k++) begin
       beat[k] <= ({64{fetching}} & log_message[64*(2-k) +: 64])
-               | ({64{loading}} & local_message[64*(2-k) +: 64])
+               | ({64{load_summary}} & summary_copy[64*(2-k) +: 64])
                | ({64{sending}} & beat[k]);
     end
   end
@@ -195,23 +196,23 @@ module ptm_telemetry (
     end else begin
       alarm <= event_open;
       if (head_free) begin
-        if (skid_valid) begin
-          tlm_tdata <= skid_data;
-          tlm_tlast <= skid_last;
-          tlm_tvalid <= 1'b1;
-          skid_valid <= 1'b0;
-        end else if (push) begin
-          tlm_tdata <= push_data;
-          tlm_tlast <= push_last;
-          tlm_tvalid <= 1'b1;
-        end else begin
-          tlm_tvalid <= 1'b0;
-        end
+        tlm_tvalid <= skid_valid || push;
+        skid_valid <= 1'b0;
       end else if (push) begin
-        skid_data <= push_data;
-        skid_last <= push_last;
         skid_valid <= 1'b1;
       end
+    end
+  end
+
+  // move data without valid conditions, the valid flags above qualify it
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      tlm_tdata <= skid_valid ? skid_data : push_data;
+      tlm_tlast <= skid_valid ? skid_last : push_last;
+    end
+    if (!skid_valid) begin
+      skid_data <= push_data;
+      skid_last <= push_last;
     end
   end
 
