@@ -80,7 +80,7 @@ module ptm_deal
   end
 
   always_ff @(posedge clk_core) begin
-    if (snapshot_valid && !(start && !pending_valid)) begin
+    if (snapshot_valid) begin
       pending_bank <= snapshot_bank;
       pending_ts <= snapshot_ts;
     end
@@ -88,7 +88,7 @@ module ptm_deal
       reading_bank <= start_bank;
       reading_ts <= start_ts;
     end
-    if (last_issue)
+    if (word == 7'd127)
       read_ts <= reading_ts;
     if (issue) begin
       read_address <= start ? {start_bank, 7'd0} : {reading_bank, word};
