@@ -373,7 +373,7 @@ module ptm_tb;
     return at_cycle - anchor_cycle + FIRST_READY_TS;
   endfunction
 
-  // shift a model timestamp to the bench's anchor; a zero timestamp means no result yet
+  // move a model timestamp to the bench's anchor, leaving zero (no result yet) alone
   function automatic logic [47:0] shifted(input logic [47:0] model_ts);
     if (model_ts == 0) return model_ts;
     return model_ts + 48'(ts_shift);
@@ -484,7 +484,7 @@ module ptm_tb;
       hold_pending = 1'b0;
     end
 
-    // fde_tready: first rise at timestamp 2, then every write slot
+    // check that fde_tready rises at timestamp 2 and then on every write slot
     if (!anchor_valid) begin
       if (fde_tready === 1'b1) begin
         if (core_release_cycle < 0) begin
@@ -526,7 +526,7 @@ module ptm_tb;
         error($sformatf("an AXI4-Lite ready or valid is high %0d cycles into a host-port reset", cycle - axil_assert_cycle));
     end
 
-    // telemetry stream: stalled beats hold, accepted beats are checked
+    // hold stalled telemetry beats and check accepted ones
     if (hold_pending && !core_reset_recent(8)) begin
       if (tlm_tvalid !== 1'b1 || {tlm_tlast, tlm_tdata} !== hold_beat)
         error($sformatf("telemetry beat %017h changed to %017h (valid %b) while tlm_tready was low",
@@ -544,7 +544,7 @@ module ptm_tb;
     if (alarm !== 1'b1 && alarm_previous) alarm_falls++;
     alarm_previous = alarm === 1'b1;
 
-    // AXI4-Lite responses, judged once per clk_axil cycle
+    // judge AXI4-Lite responses once per clk_axil cycle
     if (clk_axil) begin
       if (!rst_axil_n) begin
         write_addresses_open = 0;
@@ -633,7 +633,7 @@ module ptm_tb;
     fde_tvalid = 1'b0;
   endtask
 
-  // drive beats first .. first+count-1, each in the cycle anchor + its offset
+  // drive beats first to first + count - 1, each in the cycle of the anchor plus its offset
   task automatic drive_stream(input int first, input int count, input longint anchor);
     int index = first;
     longint due;
@@ -714,7 +714,7 @@ module ptm_tb;
   bit response_delays = 1'b0;
   logic [31:0] rng_host = 32'hC0FF_EE11;
 
-  // wait for the next clk_axil sample point (falling clk_core edge inside a high clk_axil phase)
+  // wait for the next clk_axil sample point (the falling clk_core edge inside a high clk_axil phase)
   task automatic axil_step();
     @(negedge clk_core);
     while (clk_axil !== 1'b1) @(negedge clk_core);
@@ -835,7 +835,8 @@ module ptm_tb;
     axil_rready = 1'b0;
   endtask
 
-  // every transfer runs in the one master process, which keeps the bench small for Verilator
+  // Run every transfer in the one master process. Verilator copies a timed task into each of its callers,
+  // and with the AXI4-Lite master in every register check the bench grew to 13 MB of C++.
   bit request_pending = 1'b0;
   bit request_read = 1'b0;
   logic [15:0] request_address = '0;
@@ -1049,7 +1050,7 @@ module ptm_tb;
     end
   endtask
 
-  // hist.hex marks counters to compare with 1; counters marked 2 are compared when include_own is set
+  // compare the counters that hist.hex marks 1, and those marked 2 when include_own is set
   task automatic check_histograms(input bit include_own);
     int checked = 0;
     for (int counter = 0; counter < 512; counter++) begin
@@ -1368,7 +1369,7 @@ module ptm_tb;
     new_counts = watched_values;
     probe_outcome = -1;
 
-    // a closing snapshot writes one record; the read returns it whole or not at all
+    // expect one record from a closing snapshot, read whole or not at all
     if (kind == PROBE_LOG) begin
       read_register(ADDR_LOG_WRPTR, data);
       if (data[7:0] != log_slot + 8'd1)
@@ -1387,7 +1388,7 @@ module ptm_tb;
       end
     end
 
-    // every snapshot here has a predecessor, and with both shifts at 15 its updates land on counters 0 and 256
+    // expect updates on counters 0 and 256, since every snapshot here has a predecessor and both shifts are 15
     speed_bin = 0;
     dgd_bin = 256;
     for (int index = 0; index < 4; index++) begin
@@ -1478,9 +1479,9 @@ module ptm_tb;
       outcome_seen[kind][1] = 1'b0;
     end
 
-    // phases: one plain snapshot, then for writes, clears and reads a bisection of the delay at which the
-    // update overtakes the probe and a sweep of every clk_axil cycle around it, then two saturations, then
-    // the same for event log reads against record writes
+    // Probe in phases. After one plain snapshot, writes, clears and reads each bisect the delay at which the
+    // update overtakes them and then sweep every clk_axil cycle around it. Two saturations follow, and last
+    // the same search for event log reads against record writes.
     phase = 0;
     step = 0;
     delay = 0;
@@ -1605,7 +1606,7 @@ module ptm_tb;
     return int'(rng_reset % 32'(range));
   endfunction
 
-  // a read that must follow a reset: ID exactly, THRESHOLD from its shadow
+  // read ID and THRESHOLD right after a reset
   task automatic after_reset_reads(input bit core_was_reset, input string what);
     logic [31:0] data;
     read_expect(ADDR_ID, ID_VALUE, OKAY, {"first access after ", what});
@@ -1641,7 +1642,7 @@ module ptm_tb;
       if (core_resets != core_seen || axil_resets != axil_seen) begin
         bit core_was_reset;
         core_was_reset = core_resets != core_seen;
-        while (reset_busy) @(negedge clk_core);
+        wait (!reset_busy);
         core_seen = core_resets;
         axil_seen = axil_resets;
         after_reset_reads(core_was_reset, core_was_reset ? "a core reset" : "a host-port reset");
@@ -1783,7 +1784,7 @@ module ptm_tb;
     address_at = address_cycle;
     data_at = is_write ? data_cycle : address_cycle;
     response_at = response_cycle;
-    while (reset_busy) @(negedge clk_core);
+    wait (!reset_busy);
 
     // judge the transfer that the reset met
     if (status == TIMED_OUT) return;
@@ -1873,7 +1874,7 @@ module ptm_tb;
     threshold_uncertain = 1'b0;
   endtask
 
-  // random resets in mid-traffic; the last one is followed by the case's stream
+  // reset at random points in traffic, the last time just before the case's stream
   task automatic reset_traffic(input bit core, input bit axil);
     int resets_left = 5;
     string kind = core && axil ? "joint" : "core";
