@@ -249,11 +249,18 @@ module ptm_fit #(
   logic [2:0] multiply_position;
   logic multiply_active;
   logic multiply_fresh;
-  logic [27:0] partial;
+  logic [28:0] row [4];
+  logic [28:0] row_sum;
+  logic [28:0] row_carry;
+  logic [28:0] partial_sum;
+  logic [28:0] partial_carry;
   logic [2:0] partial_position;
   logic partial_first;
   logic partial_fresh;
-  logic [47:0] partial_shifted;
+  logic [47:0] shifted_sum;
+  logic [47:0] shifted_carry;
+  logic [47:0] merged_sum;
+  logic [47:0] merged_carry;
   logic [47:0] product;
   logic [1:0] product_carry;
   logic [16:0] block_sum [3];
@@ -283,6 +290,16 @@ module ptm_fit #(
     end
   end
 
+  // partial product kept as sum and carry, so no carry chain before the register
+  always_comb begin
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      row[bit_index] = multiply_y[bit_index] ? 29'(multiply_x) << bit_index : 29'd0;
+    row_sum = row[0] ^ row[1] ^ row[2];
+    row_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    {row_sum, row_carry} = {row_sum ^ row_carry ^ row[3],
+                            ((row_sum & row_carry) | (row_sum & row[3]) | (row_carry & row[3])) << 1};
+  end
+
   always_ff @(posedge clk_core) begin
     if (multiply_load) begin
       multiply_x <= source_value;
@@ -294,23 +311,25 @@ module ptm_fit #(
       multiply_position <= multiply_position + 3'd1;
       multiply_fresh <= 1'b0;
     end
-    partial <= multiply_active ? multiply_x * multiply_y[3:0] : 28'd0;
+    partial_sum <= multiply_active ? row_sum : 29'd0;
+    partial_carry <= multiply_active ? row_carry : 29'd0;
     partial_position <= multiply_position;
     partial_first <= multiply_active && multiply_fresh;
-    partial_shifted <= 48'(partial) << (4 * partial_position);
+    shifted_sum <= 48'(partial_sum) << (4 * partial_position);
+    shifted_carry <= 48'(partial_carry) << (4 * partial_position);
     partial_fresh <= partial_first;
   end
 
-  // accumulate in three 16-bit blocks, each carry entering the next block a cycle later
-
+  // accumulate in three 16-bit blocks after one carry-save step, each block carry
+  // entering the next block a cycle later
   always_comb begin
-    for (int block = 0; block < 3; block++) begin
-      if (partial_fresh)
-        block_sum[block] = 17'(partial_shifted[16*block +: 16]);
-      else
-        block_sum[block] = 17'(product[16*block +: 16]) + 17'(partial_shifted[16*block +: 16])
-                         + 17'((block == 0) ? 1'b0 : product_carry[(block == 0) ? 0 : block - 1]);
-    end
+    merged_sum = (partial_fresh ? 48'd0 : product) ^ shifted_sum ^ shifted_carry;
+    merged_carry = (((partial_fresh ? 48'd0 : product) & shifted_sum)
+                  | ((partial_fresh ? 48'd0 : product) & shifted_carry)
+                  | (shifted_sum & shifted_carry)) << 1;
+    for (int block = 0; block < 3; block++)
+      block_sum[block] = 17'(merged_sum[16*block +: 16]) + 17'(merged_carry[16*block +: 16])
+                       + 17'((block == 0 || partial_fresh) ? 1'b0 : product_carry[(block == 0) ? 0 : block - 1]);
   end
 
   always_ff @(posedge clk_core) begin
@@ -325,14 +344,14 @@ module ptm_fit #(
   logic root_final;
   logic root_target_theta;
   logic [47:0] radicand;
-  logic signed [29:0] root_remainder;
+  logic signed [28:0] root_remainder;
   logic [25:0] root;
   logic [29:0] root_operand;
   logic signed [29:0] root_next;
 
   // a negative remainder adds 4q + 3, otherwise 4q + 1 is subtracted
-  assign root_operand = root_remainder[29] ? 30'({root, 2'b11}) : ~30'({root, 2'b01});
-  assign root_next = {root_remainder[27:0], radicand[47:46]} + root_operand + 30'(!root_remainder[29]);
+  assign root_operand = root_remainder[28] ? 30'({root, 2'b11}) : ~30'({root, 2'b01});
+  assign root_next = {root_remainder[27:0], radicand[47:46]} + root_operand + 30'(!root_remainder[28]);
 
   always_ff @(posedge clk_core) begin
     if (logic_reset) begin
@@ -359,7 +378,7 @@ module ptm_fit #(
       root_target_theta <= root_for_theta;
     end else begin
       radicand <= radicand << 2;
-      root_remainder <= root_next;
+      root_remainder <= root_next[28:0];
       root <= {root[24:0], !root_next[29]};
     end
     if (root_final) begin
