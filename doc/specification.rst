@@ -438,9 +438,7 @@ Fit
 
 The fit reads each lane's six moments over ``mom_sel`` and ``mom_data``, which
 replaces 480 moment wires across the centre with about 90, and adds the lanes
-with saturation to 40 bits. It then solves the fit sequentially, one
-register-to-register step a cycle with one multiplier, so no multicycle
-exception is needed.
+with saturation to 40 bits. It then solves the fit sequentially.
 
 .. list-table::
    :header-rows: 1
@@ -470,13 +468,13 @@ Divisions round half to even, and square roots round to nearest (an exact half
 cannot occur).
 
 The fit starts when every lane has pulsed ``mom_done`` and runs on a fixed
-schedule with one 24 x 6-bit multiplier, a non-restoring divider and a
-non-restoring square root. The divider works on the magnitude and applies the
-sign afterwards, which is exact because rounding half to even is symmetric. It
-produces 17 quotient bits and a half bit, rounds up when the half bit is 1 and
-the remainder after it is nonzero or the quotient is odd, and saturates a
-quotient of 65,536 or more. The square root produces one bit below the integer
-root and adds it.
+schedule with one multiplier that takes its second operand in 4-bit chunks, a
+non-restoring divider and a non-restoring square root. The divider works on the
+magnitude and applies the sign afterwards, which is exact because rounding half
+to even is symmetric. It produces 17 quotient bits and a half bit, rounds up
+when the half bit is 1 and the remainder after it is nonzero or the quotient is
+odd, and saturates a quotient of 65,536 or more. The square root produces one
+bit below the integer root and adds it.
 
 .. list-table::
    :header-rows: 1
@@ -486,28 +484,29 @@ root and adds it.
      - Operation
    * - 0 to 5
      - ``mom_sel`` 0 to 5, lane sums and saturation three cycles behind
-   * - 9, 13, 17
-     - squares of ``a_raw`` x, y and z, four chunks each
+   * - 9
+     - squares of ``a_raw`` x, y and z
    * - 10, 29, 48
      - divisions of S1 x, y and z by 1,398,096
-   * - 26 to 53
-     - square root of ``|a_raw|^2`` (25 steps)
-   * - 53
+   * - 32
+     - square root of ``|a_raw|^2``
+   * - 59
      - fold
-   * - 58, 80, 89
+   * - 60, 86, 96
      - products of ``a_raw`` x, y and z with ``|theta'|``
-   * - 66, 69, 72
+   * - 69
      - squares of b x, y and z
-   * - 67, 89, 108
+   * - 70, 96, 115
      - divisions of the products by ``theta``
-   * - 80
-     - square root for the DGD (17 steps)
-   * - 130
+   * - 86
+     - square root for the DGD
+   * - 137
      - results complete
 
-``fit_valid`` is a one-cycle pulse 133 cycles after the later ``mom_done``, with
+``fit_valid`` is a one-cycle pulse 140 cycles after the later ``mom_done``, with
 the snapshot's timestamp, SOP, PMD vector and DGD, which change again only while
-the next fit runs.
+the next fit runs. Each step is a single-cycle register-to-register path, so no
+multicycle exception is needed.
 
 Tracker
 -------
