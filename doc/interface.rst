@@ -266,7 +266,11 @@ replaces a waiting one without a count. Event records wait in the event log.
 
 The port holds two beats (the output register and one skid register). With
 ``tlm_tready`` low the block keeps forming the current message until both are
-full and then waits. Records keep arriving in the event log meanwhile.
+full and then waits. A record leaves the event log when its message starts, even
+while the port is full. So with ``tlm_tready`` held low from reset, the first
+alarm and the first beat of the first record wait in the port, that record no
+longer counts as unsent, and the records that follow fill the log up to its drop
+rule.
 
 Event log
 ---------
