@@ -1,9 +1,8 @@
 Elbaite-PTM design review
 =========================
 
-The plan was checked for faults before design work started. Each finding below
-was shown with a concrete failing case, and the plan was changed before any RTL
-was written. A row gives the failing case, its severity, the fix (or the reason
+The plan was checked for faults that a concrete case can show, and each finding
+below was fixed in the plan. A row gives the failing case, its severity, the fix (or the reason
 for none) and the testbench run or model test that covers it. Testbench runs are
 named as in tests/cases, and model tests are methods of the reference model's
 unit tests. The fixes are described in full in the Elbaite-PTM specification,
