@@ -733,19 +733,30 @@ module ptm_tb;
     bit response_done = 1'b0;
     bit address_now;
     bit data_now;
+    int address_wait;
+    int data_wait;
     response = 2'bxx;
     status = TIMED_OUT;
     address_cycle = -1;
     data_cycle = -1;
     response_cycle = -1;
+
+    // with random delays on, the address or the data may come two cycles late
+    address_wait = 0;
+    data_wait = 0;
+    if (response_delays) begin
+      rng_host = xorshift(rng_host);
+      if (rng_host[4:3] == 2'd1) address_wait = 2;
+      if (rng_host[4:3] == 2'd2) data_wait = 2;
+    end
     axil_step();
     while (!rst_axil_n) axil_step();
     transfer_start_cycle = cycle;
     axil_awaddr = address;
-    axil_awvalid = 1'b1;
+    axil_awvalid = address_wait == 0;
     axil_wdata = data;
     axil_wstrb = strobe;
-    axil_wvalid = 1'b1;
+    axil_wvalid = data_wait == 0;
     axil_bready = response_ready_draw();
     forever begin
       if (axil_bvalid === 1'b1 && !(address_done && data_done) && rst_core_n && !core_reset_recent(8))
@@ -774,8 +785,10 @@ module ptm_tb;
         status = DONE;
         break;
       end
-      if (address_done) axil_awvalid = 1'b0;
-      if (data_done) axil_wvalid = 1'b0;
+      if (address_wait > 0) address_wait--;
+      if (data_wait > 0) data_wait--;
+      axil_awvalid = !address_done && address_wait == 0;
+      axil_wvalid = !data_done && data_wait == 0;
       axil_bready = response_ready_draw();
       if (cycle > transfer_start_cycle + AXI_TIMEOUT) begin
         error($sformatf("write to 0x%04h got no response in %0d cycles", address, AXI_TIMEOUT));
@@ -835,10 +848,86 @@ module ptm_tb;
     axil_rready = 1'b0;
   endtask
 
+  // offer a write and a read together and see both answered
+  longint pair_write_cycle = -1;
+  longint pair_read_cycle = -1;
+  logic [1:0] pair_write_response = '0;
+  logic [1:0] pair_read_response = '0;
+  logic [31:0] pair_read_data = '0;
+
+  task automatic master_pair(input logic [15:0] write_address, input logic [31:0] data, input logic [15:0] read_address,
+                             input int write_wait, output int status);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_answered;
+    bit read_answered;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    status = TIMED_OUT;
+    pair_write_cycle = -1;
+    pair_read_cycle = -1;
+    axil_step();
+    transfer_start_cycle = cycle;
+    axil_awaddr = write_address;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_araddr = read_address;
+    axil_awvalid = write_wait == 0;
+    axil_wvalid = write_wait == 0;
+    axil_arvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    forever begin
+      if (address_done && data_done && axil_bvalid === 1'b1 && !write_answered) begin
+        pair_write_response = axil_bresp;
+        write_answered = 1'b1;
+      end
+      if (read_done && axil_rvalid === 1'b1 && !read_answered) begin
+        pair_read_response = axil_rresp;
+        pair_read_data = axil_rdata;
+        read_answered = 1'b1;
+      end
+      if (axil_awvalid && axil_awready === 1'b1) address_done = 1'b1;
+      if (axil_wvalid && axil_wready === 1'b1) data_done = 1'b1;
+      if (address_done && data_done && pair_write_cycle < 0) pair_write_cycle = cycle;
+      if (axil_arvalid && axil_arready === 1'b1) begin
+        read_done = 1'b1;
+        pair_read_cycle = cycle;
+      end
+      axil_step();
+      if (write_wait > 0) write_wait--;
+      axil_awvalid = !address_done && write_wait == 0;
+      axil_wvalid = !data_done && write_wait == 0;
+      axil_arvalid = !read_done;
+      axil_bready = !write_answered;
+      axil_rready = !read_answered;
+      if (write_answered && read_answered) begin
+        status = DONE;
+        break;
+      end
+      if (cycle > transfer_start_cycle + AXI_TIMEOUT) begin
+        error($sformatf("write to 0x%04h with a read of 0x%04h got no answer in %0d cycles", write_address, read_address, AXI_TIMEOUT));
+        break;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
   // Run every transfer in the one master process. Verilator copies a timed task into each of its callers,
   // and with the AXI4-Lite master in every register check the bench grew to 13 MB of C++.
   bit request_pending = 1'b0;
   bit request_read = 1'b0;
+  bit request_pair = 1'b0;
+  logic [15:0] request_read_address = '0;
+  int request_write_wait = 0;
   logic [15:0] request_address = '0;
   logic [31:0] request_data = '0;
   logic [3:0] request_strobe = '0;
@@ -849,11 +938,25 @@ module ptm_tb;
   initial begin : host_master
     forever begin
       wait (request_pending);
-      if (request_read) master_read(request_address, answer_data, answer_response, answer_status);
+      if (request_pair) master_pair(request_address, request_data, request_read_address, request_write_wait, answer_status);
+      else if (request_read) master_read(request_address, answer_data, answer_response, answer_status);
       else master_write(request_address, request_data, request_strobe, answer_response, answer_status);
       request_pending = 1'b0;
     end
   end
+
+  task automatic axil_pair(input logic [15:0] write_address, input logic [31:0] data, input logic [15:0] read_address,
+                           input int write_wait, output int status);
+    request_pair = 1'b1;
+    request_write_wait = write_wait;
+    request_address = write_address;
+    request_data = data;
+    request_read_address = read_address;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    request_pair = 1'b0;
+    status = answer_status;
+  endtask
 
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, output int status);
@@ -1216,6 +1319,46 @@ module ptm_tb;
       if (step[55:54] == STEP_WRITE) write_expect(step[53:38], step[37:6], step[5:2], step[1:0]);
       else read_expect(step[53:38], step[37:6], step[1:0], $sformatf("register step %0d", index));
     end
+  endtask
+
+  // writes and reads offered together, answered one at a time in the order accepted
+  task automatic host_pairs();
+    logic [15:0] write_address [6];
+    logic [31:0] write_value [6];
+    logic [15:0] read_address [6];
+    logic [31:0] old_value [6];
+    int write_wait [6];
+    logic [31:0] want;
+    int status;
+    int reads_first;
+    reads_first = 0;
+    write_address = '{ADDR_THRESHOLD, ADDR_HIST + 16'd28, ADDR_HIST + 16'd28, ADDR_CTRL, ADDR_CTRL, ADDR_WINDOW};
+    write_value = '{32'h1357, 32'hABCD_0001, 32'hABCD_0002, 32'h1, 32'h2, 32'h22};
+    read_address = '{ADDR_WINDOW, ADDR_HIST + 16'd28, ADDR_HIST + 16'd28, ADDR_CTRL, ADDR_CTRL, ADDR_WINDOW};
+    old_value = '{32'd16, 32'h0, 32'hABCD_0001, 32'h0, 32'h1, 32'd16};
+    write_wait = '{0, 0, 1, 0, 1, 1};
+    for (int index = 0; index < 6; index++) begin
+      axil_pair(write_address[index], write_value[index], read_address[index], write_wait[index], status);
+      if (status != DONE) continue;
+      if (pair_read_cycle < pair_write_cycle) reads_first++;
+      want = (read_address[index] == write_address[index] && pair_read_cycle > pair_write_cycle)
+             ? write_value[index] : old_value[index];
+      if (pair_write_response !== OKAY || pair_read_response !== OKAY)
+        error($sformatf("write to 0x%04h with a read of 0x%04h: responses %0d and %0d, expected OKAY",
+                        write_address[index], read_address[index], pair_write_response, pair_read_response));
+      else if (pair_read_data !== want)
+        error($sformatf("read of 0x%04h offered with a write to 0x%04h mismatch: expected 0x%08h, got 0x%08h",
+                        read_address[index], write_address[index], want, pair_read_data));
+    end
+    note($sformatf("paired transfers: the read was served first in %0d of 6", reads_first));
+    if (reads_first == 0 || reads_first == 6) error("paired transfers were served in one order only");
+    read_expect(ADDR_THRESHOLD, 32'h1357, OKAY, "THRESHOLD after a paired write");
+    read_expect(ADDR_HIST + 16'd28, 32'hABCD_0002, OKAY, "histogram counter 7 after paired writes");
+    read_expect(ADDR_WINDOW, 32'h22, OKAY, "WINDOW after a paired write");
+    write_register(ADDR_THRESHOLD, 32'hFFFF);
+    write_register(ADDR_HIST + 16'd28, 32'h0);
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_WINDOW, 32'd16);
   endtask
 
   task automatic check_time();
@@ -1985,6 +2128,7 @@ module ptm_tb;
       response_delays = 1'b1;
       run_script(script_reset_end, script_end);
       response_delays = 1'b0;
+      host_pairs();
     end
     if (core_run || axil_run) reset_sweep(core_run, axil_run);
     if (core_run) reset_traffic(core_run, axil_run);
