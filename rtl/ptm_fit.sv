@@ -85,7 +85,8 @@ module ptm_fit #(
     end
   end
 
-  assign busy = running || starting || (done_seen != 2'b00);
+  // The clock must run one edge past the result so that fit_valid falls again.
+  assign busy = running || starting || fit_valid || (done_seen != 2'b00);
 
   // decode the schedule a cycle ahead
   logic multiply_load;
