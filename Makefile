@@ -46,11 +46,11 @@ signoff:
 TEST ?= sustained
 SIM_DIR := build/sim
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+SRAM_MODELS = tb/sram_models.sv
 
-$(SIM_DIR)/Vptm_tb: $(RTL_FILES) tb/ptm_tb.sv tb/icg_model.sv design.json
+$(SIM_DIR)/Vptm_tb: $(RTL_FILES) tb/ptm_tb.sv tb/icg_model.sv $(SRAM_MODELS) design.json
 	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module ptm_tb \
-	  -Mdir $(SIM_DIR) $(RTL_FILES) $(KIT_MODELS) tb/icg_model.sv tb/ptm_tb.sv > $(SIM_DIR).log 2>&1
+	  -Mdir $(SIM_DIR) $(RTL_FILES) $(SRAM_MODELS) tb/icg_model.sv tb/ptm_tb.sv > $(SIM_DIR).log 2>&1
 
 sim: $(SIM_DIR)/Vptm_tb
 	$(SIM_DIR)/Vptm_tb +test=$(TEST) +period_ns=0.941
