@@ -476,10 +476,12 @@ module ptm_tb;
     bit data_handshake;
     bit read_handshake;
 
-    // a new core reset restarts the anchor search and the message framing
+    // restart the anchor search at a core reset, and the message framing once tlm_tvalid has cleared
     if (core_assert_cycle != seen_core_assert) begin
       seen_core_assert = core_assert_cycle;
       anchor_valid = 1'b0;
+    end
+    if (core_assert_cycle >= 0 && cycle == core_assert_cycle + 3) begin
       in_message = 1'b0;
       hold_pending = 1'b0;
     end
@@ -1379,15 +1381,27 @@ module ptm_tb;
   //--------------------------------------------------------------------------
   // run endings
 
+  // Measure between summaries with a speed only. The first snapshot after reset computes no speed and
+  // leaves about 150 cycles sooner, which would bias a short run's mean.
   task automatic report_sustained();
     int count = received_messages[1];
+    int first;
+    int used;
     real mean;
-    if (count < 2) begin
-      error($sformatf("only %0d summaries arrived, the snapshot interval cannot be measured", count));
+    first = -1;
+    used = 0;
+    for (int index = 0; index < count && index < summaries_seen; index++) begin
+      if (summary_beats[index][0][56]) begin
+        if (first < 0) first = index;
+        used = index - first + 1;
+      end
+    end
+    if (used < 2) begin
+      error($sformatf("only %0d summaries with a speed arrived, the snapshot interval cannot be measured", used));
       return;
     end
-    mean = real'(message_cycle[1][count - 1] - message_cycle[1][0]) / real'(count - 1);
-    note($sformatf("%0d summaries, interval measured between summary departures on the telemetry port", count));
+    mean = real'(message_cycle[1][first + used - 1] - message_cycle[1][first]) / real'(used - 1);
+    note($sformatf("%0d summaries with a speed, interval measured between their departures on the telemetry port", used));
     $display("FIGURE snapshot_cycles %0.1f", mean);
     $display("FIGURE load_from_ns %0.3f", real'(snapshot_end_cycle[0]) * period_ns);
     $display("FIGURE load_to_ns %0.3f", real'(message_cycle[1][count - 1]) * period_ns);
@@ -1603,6 +1617,7 @@ module ptm_tb;
     int phase;
     int step;
     int log_source;
+    int probe_delay;
     bit log_ready;
     bit closing;
     logic [31:0] data;
@@ -1650,7 +1665,7 @@ module ptm_tb;
       if (phase == 6) begin
         if (!log_ready) begin
           note("event log collision sweep");
-          write_register(ADDR_THRESHOLD, 32'd100);
+          write_register(ADDR_THRESHOLD, 32'd20);
           write_register(ADDR_WINDOW, 32'd1);
           log_ready = 1'b1;
           log_source = ((source_snapshot + 3) % 4) < 2 ? 0 : 3;
@@ -1674,10 +1689,11 @@ module ptm_tb;
         if (step == 1) delay = late_limit;
         if (step == 2) delay = ((early_limit + late_limit) / 2) & ~1;
         if (step == 3 && host_snapshots % 2 == 1) strobe = 4'b0011;
+        probe_delay = delay < 0 ? 0 : delay;
       end else begin
-        delay = 0;
+        probe_delay = 0;
       end
-      host_probe(kind, delay < 0 ? 0 : delay, value, strobe);
+      host_probe(kind, probe_delay, value, strobe);
 
       // judge the step and choose the next
       if (phase >= 1 && phase <= 3 && step <= 2 && probe_outcome < 0)
@@ -1896,44 +1912,86 @@ module ptm_tb;
   end
 
   // sweep the reset over every cycle of one host transfer
-  task automatic sweep_point(input bit core, input bit axil, input bit is_write, input int position);
-    logic [31:0] before_threshold = 32'h2000 + 32'(4 * position + (is_write ? 1 : 0));
-    logic [31:0] before_window = 32'(32 + position % 64);
-    logic [31:0] written = before_threshold ^ 32'h0000_0F0F;
+  localparam int SWEEP_REGISTER_WRITE = 0;
+  localparam int SWEEP_REGISTER_READ = 1;
+  localparam int SWEEP_HIST_WRITE = 2;
+  localparam int SWEEP_HIST_READ = 3;
+  localparam logic [15:0] ADDR_SWEPT_COUNTER = ADDR_HIST + 16'd80;
+  localparam logic [15:0] ADDR_OTHER_COUNTER = ADDR_HIST + 16'd84;
+
+  function automatic logic [15:0] sweep_address(input int kind);
+    case (kind)
+      SWEEP_REGISTER_WRITE: return ADDR_THRESHOLD;
+      SWEEP_REGISTER_READ: return ADDR_WINDOW;
+      default: return ADDR_SWEPT_COUNTER;
+    endcase
+  endfunction
+
+  task automatic sweep_point(input bit core, input bit axil, input int kind, input int position);
+    logic [31:0] before_threshold;
+    logic [31:0] before_window;
+    logic [31:0] before_counter;
+    logic [31:0] before_other;
+    logic [31:0] before_target;
+    logic [31:0] reset_target;
+    logic [31:0] written;
     logic [31:0] data;
-    logic [31:0] first;
+    logic [31:0] observed;
+    logic [31:0] want;
+    logic [15:0] target_address;
     logic [1:0] response;
     int status;
     longint address_at;
     longint data_at;
-    longint response_at;
     longint target;
+    bit is_write;
+    bit after_release;
+    bit mixed;
+    bit accepted;
+    bit answered;
+    bit legal;
     string where;
+    string kinds [4];
+    kinds = '{"register write", "register read", "histogram write", "histogram read"};
+    is_write = kind == SWEEP_REGISTER_WRITE || kind == SWEEP_HIST_WRITE;
     where = $sformatf("%s reset at cycle %0d of a %s", core && axil ? "joint" : (core ? "core" : "host-port"),
-                      position, is_write ? "write" : "read");
+                      position, kinds[kind]);
+    before_threshold = 32'h2000 + 32'(4 * position + kind);
+    before_window = 32'(32 + (position + 8 * kind) % 64);
+    before_counter = {8'hC0, 8'(kind), 16'(position)};
+    before_other = {8'hD0, 8'(kind), 16'(position)};
     write_register(ADDR_THRESHOLD, before_threshold);
     write_register(ADDR_WINDOW, before_window);
+    write_register(ADDR_SWEPT_COUNTER, before_counter);
+    write_register(ADDR_OTHER_COUNTER, before_other);
     repeat (6) @(negedge clk_core);
 
     // start the transfer on the next sample point and the reset a given number of cycles into it
+    target_address = sweep_address(kind);
+    before_target = kind == SWEEP_REGISTER_WRITE ? before_threshold : before_counter;
+    reset_target = kind == SWEEP_REGISTER_WRITE ? 32'hFFFF : 32'h0;
+    written = before_target ^ 32'h0F0F_0F0F;
+    if (kind == SWEEP_REGISTER_WRITE) written[31:16] = 16'h0;
     axil_step();
     target = cycle + 2 + position;
     reset_busy = 1'b1;
     fork
       reset_at(target, core, axil);
     join_none
-    if (is_write) axil_write(ADDR_THRESHOLD, written, 4'hF, response, status);
-    else axil_read(ADDR_WINDOW, data, response, status);
+    if (is_write) axil_write(target_address, written, 4'hF, response, status);
+    else axil_read(target_address, data, response, status);
     address_at = address_cycle;
     data_at = is_write ? data_cycle : address_cycle;
-    response_at = response_cycle;
     wait (!reset_busy);
-
-    // judge the transfer that the reset met
     if (status == TIMED_OUT) return;
+    after_release = core && status == DONE && address_at > core_release_cycle && data_at > core_release_cycle;
+    mixed = core && !axil && status == DONE && (address_at > core_release_cycle) != (data_at > core_release_cycle);
+    answered = status == DONE;
+    accepted = address_at >= 0 && data_at >= 0;
+
+    // judge the transfer that a core reset met
     if (core && !axil) begin
-      bit after_release;
-      after_release = address_at > core_release_cycle && data_at > core_release_cycle;
+      want = after_release ? (kind == SWEEP_REGISTER_READ ? 32'd16 : 32'h0) : (kind == SWEEP_REGISTER_READ ? before_window : before_counter);
       if (status != DONE) error({where, ": the transfer did not complete"});
       else if (after_release && response !== OKAY)
         error($sformatf("%s: accepted after the reset, expected OKAY, got %0d", where, response));
@@ -1941,78 +1999,76 @@ module ptm_tb;
         error($sformatf("%s: response mismatch, expected OKAY or SLVERR, got %0d", where, response));
       else if (!is_write && response === SLVERR && data !== 0)
         error($sformatf("%s: SLVERR read returned 0x%08h, expected 0", where, data));
-      else if (!is_write && response === OKAY && data !== (after_release ? 32'd16 : before_window))
-        error($sformatf("%s: read mismatch, expected 0x%08h, got 0x%08h", where, after_release ? 32'd16 : before_window, data));
+      else if (!is_write && response === OKAY && data !== want)
+        error($sformatf("%s: read mismatch, expected 0x%08h, got 0x%08h", where, want, data));
     end
 
     // tally what the reset met
     if (status == ABORTED) sweep_tally[3]++;
     else if (response === SLVERR) sweep_tally[1]++;
-    else if (core && address_at > core_release_cycle) sweep_tally[2]++;
+    else if (after_release) sweep_tally[2]++;
     else sweep_tally[0]++;
 
-    // first access after the reset, then the state behind it
-    read_register(ADDR_THRESHOLD, first);
-    if (core) begin
-      bit after_release;
-      bit mixed;
-      logic [31:0] want;
-      after_release = address_at > core_release_cycle && data_at > core_release_cycle && status == DONE;
-      mixed = (address_at > core_release_cycle) != (data_at > core_release_cycle) && status == DONE && !axil;
-      want = is_write && after_release && !axil ? written : 32'hFFFF;
-      if (first !== want && !(mixed && is_write && (first === written || first === 32'hFFFF)))
-        error($sformatf("%s: THRESHOLD after the reset mismatch, expected 0x%08h, got 0x%08h", where, want, first));
-      read_expect(ADDR_WINDOW, 32'd16, OKAY, where);
-    end else begin
-      bit answered;
-      bit accepted;
-      answered = status == DONE;
-      accepted = address_at >= 0 && data_at >= 0;
-      if (is_write && answered && first !== written)
-        error($sformatf("%s: THRESHOLD mismatch after an answered write, expected 0x%08h, got 0x%08h", where, written, first));
-      else if (is_write && !answered && accepted && first !== written && first !== before_threshold)
-        error($sformatf("%s: THRESHOLD mismatch, expected 0x%08h or 0x%08h, got 0x%08h", where, before_threshold, written, first));
-      else if (is_write && !accepted && first !== before_threshold)
-        error($sformatf("%s: THRESHOLD mismatch after a write never accepted, expected 0x%08h, got 0x%08h", where, before_threshold, first));
-      else if (!is_write && first !== before_threshold)
-        error($sformatf("%s: THRESHOLD mismatch, expected 0x%08h, got 0x%08h", where, before_threshold, first));
-      read_expect(ADDR_WINDOW, before_window, OKAY, where);
+    // first access after the reset must not take the answer of the cut one
+    if (kind == SWEEP_HIST_WRITE || kind == SWEEP_HIST_READ)
+      read_expect(ADDR_OTHER_COUNTER, core ? 32'h0 : before_other, OKAY, {where, ", first access"});
+    else
+      read_expect(ADDR_ID, ID_VALUE, OKAY, {where, ", first access"});
+
+    // the written register or counter: applied, not applied, or cleared, never replayed
+    if (is_write) begin
+      read_register(target_address, observed);
+      if (core && axil) legal = observed === reset_target;
+      else if (core) legal = observed === (after_release ? written : reset_target) || (mixed && (observed === written || observed === reset_target));
+      else if (answered) legal = observed === written;
+      else if (accepted) legal = observed === written || observed === before_target;
+      else legal = observed === before_target;
+      if (!legal)
+        error($sformatf("%s: 0x%04h after the reset mismatch, expected 0x%08h (before 0x%08h, written 0x%08h, reset 0x%08h), got 0x%08h",
+                        where, target_address, core && !after_release ? reset_target : (answered ? written : before_target),
+                        before_target, written, reset_target, observed));
     end
-    read_expect(ADDR_ID, ID_VALUE, OKAY, where);
+
+    // the state behind the port
+    if (kind != SWEEP_REGISTER_WRITE) read_expect(ADDR_THRESHOLD, core ? 32'hFFFF : before_threshold, OKAY, where);
+    read_expect(ADDR_WINDOW, core ? 32'd16 : before_window, OKAY, where);
+    if (kind != SWEEP_HIST_WRITE) read_expect(ADDR_SWEPT_COUNTER, core ? 32'h0 : before_counter, OKAY, where);
+    read_expect(ADDR_OTHER_COUNTER, core ? 32'h0 : before_other, OKAY, where);
     repeat (40) @(negedge clk_core);
-    read_expect(ADDR_THRESHOLD, first, OKAY, {where, ", later"});
-    if (core) begin
-      while (!anchor_valid) @(negedge clk_core);
-    end
+    if (is_write) read_expect(target_address, observed, OKAY, {where, ", later"});
+    while (core && !anchor_valid) @(negedge clk_core);
   endtask
 
-  task automatic measure_transfer(input bit is_write, output int cycles);
+  task automatic measure_transfer(input int kind, output int cycles);
     logic [31:0] data;
     logic [1:0] response;
     int status;
-    if (is_write) axil_write(ADDR_THRESHOLD, 32'h1111, 4'hF, response, status);
-    else axil_read(ADDR_THRESHOLD, data, response, status);
+    if (kind == SWEEP_REGISTER_WRITE || kind == SWEEP_HIST_WRITE) axil_write(sweep_address(kind), 32'h1111, 4'hF, response, status);
+    else axil_read(sweep_address(kind), data, response, status);
     cycles = int'(response_cycle - transfer_start_cycle);
   endtask
 
   //--------------------------------------------------------------------------
   // reset runs before their final stream
 
-  int sweep_write_cycles = 0;
-  int sweep_read_cycles = 0;
 
   task automatic reset_sweep(input bit core, input bit axil);
     string kind = core && axil ? "joint" : (core ? "core" : "host-port");
-    measure_transfer(1'b1, sweep_write_cycles);
-    measure_transfer(1'b0, sweep_read_cycles);
-    note($sformatf("%s reset swept over a %0d-cycle write and a %0d-cycle read", kind, sweep_write_cycles, sweep_read_cycles));
-    for (int step = 0; step < sweep_write_cycles + sweep_read_cycles + 6; step++)
-      sweep_point(core, axil, step < sweep_write_cycles + 3,
-                  step < sweep_write_cycles + 3 ? step : step - sweep_write_cycles - 3);
+    int cycles [4];
+
+    // measure once the histogram clear after reset is over
+    repeat (300) @(negedge clk_core);
+    for (int sweep = 0; sweep < 4; sweep++) measure_transfer(sweep, cycles[sweep]);
+    note($sformatf("%s reset swept over transfers of %0d, %0d, %0d and %0d cycles (register write and read, histogram write and read)",
+                   kind, cycles[0], cycles[1], cycles[2], cycles[3]));
+    for (int sweep = 0; sweep < 4; sweep++)
+      for (int position = 0; position <= cycles[sweep] + 2; position++) sweep_point(core, axil, sweep, position);
     note($sformatf("sweep outcomes: %0d answered OKAY, %0d SLVERR, %0d accepted after the release, %0d cut by the host-port reset",
                    sweep_tally[0], sweep_tally[1], sweep_tally[2], sweep_tally[3]));
     write_register(ADDR_THRESHOLD, 32'hFFFF);
     write_register(ADDR_WINDOW, 32'd16);
+    write_register(ADDR_SWEPT_COUNTER, 32'h0);
+    write_register(ADDR_OTHER_COUNTER, 32'h0);
     threshold_value = 32'hFFFF;
     threshold_uncertain = 1'b0;
   endtask
