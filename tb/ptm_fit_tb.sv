@@ -25,7 +25,18 @@ module ptm_fit_tb;
   logic [47:0] fit_pmd;
   logic [15:0] fit_dgd;
 
-  ptm_fit #(.LANES(LANES)) dut (.*);
+  // run the fit on a gated clock, as in the block
+  logic gate_open = 1'b1;
+  logic gated_clock;
+
+  // the enable only changes after rising edges, so sampling it at the falling edge
+  // gives the clock-gate latch value
+  always @(negedge clk_core)
+    gate_open <= busy || lane0_mom_done || lane1_mom_done || logic_reset;
+
+  assign gated_clock = clk_core && gate_open;
+
+  ptm_fit #(.LANES(LANES)) dut (.clk_core(gated_clock), .*);
 
   always #(PERIOD / 2) clk_core = !clk_core;
 
@@ -67,9 +78,9 @@ module ptm_fit_tb;
     $readmemh(path, cases);
     $display("fit bench, %0d lanes, %0d cases from %s", LANES, case_count, path);
 
-    repeat (4) @(posedge clk_core);
-    logic_reset <= 1'b0;
-    repeat (2) @(posedge clk_core);
+    repeat (4) @(negedge clk_core);
+    logic_reset = 1'b0;
+    repeat (2) @(negedge clk_core);
 
     for (int index = 0; index < case_count; index++) begin
       int cycles;
@@ -79,17 +90,17 @@ module ptm_fit_tb;
         lane1_moments[moment] = cases[index][240 + 40 * moment +: 40];
       end
       want = cases[index][591:480];
-      dealt_ts <= 48'(index) * 48'h1_0001;
+      dealt_ts = 48'(index) * 48'h1_0001;
 
       // finish both lanes, the second lane a cycle later on odd cases
-      @(posedge clk_core);
-      lane0_mom_done <= 1'b1;
-      lane1_mom_done <= (index % 2 == 0);
-      @(posedge clk_core);
-      lane0_mom_done <= 1'b0;
-      lane1_mom_done <= (index % 2 == 1);
-      @(posedge clk_core);
-      lane1_mom_done <= 1'b0;
+      @(negedge clk_core);
+      lane0_mom_done = 1'b1;
+      lane1_mom_done = (index % 2 == 0);
+      @(negedge clk_core);
+      lane0_mom_done = 1'b0;
+      lane1_mom_done = (index % 2 == 1);
+      @(negedge clk_core);
+      lane1_mom_done = 1'b0;
 
       cycles = 2;
       @(negedge clk_core);
@@ -107,8 +118,9 @@ module ptm_fit_tb;
       end
       if (index % 40 == 39)
         $display("%0d cases, %0d errors", index + 1, errors);
-      @(posedge clk_core);
-      if (busy) begin
+      // check the fit is idle once the pulse has ended
+      @(negedge clk_core);
+      if (busy || fit_valid) begin
         errors++;
         $display("busy after fit_valid in case %0d", index);
       end
