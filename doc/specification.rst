@@ -666,7 +666,10 @@ enable on ``scan_en``). The synchronized core reset is ORed into every gate's
 enable, so every gated unit sees its reset edges. The lane gate's enable is the
 deal's busy flag, or a drain counter covering the lane pipeline and the ``k``
 round trip, or the fit reading moments, so a lone snapshot finishes without a
-successor. Port valid and ready registers are on ungated clocks.
+successor. The fit's gate is enabled from ``mom_done`` until one edge after its
+``fit_valid`` pulse, and the tracker's from ``fit_valid`` until one edge after
+its last output pulse, because a pulse register whose clock stops stays high.
+Port valid and ready registers are on ungated clocks.
 
 Resets
 ------
@@ -950,7 +953,10 @@ results into tests/cases/<run>. The model's own tests
 DGDs and speeds with the values the snapshots were built from.
 
 The top-level testbench checks every telemetry message, record, histogram
-counter, alarm and register read against the case files.
+counter, alarm and register read against the case files. The project's own
+Verilator build (``make sim``) uses behavioural models of the SRAM macros and
+the clock-gate cell from tb/, because the kit's SRAM models OR the written data
+into the old word and would corrupt every reused snapshot bank.
 
 .. list-table::
    :header-rows: 1
