@@ -204,7 +204,6 @@ module ptm_tb;
   longint core_assert_cycle = -1;
   longint core_release_cycle = -1;
   longint axil_assert_cycle = -1;
-  longint axil_release_cycle = -1;
   int core_hold = POWER_ON_CYCLES;
   int axil_hold = POWER_ON_CYCLES;
   int core_resets = 0;
@@ -228,7 +227,6 @@ module ptm_tb;
     if (axil) begin
       rst_axil_n = 1'b0;
       axil_assert_cycle = cycle;
-      axil_release_cycle = -1;
       axil_hold = AXIL_RESET_CYCLES;
       axil_resets++;
     end
@@ -242,7 +240,6 @@ module ptm_tb;
       end
       if (!rst_axil_n && held >= axil_hold) begin
         rst_axil_n = 1'b1;
-        axil_release_cycle = cycle;
       end
     end
     reset_busy = 1'b0;
@@ -1071,21 +1068,14 @@ module ptm_tb;
   endtask
 
   // run the loaded case's stream to the end of its telemetry
-  task automatic run_stream(input bit late_anchor);
-    int beats_left;
+  task automatic run_stream();
     tready_mode = tready_mode_case;
     rng_ready = tready_seed_case == 0 ? 32'h1234_5678 : tready_seed_case;
     stream_done = 1'b0;
     note($sformatf("writing %0d configuration registers", config_count));
     start_checking();
     apply_config();
-    if (late_anchor) begin
-      choose_anchor(8);
-    end else begin
-      while (!anchor_valid) @(negedge clk_core);
-      stream_anchor = anchor_cycle;
-      ts_shift = 0;
-    end
+    choose_anchor(8);
     if (stream_count > 0) begin
       note($sformatf("streaming %0d beats from timestamp %0d", stream_count, timestamp_of(stream_anchor)));
       snapshot_ends = 0;
@@ -1485,7 +1475,6 @@ module ptm_tb;
     bit first_word_new;
     bit upper_words_new;
     longint last;
-    longint limit;
     old_counts = counter_now;
 
     // one snapshot on the next write slots
@@ -2045,6 +2034,8 @@ module ptm_tb;
     int status;
     if (kind == SWEEP_REGISTER_WRITE || kind == SWEEP_HIST_WRITE) axil_write(sweep_address(kind), 32'h1111, 4'hF, response, status);
     else axil_read(sweep_address(kind), data, response, status);
+    if (status != DONE || response !== OKAY)
+      error($sformatf("transfer to 0x%04h before the sweep: status %0d response %0d", sweep_address(kind), status, response));
     cycles = int'(response_cycle - transfer_start_cycle);
   endtask
 
@@ -2162,7 +2153,6 @@ module ptm_tb;
     rst_core_n = 1'b1;
     rst_axil_n = 1'b1;
     core_release_cycle = cycle;
-    axil_release_cycle = cycle;
     reset_busy = 1'b0;
     outputs_judged = 1'b1;
     while (!anchor_valid && cycle < 200) @(negedge clk_core);
@@ -2196,7 +2186,7 @@ module ptm_tb;
     end
 
     // the case's stream and its results
-    run_stream(1'b1);
+    run_stream();
     host_traffic_on = 1'b0;
     while (host_traffic_busy || reset_busy) @(negedge clk_core);
     if (test_name == "idle") idle_window();
