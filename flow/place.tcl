@@ -13,7 +13,8 @@ foreach port [get_ports -quiet {scan_en test_mode}] {
 }
 
 # Place globally
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+set placement_modes [expr {$::env(PLACE_TIMING_DRIVEN) ? {-routability_driven -timing_driven} : {-routability_driven}}]
+global_placement -density $::env(PLACE_DENSITY) {*}$placement_modes
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

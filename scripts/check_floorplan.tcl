@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$level eq "ptm"} {
-  set lanes [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]] ? [$inst getName] : "-"}}] u_lane*]
+  set lanes [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : "-"}}] *u_lane*]
   set lane_area [[odb::dbDoubleProperty_find $block floor_lane_cell_area_um2] getValue]
   set top_area [[odb::dbDoubleProperty_find $block floor_top_cell_area_um2] getValue]
   set outline [expr {($top_area + [llength $lanes] * $lane_area + $sram_area) / $core_area}]
@@ -126,11 +126,16 @@ if {$level eq "ptm"} {
     }
   }
   set buffers [lsort -dictionary [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}}]]
-  set expected [list [lindex $buffers 0] R0 [lindex $buffers 1] MY [lindex $buffers 2] R0 u_lane0 R0 u_lane1 MX]
+  set lane_names {}
+  foreach index {0 1} {
+    dict set lane_names $index [lsearch -inline -glob [lmap inst $macros {$inst getName}] *u_lane$index]
+  }
+  set expected [list [lindex $buffers 0] R0 [lindex $buffers 1] MY [lindex $buffers 2] R0 \
+    [dict get $lane_names 0] R0 [dict get $lane_names 1] MX]
   foreach {name orient} $expected {
-    set inst [$block findInst $name]
+    set inst [expr {$name eq "" ? "NULL" : [$block findInst $name]}]
     if {$inst eq "NULL"} {
-      verdict "orientation $name" [expr {$name eq "u_lane1"}] "not present"
+      verdict "orientation $name" [expr {$name eq [dict get $lane_names 1]}] "not present"
       continue
     }
     verdict "orientation $name" [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], expected $orient"
@@ -141,11 +146,11 @@ if {$level eq "ptm"} {
   verdict "buffer column" [expr {[$s0 xMax] == [$s1 xMin] && [$s2 xMin] - [$s1 xMax] >= round($::env(FLOOR_SHARED_CHANNEL_UM) * $dbu) \
     && [$s0 xMin] - [$core xMin] >= round($::env(FLOOR_INGEST_CHANNEL_UM) * $dbu)}] \
     [format "S0 at %.1f, S1 at %.1f, S2 at %.1f um" [microns [$s0 xMin]] [microns [$s1 xMin]] [microns [$s2 xMin]]]
-  set lane0 [[$block findInst u_lane0] getBBox]
+  set lane0 [[$block findInst [dict get $lane_names 0]] getBBox]
   verdict "lane 0 place" [expr {[$lane0 yMax] == [$core yMax] && [$lane0 xMax] <= [$core xMax]}] \
     [format "north edge, x %.1f to %.1f um" [microns [$lane0 xMin]] [microns [$lane0 xMax]]]
-  if {[$block findInst u_lane1] ne "NULL"} {
-    set lane1 [[$block findInst u_lane1] getBBox]
+  if {[dict get $lane_names 1] ne ""} {
+    set lane1 [[$block findInst [dict get $lane_names 1]] getBBox]
     verdict "lane 1 place" [expr {[$lane1 yMin] == [$core yMin] && [$lane1 xMin] == [$lane0 xMin]}] \
       [format "south edge, x %.1f to %.1f um" [microns [$lane1 xMin]] [microns [$lane1 xMax]]]
   }
@@ -182,7 +187,7 @@ if {$level eq "ptm"} {
 }
 
 # Pin sides
-set west_end [expr {$level eq "ptm" ? [[$block findInst u_lane0] getBBox] : ""}]
+set west_end [expr {$level eq "ptm" ? $lane0 : ""}]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -258,7 +263,7 @@ foreach bterm [$block getBTerms] {
     set net [[$next findITerm QN] getNet]
   }
   if {$length == 0} {
-    if {[string match u_lane*/scan_in* $end]} {
+    if {[string match *u_lane*/scan_in* $end]} {
       puts "     scan_in\[$index\] feeds $end"
       continue
     }

@@ -54,6 +54,9 @@ export SCAN_CHAINS = clk_core 3 clk_axil 1
 export SCAN_SYNC_PORTS = rst_core_n rst_axil_n
 
 # Placement
+# Timing-driven placement stops in its virtual repair with RSZ-2008 (wire step options empty) here,
+# so placement runs for wire length and congestion and repair_timing follows
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.55
 export REPAIR_TNS_PCT = 100
 export HOLD_MARGIN_PS = 10

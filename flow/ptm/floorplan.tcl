@@ -32,7 +32,9 @@ proc by_name {insts} {
   return [lmap name $names {[ord::get_db_block] findInst $name}]
 }
 set buffers [by_name $buffers]
-set lanes [by_name $lanes]
+set lanes [lsort -command {apply {{a b} {
+  string compare [regsub {.*u_lane} [$a getName] {}] [regsub {.*u_lane} [$b getName] {}]
+}}} $lanes]
 puts "macros: [llength $buffers] buffer SRAMs, [llength $small_srams] log and histogram SRAMs, [llength $lanes] lanes"
 if {[llength $buffers] != 3 || [llength $small_srams] != 3 || [llength $lanes] ni {1 2}} {
   error "unexpected macro count"

@@ -45,6 +45,9 @@ export SCAN_SYNC_PORTS =
 
 # Placement
 # The lane is a regular pipeline without macros, so a density a little above its utilization spreads it evenly
+# Timing-driven placement took over 40 minutes at 155,000 cells; the pipeline's stages are short
+# and local, so placement runs for wire length and congestion and repair_timing follows
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.72
 # Repair the worst fifth of the failing endpoints at placement; the rest waits for the tree
 export REPAIR_TNS_PCT = 20
