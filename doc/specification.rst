@@ -213,8 +213,10 @@ same macro, so nothing inside a lane depends on which lane it is.
      - ``mom_sel``, ``mom_data``, ``mom_done``
      - ``mom_data`` one cycle after ``mom_sel``
 
-The total latency from ``in_valid`` to ``mom_done`` is ``LANE_LATENCY`` in the
-shared package.
+The front takes 44 stages and the logarithm 45, one CORDIC iteration a stage, so
+group A leaves 90 edges after the input edge. The total latency from
+``in_valid`` to ``mom_done`` is ``LANE_LATENCY`` (104 cycles) in the shared
+package.
 
 Common phase removal
 ~~~~~~~~~~~~~~~~~~~~
