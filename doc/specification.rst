@@ -470,7 +470,8 @@ Divisions round half to even, and square roots round to nearest (an exact half
 cannot occur).
 
 The fit starts when every lane has pulsed ``mom_done`` and runs on a fixed
-schedule with one multiplier that takes its second operand in 4-bit chunks, a
+schedule with one 24 x 4-bit multiplier that takes its second operand in
+chunks, a
 non-restoring divider and a non-restoring square root. The divider works on the
 magnitude and applies the sign afterwards, which is exact because rounding half
 to even is symmetric. It produces 17 quotient bits and a half bit, rounds up
@@ -486,7 +487,7 @@ bit below the integer root and adds it.
      - Operation
    * - 0 to 5
      - ``mom_sel`` 0 to 5, lane sums and saturation three cycles behind
-   * - 9
+   * - 9, 15, 21
      - squares of ``a_raw`` x, y and z
    * - 10, 29, 48
      - divisions of S1 x, y and z by 1,398,096
@@ -496,7 +497,7 @@ bit below the integer root and adds it.
      - fold
    * - 60, 86, 96
      - products of ``a_raw`` x, y and z with ``|theta'|``
-   * - 69
+   * - 69, 73, 77
      - squares of b x, y and z
    * - 70, 96, 115
      - divisions of the products by ``theta``
