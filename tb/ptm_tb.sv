@@ -509,7 +509,7 @@ module ptm_tb;
     if (!outputs_judged) return;
 
     // outputs that a reset must clear
-    if (core_assert_cycle >= 0) begin
+    if (core_assert_cycle >= 0 && !test_mode) begin
       if (cycle >= core_assert_cycle + 3 && cycle < core_assert_cycle + core_hold + 3 && tlm_tvalid !== 1'b0)
         error("tlm_tvalid is high during a core reset");
       if (cycle >= core_assert_cycle + 5 && cycle < core_assert_cycle + core_hold + 3 && alarm !== 1'b0)
@@ -518,12 +518,20 @@ module ptm_tb;
           && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
         error($sformatf("an AXI4-Lite ready is high %0d cycles into a core reset", cycle - core_assert_cycle));
     end
-    if (axil_assert_cycle >= 0) begin
+    if (axil_assert_cycle >= 0 && !test_mode) begin
       if (cycle >= axil_assert_cycle + 6 && cycle < axil_assert_cycle + axil_hold + 6
           && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0
               || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
         error($sformatf("an AXI4-Lite ready or valid is high %0d cycles into a host-port reset", cycle - axil_assert_cycle));
     end
+
+    // check the synchronizer bypass of test mode
+    if (test_mode && core_assert_cycle >= 0 && cycle >= core_assert_cycle + 2 && cycle < core_assert_cycle + core_hold
+        && (fde_tready !== 1'b0 || tlm_tvalid !== 1'b0))
+      error("fde_tready or tlm_tvalid high two cycles into a test-mode core reset");
+    if (test_mode && axil_assert_cycle >= 0 && cycle >= axil_assert_cycle + 2 && cycle < axil_assert_cycle + axil_hold
+        && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+      error("an AXI4-Lite ready or valid high two cycles into a test-mode host-port reset");
 
     // hold stalled telemetry beats and check accepted ones
     if (hold_pending && !core_reset_recent(8)) begin
@@ -1600,6 +1608,42 @@ module ptm_tb;
   endtask
 
 
+  // misplaced fde_tlast in every form, with SNAP_COUNT and STREAM_ERRORS predicted from the interface rules
+  task automatic stream_errors();
+    int lengths [8];
+    int lasts [8];
+    int beat;
+    logic [31:0] snaps_before;
+    logic [31:0] errors_before;
+    logic [31:0] data;
+    note("misplaced fde_tlast: early, missing, and early twice in one snapshot");
+    lengths = '{40, 128, 128, 10, 128, 61, 67, 128};
+    lasts = '{39, 127, -1, 9, 127, 60, 66, 127};
+    read_register(ADDR_SNAP_COUNT, snaps_before);
+    read_register(ADDR_STREAM_ERRORS, errors_before);
+    beat = 0;
+    for (int segment = 0; segment < 8; segment++) begin
+      for (int index = 0; index < lengths[segment]; index++) begin
+        @(negedge clk_core);
+        while (fde_tready !== 1'b1) begin
+          drive_idle_data();
+          @(negedge clk_core);
+        end
+        fde_tvalid = 1'b1;
+        fde_tdata = stream_words[beat % stream_count][383:0];
+        fde_tlast = index == lasts[segment];
+        beat++;
+      end
+    end
+    @(negedge clk_core);
+    drive_idle_data();
+    repeat (50) @(negedge clk_core);
+    read_expect(ADDR_SNAP_COUNT, snaps_before + 3, OKAY, "SNAP_COUNT after misplaced fde_tlast");
+    read_expect(ADDR_STREAM_ERRORS, errors_before + 4, OKAY, "STREAM_ERRORS after misplaced fde_tlast");
+    repeat (1500) @(negedge clk_core);
+    read_register(ADDR_SNAP_COUNT, data);
+  endtask
+
   task automatic host_collisions();
     int early_limit;
     int late_limit;
@@ -2115,6 +2159,21 @@ module ptm_tb;
     snap_count_seen = 0;
   endtask
 
+  // In test mode each synchronized reset follows its port, so the outputs clear within two cycles.
+  task automatic test_mode_reset(input bit core, input bit axil);
+    note("reset with test_mode high, where the synchronizers are bypassed");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk_core);
+    reset_pulse(core, axil);
+    read_expect(ADDR_ID, ID_VALUE, OKAY, "first access after a test-mode reset");
+    repeat (4) @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_core);
+    read_expect(ADDR_THRESHOLD, core ? 32'hFFFF : threshold_value, OKAY, "THRESHOLD after a test-mode reset");
+    while (core && !anchor_valid) @(negedge clk_core);
+  endtask
+
   task automatic check_spare_counter();
     logic [31:0] data;
     if (spare_counter < 0) return;
@@ -2196,6 +2255,8 @@ module ptm_tb;
     if (test_name == "sustained") report_sustained();
     if (test_name == "lone") lone_tail();
     if (test_name == "host") host_collisions();
+    if (test_name == "host") stream_errors();
+    if (core_run || axil_run) test_mode_reset(core_run, axil_run);
     finish_run();
   end
 
