@@ -19,6 +19,13 @@ global_placement -density $::env(PLACE_DENSITY) {*}$placement_modes
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Give every tie-high and tie-low load its own tie cell
+# Synthesis leaves one tie cell a net, whose wire spans the block and breaks the slew limit.
+foreach cell {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set library [get_name [get_property [lindex [get_lib_cells [file dirname $cell]] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell
+}
+
 # Buffer the ports and legalize
 buffer_ports
 detailed_placement

@@ -5,6 +5,36 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Bypass the clock gates that synthesis left always enabled
+# Their enable was folded to a tie-high after clockgate ran, and OpenSTA passes no clock edge
+# through an ICG held enabled, so their registers would go untimed.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  set tied 0
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  odb::dbNet_destroy $gated_net
+  incr bypassed
+}
+puts "bypassed $bypassed clock gates held enabled"
+
 # Swap every DFFHQN for the SDFH of the same drive and threshold
 # SDFH has the same D, CLK and QN pins, so the flop keeps its name and nets and gains SI and SE.
 set swapped 0

@@ -45,8 +45,6 @@ export FLOOR_INGEST_CHANNEL_UM = 12
 export FLOOR_SHARED_CHANNEL_UM = 12
 export FLOOR_LOG_CHANNEL_UM = 12
 export FLOOR_HALO_UM = 2
-# Placement density limit over the centre band, where the deal, unwrap and fit meet both lanes
-export FLOOR_BAND_DENSITY = 60
 
 # Scan
 # Three chains on clk_core and one on clk_axil; the lanes hold chains 4 to 7
@@ -57,6 +55,8 @@ export SCAN_SYNC_PORTS = rst_core_n rst_axil_n
 # Timing-driven placement stops in its virtual repair with RSZ-2008 (wire step options empty) here,
 # so placement runs for wire length and congestion and repair_timing follows
 export PLACE_TIMING_DRIVEN = 0
+# The top's cells fill under a fifth of the room left by the macros; 0.55 keeps the centre band,
+# where the deal, unwrap and fit meet both lanes, from packing tight
 export PLACE_DENSITY = 0.55
 export REPAIR_TNS_PCT = 100
 export HOLD_MARGIN_PS = 10

@@ -188,15 +188,15 @@ tapcell \
   -halo_width_x $::env(FLOOR_HALO_UM) \
   -halo_width_y $::env(FLOOR_HALO_UM)
 
-# Keep logic out of the SRAM channels and limit the density of the centre band
-# Soft blockages still take repair and hold buffers, which the SRAM pins need; a hard blockage
-# with a density limit would close the band to the detailed placer altogether.
+# Keep logic out of the SRAM channels
+# Soft blockages still take repair and hold buffers, which the SRAM pins need. The centre band
+# gets no blockage of its own: one with a density limit is hard to the detailed placer, which then
+# searched for over 20 minutes, and PLACE_DENSITY already spreads the band.
 set channel_bottom $buffer_y
 set channel_top [expr {$buffer_y + $sram_height}]
 create_blockage -soft -region [list $core_left $channel_bottom $s0_x $channel_top]
 create_blockage -soft -region [list [expr {$s1_x + $sram_width}] $channel_bottom $s2_x $channel_top]
 create_blockage -soft -region [list [expr {$high_x + $sram_width}] $small_y $histogram_x [expr {$small_y + $small_height}]]
-create_blockage -soft -max_density $::env(FLOOR_BAND_DENSITY) -region [list $lane_x $band_bottom $low_x $band_top]
 
 # Record the derivation for the floorplan check
 foreach {name value} [list floor_top_cell_area_um2 $top_cell_area floor_lane_cell_area_um2 $lane_cell_area floor_sram_area_um2 $sram_area] {
