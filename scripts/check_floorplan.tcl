@@ -274,6 +274,17 @@ foreach bterm [$block getBTerms] {
   verdict "chain $index" [expr {[llength $domains] == 1 && $ends_ok}] \
     "$length flops on [join $domains {, }], ends at [expr {$end eq {} ? {nothing} : $end}]"
 }
+set loose_gates 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    if {[source_port [$inst findITerm SE]] ne "scan_en"} {
+      incr loose_gates
+    }
+  }
+}
+verdict "clock gate test" [expr {$loose_gates == 0}] "$loose_gates of $gates clock gates with SE off scan_en"
 set expected_chains [expr {[llength $::env(SCAN_CHAINS)] ? [tcl::mathop::+ {*}[lmap {clock count} $::env(SCAN_CHAINS) {set count}]] : 0}]
 verdict "chain count" [expr {$chain_count == $expected_chains}] "$chain_count chains at this level, $expected_chains set"
 verdict "chain cover" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
