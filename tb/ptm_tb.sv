@@ -1615,7 +1615,6 @@ module ptm_tb;
     int beat;
     logic [31:0] snaps_before;
     logic [31:0] errors_before;
-    logic [31:0] data;
     note("misplaced fde_tlast: early, missing, and early twice in one snapshot");
     lengths = '{40, 128, 128, 10, 128, 61, 67, 128};
     lasts = '{39, 127, -1, 9, 127, 60, 66, 127};
@@ -1640,8 +1639,6 @@ module ptm_tb;
     repeat (50) @(negedge clk_core);
     read_expect(ADDR_SNAP_COUNT, snaps_before + 3, OKAY, "SNAP_COUNT after misplaced fde_tlast");
     read_expect(ADDR_STREAM_ERRORS, errors_before + 4, OKAY, "STREAM_ERRORS after misplaced fde_tlast");
-    repeat (1500) @(negedge clk_core);
-    read_register(ADDR_SNAP_COUNT, data);
   endtask
 
   task automatic host_collisions();
