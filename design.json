@@ -66,7 +66,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=idle",
+      "+test=lone",
+      "+test=branch",
+      "+test=phase_wrap",
+      "+test=drift",
+      "+test=host",
+      "+test=events",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",
