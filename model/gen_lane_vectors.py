@@ -63,7 +63,7 @@ def special_snapshot(rng: random.Random) -> list[int]:
     """Identity runs, half turns, zero bins, raw words and corner values."""
     bins = []
     while len(bins) < BINS:
-        kind = rng.randrange(7)
+        kind = rng.randrange(8)
         run = rng.randrange(1, 12)
         phase = rng.uniform(-math.pi, math.pi)
         scale = rng.uniform(30, 2047)
@@ -86,19 +86,41 @@ def special_snapshot(rng: random.Random) -> list[int]:
                 axis = random_axis(rng)
                 small = rng.choice([1e-4, 1e-3, 1e-2])
                 bins.append(rotation_bin(tuple(small * value for value in axis), phase, scale))
-            else:
+            elif kind == 6:
                 axis = random_axis(rng)
                 bins.append(rotation_bin(tuple(rng.uniform(0.45, 0.55) * value for value in axis),
                                          phase, scale))
+            else:
+                bins.append(half_turn_pair(rng)[len(bins) % 2])
     return bins[:BINS]
 
 
-def gaps(rng: random.Random, style: str) -> list[int]:
-    if style == "dense":
-        return [0] * BINS
+def half_turn_pair(rng: random.Random) -> tuple[int, int]:
+    """A half turn whose rounded axis is slightly longer than one, then an identity bin.
+
+    The identity bin takes the half turn's axis, so nb_r . ax_n can exceed half a turn by
+    rounding alone, which is the only way that d = +1 arises from principal vectors.
+    """
+    for _ in range(1000):
+        x, y, z = (rng.randrange(-1400, 1400) for _ in range(3))
+        bin96 = pack([complex(0, -z), complex(-y, -x), complex(y, -x), complex(0, z)])
+        r, n, nz, _ = lane.principal(bin96)
+        if nz and lane.terms(0, n, r, n)[0] == 1:
+            return bin96, 0
+    raise RuntimeError("no half turn with a long rounded axis found")
+
+
+def long_snapshot(rng: random.Random, count: int) -> list[int]:
+    """A steady turn of 0.11 turn a bin about x, so that k holds at its clamp."""
+    return [rotation_bin((0.3 + 0.11 * index, 0.0, 0.0), 0.0, 1800) for index in range(count)]
+
+
+def gaps(rng: random.Random, style: str, count: int) -> list[int]:
     if style == "pairs":
-        return [1] * BINS
-    return [rng.choice([0, 0, 0, 1, 2, 5]) for _ in range(BINS)]
+        return [1] * count
+    if style == "random":
+        return [rng.choice([0, 0, 0, 1, 2, 5]) for _ in range(count)]
+    return [0] * count
 
 
 class Centre:
@@ -108,7 +130,7 @@ class Centre:
         self.saved = None
         self.moments = lane.Moments()
 
-    def snapshot(self, bins: list[int]) -> tuple[list, list, list, list]:
+    def snapshot(self, bins: list[int], freqs: list[int]) -> tuple[list, list, list, list]:
         principal_rows = []
         terms_rows = []
         unwrapped_rows = []
@@ -124,7 +146,7 @@ class Centre:
             else:
                 k = lane.step_k(previous[2], d, s)
             big_r = lane.unwrapped(r, k, axis)
-            self.moments.add(big_r, 2 * index - 511, index == 0, index == len(bins) - 1)
+            self.moments.add(big_r, freqs[index], index == 0, index == len(bins) - 1)
             principal_rows.append((nz, r, n))
             terms_rows.append((k, s, d))
             unwrapped_rows.append(big_r)
@@ -152,16 +174,24 @@ def build(seed: int) -> dict[str, list[str]]:
         ("specials", lambda: (special_snapshot(rng), None), "random"),
         ("small amplitude", lambda: line_snapshot(rng, 2.5, 0.02, 12, 60), "dense"),
         ("half-turn drift", lambda: line_snapshot(rng, 0.3, 0.0, 2000, 2000), "pairs"),
+        ("S1 saturating high", lambda: (long_snapshot(rng, 1300), None), "dense"),
+        ("S1 saturating low", lambda: (long_snapshot(rng, 1300), None), "dense"),
     ]
+    # fixed frequency on the long runs
+    frequency = {"S1 saturating high": 511, "S1 saturating low": -511}
     centre = Centre()
     files = {name: [HEADER] for name in ("bins", "principal", "terms", "moments", "meta")}
     total = 0
     for name, make, style in plan:
         bins, truth = make()
-        principal_rows, terms_rows, unwrapped_rows, moments = centre.snapshot(bins)
-        for index, (bin96, gap) in enumerate(zip(bins, gaps(rng, style))):
-            flags = (index == 0) | (index == BINS - 1) << 1
-            freq = (2 * index - 511) & 0xFFF
+        if name in frequency:
+            freqs = [frequency[name]] * len(bins)
+        else:
+            freqs = [2 * index - 511 for index in range(len(bins))]
+        principal_rows, terms_rows, unwrapped_rows, moments = centre.snapshot(bins, freqs)
+        for index, (bin96, gap) in enumerate(zip(bins, gaps(rng, style, len(bins)))):
+            flags = (index == 0) | (index == len(bins) - 1) << 1
+            freq = freqs[index] & 0xFFF
             files["bins"].append(f"{gap:02x}{flags:01x}{freq:03x}{bin96:024x}")
         for nz, r, n in principal_rows:
             files["principal"].append(f"{nz:01x}{pack_vector(r, 16):012x}{pack_vector(n, 16):012x}")
@@ -178,6 +208,9 @@ def build(seed: int) -> dict[str, list[str]]:
             step = max(max(abs(a - b) for a, b in zip(big_r, previous)) / lane.TURN
                        for big_r, previous in zip(unwrapped_rows[1:], unwrapped_rows))
             report += f", largest step of R {step:.4f} turn"
+        saturated = sum(1 for value in moments if abs(value) == (1 << 39) or value == (1 << 39) - 1)
+        if saturated:
+            report += f", {saturated} saturated moments"
         print(report)
     files["meta"] += [f"{total:08x}", f"{len(plan):08x}"]
     return files
