@@ -17,7 +17,8 @@ Z_WIDTH = 26
 SCALE_SHIFT = 14
 
 # half angle vectoring
-THETA_WIDTH = 27
+THETA_WIDTH = 25
+THETA_DROP = 2
 THETA_COUNT = 18
 HALF_ANGLE_WIDTH = 22
 HALF_ANGLE_FRACTION = 22
@@ -101,7 +102,7 @@ def magnitude(w: int, x: int, y: int, z: int) -> tuple[int, int]:
 
 def half_angle(w_scaled: int, length: int) -> int:
     """theta in 2^-16 turn from atan2(|v|, w)."""
-    _, _, angle = cordic_vector(w_scaled, length, THETA_WIDTH, HALF_ANGLE_WIDTH,
+    _, _, angle = cordic_vector(w_scaled >> THETA_DROP, length >> THETA_DROP, THETA_WIDTH, HALF_ANGLE_WIDTH,
                                 HALF_ANGLE_FRACTION, 0, THETA_COUNT, False)
     return max(0, min(THETA_MAX, round_half_even(angle, THETA_SHIFT)))
 

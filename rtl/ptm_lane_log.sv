@@ -163,11 +163,11 @@ module ptm_lane_log (
     .out_angle()
   );
 
-  // atan2(|v|, w) in 2^-22 turn
+  // atan2(|v|, w) in 2^-22 turn, two guard bits dropped to shorten the adders
   logic signed [21:0] half_angle;
 
   ptm_lane_cordic_vector #(
-    .WIDTH(27),
+    .WIDTH(25),
     .ANGLE_WIDTH(22),
     .ANGLE_FRACTION(22),
     .FIRST(0),
@@ -176,8 +176,8 @@ module ptm_lane_log (
     .PREROTATE(0)
   ) u_theta (
     .clk_core(clk_core),
-    .in_x(w_delay[LENGTH_DONE-NORMALIZED-3]),
-    .in_y(27'(length)),
+    .in_x(25'(w_delay[LENGTH_DONE-NORMALIZED-3] >>> 2)),
+    .in_y(25'(length >>> 2)),
     .out_x(),
     .out_y(),
     .out_angle(half_angle)
