@@ -49,8 +49,8 @@ export SCAN_SYNC_PORTS =
 # and local, so placement runs for wire length and congestion and repair_timing follows
 export PLACE_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.72
-# Repair the worst fifth of the failing endpoints at placement; the rest waits for the tree
-export REPAIR_TNS_PCT = 20
+# Repair every failing endpoint; the trial placement left -48 ps with a fifth repaired
+export REPAIR_TNS_PCT = 100
 # Hold inside the lane reads a few ps worse in flat timing than alone
 export HOLD_MARGIN_PS = 15
 
