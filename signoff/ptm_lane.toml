@@ -18,6 +18,13 @@ sdc = ["constraints/ptm_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/ptm_lane_shift.sdc"]
 
+# the top's memories, simulated where the lane is tested in place
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
