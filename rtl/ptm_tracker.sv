@@ -440,6 +440,7 @@ module ptm_tracker (
       state <= IDLE;
       count <= '0;
       previous_valid <= 1'b0;
+      last_speed_valid <= 1'b0;
       window_valid <= '0;
       window_pointer <= '0;
       insert_select <= '0;
@@ -670,10 +671,25 @@ module ptm_tracker (
     end
   end
 
-  // keep this snapshot as the summary and the next one's predecessor
+  // flag the summary for telemetry
   always_ff @(posedge clk) begin
     if (finish_step) begin
       summary_send <= summary_enable;
+    end
+  end
+
+  // Keep this snapshot as the summary and the next one's predecessor. These
+  // registers reset because the result registers read them before the first fit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_speed <= '0;
+      last_ts <= '0;
+      for (int c = 0; c < 3; c++) begin
+        last_sop[c] <= '0;
+      end
+      last_pmd <= '0;
+      last_dgd <= '0;
+    end else if (finish_step) begin
       last_speed <= speed;
       last_ts <= current_ts;
       for (int c = 0; c < 3; c++) begin
