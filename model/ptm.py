@@ -31,6 +31,71 @@ def split_beat(data: int) -> list[int]:
     return [(data >> (96 * j)) & ((1 << 96) - 1) for j in range(BINS_PER_BEAT)]
 
 
+class Ingest:
+    """Beat counting and bank use of the ingest and the deal."""
+
+    def __init__(self, lanes: int = 2) -> None:
+        self.lanes = lanes
+        self.count = 0
+        self.discarding = False
+        self.next_bank = 0
+        self.bank_free_at = [0, 0]
+        self.deal_free_at = 0
+
+    def ready(self, timestamp: int) -> bool:
+        """fde_tready in the write slot of this timestamp."""
+        return timestamp % 2 == 0 and timestamp >= self.bank_free_at[self.next_bank]
+
+    def first_ready(self, timestamp: int) -> int:
+        """The first write slot at or after timestamp with fde_tready high."""
+        timestamp += timestamp % 2
+        return max(timestamp, self.bank_free_at[self.next_bank])
+
+    def beat(self, timestamp: int, last: bool) -> str:
+        """Take an accepted beat: discarded, data, error or snapshot."""
+        if self.discarding:
+            self.discarding = not last
+            return "discarded"
+        final = self.count == BEATS - 1
+        if last and not final:
+            self.count = 0
+            return "error"
+        if final and not last:
+            self.count = 0
+            self.discarding = True
+            return "error"
+        if not last:
+            self.count += 1
+            return "data"
+        self.count = 0
+        self._complete(timestamp)
+        return "snapshot"
+
+    def _complete(self, timestamp: int) -> None:
+        # With one lane the deal starts a snapshot at most every 512 cycles and
+        # frees its bank once it has read word 127, which lets the next beat into
+        # that bank be accepted 512 cycles after the deal's start.
+        if self.lanes == 1:
+            deal_start = max(timestamp, self.deal_free_at)
+            self.deal_free_at = deal_start + ONE_LANE_BANK_CYCLES
+            self.bank_free_at[self.next_bank] = self.deal_free_at
+        self.next_bank ^= 1
+
+
+def schedule(beats: list[Beat], lanes: int) -> list[Beat]:
+    """Move beats onto write slots with fde_tready high, delaying the rest alike."""
+    ingest = Ingest(lanes)
+    delay = 0
+    placed = []
+    for beat in beats:
+        offset = beat.offset + delay
+        ready = ingest.first_ready(FIRST_READY_TS + offset) - FIRST_READY_TS
+        delay += ready - offset
+        placed.append(Beat(ready, beat.data, beat.last))
+        ingest.beat(FIRST_READY_TS + ready, beat.last)
+    return placed
+
+
 class Block:
     """Core and host state of one ptm instance after its last reset."""
 
@@ -45,12 +110,9 @@ class Block:
         self._journal_telemetry()
 
         # ingest state
+        self.ingest = Ingest(lanes)
         self.collected = []
-        self.discarding = False
         self.last_offset = None
-        self.bank_free_at = [0, 0]
-        self.next_bank = 0
-        self.deal_free_at = 0
 
     def _journal_telemetry(self) -> None:
         journal = self.telemetry_beats
@@ -82,45 +144,24 @@ class Block:
         self.last_offset = beat.offset
         timestamp = FIRST_READY_TS + beat.offset
 
-        # discard up to and including the next tlast after a missing one
-        if self.discarding:
-            if beat.last:
-                self.discarding = False
-            return
+        # the bench expects every beat to be accepted in its own cycle
+        if not self.ingest.ready(timestamp):
+            raise ValueError(f"beat at offset {beat.offset} meets fde_tready low (no free bank)")
 
-        if not self.collected and self.lanes == 1:
-            self._check_one_lane_bank(timestamp)
+        outcome = self.ingest.beat(timestamp, beat.last)
+        if outcome == "discarded":
+            return
         self.collected.append(beat.data)
-
-        if beat.last and len(self.collected) < BEATS:
+        if outcome == "error":
             self.collected = []
             self.control.stream_error()
-            return
-        if len(self.collected) == BEATS and not beat.last:
-            self.collected = []
-            self.discarding = True
-            self.control.stream_error()
-            return
-        if beat.last:
+        elif outcome == "snapshot":
             words = self.collected
             self.collected = []
             self._snapshot(words, timestamp)
 
-    def _check_one_lane_bank(self, timestamp: int) -> None:
-        # With one lane a bank is free only after its snapshot has been read in
-        # full, and the model does not reproduce fde_tready stalls, so a stream
-        # that would stall is refused.
-        if timestamp < self.bank_free_at[self.next_bank]:
-            raise ValueError(f"snapshot at {timestamp} arrives before a bank is free with one lane")
-
     def _snapshot(self, words: list[int], timestamp: int) -> None:
         self.control.accept()
-
-        if self.lanes == 1:
-            deal_start = max(timestamp, self.deal_free_at)
-            self.deal_free_at = deal_start + ONE_LANE_BANK_CYCLES
-            self.bank_free_at[self.next_bank] = self.deal_free_at
-            self.next_bank ^= 1
 
         bins = []
         for word in words:
