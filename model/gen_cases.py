@@ -284,6 +284,8 @@ def write_lines(path: pathlib.Path, lines) -> None:
 
 
 def write_case(case: Case, root: pathlib.Path, lanes: int) -> dict:
+    # hold each beat back to the first write slot with a free bank
+    case.beats = ptm.schedule(case.beats, lanes)
     block = ptm.run(case.config, case.beats, lanes=lanes, telemetry_held=case.held)
     folder = root / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -323,7 +325,7 @@ def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent
                                              / "tests" / "cases"))
-    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")
     parser.add_argument("runs", nargs="*", default=list(RUNS))

@@ -1,6 +1,6 @@
 // Elbaite-PTM polarization transient monitor
 module ptm #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_axil,

@@ -9,6 +9,7 @@ module ptm_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int POWER_ON_CYCLES = 16;
+  localparam int ONE_LANE_BANK_CYCLES = 512;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
@@ -279,6 +280,7 @@ module ptm_tb;
   int read_count = 0;
   int tready_mode_case = 0;
   logic [31:0] tready_seed_case = 0;
+  bit two_lanes = 1'b0;
 
   // expected telemetry, one sequence per message type
   logic [64:0] expected_beats [4][MAX_TELEMETRY];
@@ -328,6 +330,11 @@ module ptm_tb;
     config_count = 0;
     while (config_count < MAX_LINES && config_lines[config_count] !== '1) config_count++;
 
+    // take the lane count that the case was generated for from its STATUS read
+    two_lanes = 1'b0;
+    for (int index = 0; index < read_count; index++)
+      if (read_lines[index][47:32] == ADDR_STATUS) two_lanes = read_lines[index][1];
+
     // split the expected telemetry by message type
     for (int kind = 0; kind < 4; kind++) begin
       expected_count[kind] = 0;
@@ -351,9 +358,9 @@ module ptm_tb;
         position = 0;
       end
     end
-    note($sformatf("case %s: %0d writes, %0d beats, %0d telemetry beats (%0d summaries, %0d records, %0d alarms), %0d reads",
-                   name, config_count, stream_count, telemetry_count, expected_messages[1], expected_messages[2],
-                   expected_messages[3], read_count));
+    note($sformatf("case %s for %0d lanes: %0d writes, %0d beats, %0d telemetry beats (%0d summaries, %0d records, %0d alarms), %0d reads",
+                   name, two_lanes ? 2 : 1, config_count, stream_count, telemetry_count, expected_messages[1],
+                   expected_messages[2], expected_messages[3], read_count));
     cycle_limit = cycle + 400000 + (stream_count > 0 ? 2 * longint'(stream_words[stream_count - 1][423:392]) : 0);
   endtask
 
@@ -402,6 +409,13 @@ module ptm_tb;
   bit hold_pending = 1'b0;
   logic [64:0] hold_beat = '0;
   longint telemetry_beats_seen = 0;
+
+  // accepted beats and bank use, to predict fde_tready
+  int bank_beat = 0;
+  bit bank_discarding = 1'b0;
+  bit bank_next = 1'b0;
+  longint bank_free_cycle [2] = '{0, 0};
+  longint deal_free_cycle = 0;
 
   bit alarm_previous = 1'b0;
   int alarm_rises = 0;
@@ -467,6 +481,38 @@ module ptm_tb;
     end
   endtask
 
+  // start the bank prediction afresh at each anchor
+  function automatic void clear_banks();
+    bank_beat = 0;
+    bank_discarding = 1'b0;
+    bank_next = 1'b0;
+    bank_free_cycle[0] = 0;
+    bank_free_cycle[1] = 0;
+    deal_free_cycle = 0;
+  endfunction
+
+  // One lane frees a bank only when the deal has read it in full, and the deal starts a snapshot at most
+  // every 512 cycles, so the beat after a bank's release is accepted 512 cycles after its deal started.
+  function automatic void count_beat(input bit last);
+    longint deal_start;
+    if (bank_discarding) begin
+      bank_discarding = !last;
+    end else if (last && bank_beat != 127) begin
+      bank_beat = 0;
+    end else if (!last && bank_beat == 127) begin
+      bank_beat = 0;
+      bank_discarding = 1'b1;
+    end else if (!last) begin
+      bank_beat++;
+    end else begin
+      bank_beat = 0;
+      deal_start = cycle > deal_free_cycle ? cycle : deal_free_cycle;
+      deal_free_cycle = deal_start + ONE_LANE_BANK_CYCLES;
+      if (!two_lanes) bank_free_cycle[bank_next] = deal_free_cycle;
+      bank_next = !bank_next;
+    end
+  endfunction
+
   task automatic monitor_cycle();
     bit expected_ready;
     bit address_handshake;
@@ -483,7 +529,7 @@ module ptm_tb;
       hold_pending = 1'b0;
     end
 
-    // check that fde_tready rises at timestamp 2 and then on every write slot
+    // check that fde_tready rises at timestamp 2 and then on every write slot where a bank is free
     if (!anchor_valid) begin
       if (fde_tready === 1'b1) begin
         if (core_release_cycle < 0) begin
@@ -499,12 +545,14 @@ module ptm_tb;
           anchor_cycle = cycle;
           anchors++;
         end
+        clear_banks();
       end
     end else begin
-      expected_ready = ((cycle - anchor_cycle) % 2) == 0;
+      expected_ready = ((cycle - anchor_cycle) % 2) == 0 && cycle >= bank_free_cycle[bank_next];
       if (fde_tready !== expected_ready)
         error($sformatf("fde_tready is %b at timestamp %0d, expected %b", fde_tready, timestamp_of(cycle), expected_ready));
     end
+    if (anchor_valid && fde_tvalid === 1'b1 && fde_tready === 1'b1) count_beat(fde_tlast);
 
     if (!outputs_judged) return;
 
@@ -1092,7 +1140,10 @@ module ptm_tb;
       note($sformatf("stream done, %0d snapshots ended", snapshot_ends));
     end
     stream_done = 1'b1;
-    wait_telemetry(600);
+
+    // One lane deals a snapshot in 512 cycles and may start the last one 512 cycles after its last beat, so
+    // its result comes up to 768 cycles later than with two.
+    wait_telemetry(two_lanes ? 600 : 600 + 3 * ONE_LANE_BANK_CYCLES / 2);
   endtask
 
   task automatic check_alarm();
@@ -1213,7 +1264,7 @@ module ptm_tb;
     // reset values
     add_step(STEP_READ, ADDR_ID, ID_VALUE, 4'h0, OKAY);
     add_step(STEP_READ, ADDR_CTRL, 32'h0, 4'h0, OKAY);
-    add_step(STEP_READ, ADDR_STATUS, 32'h2, 4'h0, OKAY);
+    add_step(STEP_READ, ADDR_STATUS, {30'd0, two_lanes, 1'b0}, 4'h0, OKAY);
     add_step(STEP_READ, ADDR_THRESHOLD, 32'hFFFF, 4'h0, OKAY);
     add_step(STEP_READ, ADDR_WINDOW, 32'd16, 4'h0, OKAY);
     add_step(STEP_READ, ADDR_HIST_CFG, 32'h0, 4'h0, OKAY);
@@ -1309,7 +1360,7 @@ module ptm_tb;
     add_step(STEP_WRITE, ADDR_THRESHOLD, 32'hFFFF, 4'hF, OKAY);
     add_step(STEP_WRITE, ADDR_WINDOW, 32'd16, 4'hF, OKAY);
     add_step(STEP_WRITE, ADDR_HIST_CFG, 32'h0, 4'hF, OKAY);
-    add_step(STEP_READ, ADDR_STATUS, 32'h2, 4'h0, OKAY);
+    add_step(STEP_READ, ADDR_STATUS, {30'd0, two_lanes, 1'b0}, 4'h0, OKAY);
   endfunction
 
   task automatic run_script(input int first, input int last);
@@ -2192,7 +2243,6 @@ module ptm_tb;
     rng_reset = xorshift(32'h5EED_0000 ^ (seed * 32'h9E37_79B9));
     core_run = test_name == "reset_core" || test_name == "reset_both";
     axil_run = test_name == "reset_axil" || test_name == "reset_both";
-    fill_script();
     $display("[0] %s: Elbaite-PTM testbench, clk_core %0.3f ns, clk_axil %0.3f ns", test_name, period_ns, 2.0 * period_ns);
     if (!(test_name inside {"sustained", "idle", "lone", "branch", "phase_wrap", "drift", "host", "events",
                             "reset_core", "reset_axil", "reset_both"})) begin
@@ -2218,6 +2268,7 @@ module ptm_tb;
     end
     note($sformatf("out of reset, fde_tready first high %0d cycles after release", anchor_cycle - core_release_cycle));
     load_case(case_name);
+    fill_script();
 
     // what comes before the case's stream
     if (test_name == "idle" || test_name == "host") begin
