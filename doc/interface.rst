@@ -10,10 +10,10 @@ AXI4-Lite. This page gives everything that is seen at the ports. The arithmetic
 behind each result is given in the Elbaite-PTM specification, and the Python
 reference model reproduces every output bit for bit.
 
-The parameter ``LANES`` (1 or 2, default 2) sets the number of log lanes. With
-two lanes a snapshot is processed every 256 ``clk_core`` cycles, with one lane
-every 512. Nothing else at the ports depends on it except ``STATUS[1]`` and the
-``fde_tready`` pattern.
+The parameter ``LANES`` (1 or 2, default 1) sets the number of log lanes, and
+the block is built with one. With one lane a snapshot is processed every 512
+``clk_core`` cycles, with two lanes every 256. Nothing else at the ports depends
+on it except ``STATUS[1]`` and the ``fde_tready`` pattern.
 
 Ports
 -----
@@ -131,7 +131,8 @@ Every input goes to a register first and every output comes from a register.
      - in
      - 8
      -
-     - chains 0 to 3 at the top, 4 and 5 in lane 0, 6 and 7 in lane 1
+     - chains 0 to 3 at the top, 4 and 5 in lane 0, 6 and 7 in lane 1 (unused
+       with one lane)
    * - ``scan_out``
      - out
      - 8
@@ -383,7 +384,7 @@ Registers
      - ``STATUS``
      - RO
      -
-     - [0] event open, [1] LANES is 2, [24:16] log unsent count
+     - [0] event open, [1] LANES is 2 (0 as built), [24:16] log unsent count
    * - 0x0C
      - ``THRESHOLD``
      - RW

@@ -26,7 +26,7 @@ into one of two banks of the snapshot buffer. The deal reads the buffer back one
 word at a time and hands one bin a cycle to each log lane. Each lane turns its
 bins into principal rotation vectors, returns them to the unwrap in the centre
 for the branch count, and accumulates the unwrapped vectors into the moments of
-the fit. The fit reads both lanes' moments once per snapshot and passes the SOP,
+the fit. The fit reads every lane's moments once per snapshot and passes the SOP,
 PMD vector and DGD to the tracker, which feeds the histograms, the event log,
 the telemetry port and the result registers.
 
@@ -163,11 +163,13 @@ ingest then trails the reader by at least 255 cycles.
    * - C+5
      - bins 0 and 1 on the lane inputs (bin 0 alone with one lane)
 
-Back-to-back snapshots therefore complete every 256 cycles with no bubble at the
-hand-over. With one lane the deal reads in every second read slot, lane 0 takes
-bins ``4w`` to ``4w+3`` on four consecutive cycles, a bank is released after its
-word 127 has been read, and a snapshot completes every 512 cycles. The deal
-keeps one snapshot waiting behind the one it reads.
+With two lanes, back-to-back snapshots therefore complete every 256 cycles with
+no bubble at the hand-over. With one lane the deal reads in every second read
+slot, lane 0 takes bins ``4w`` to ``4w+3`` on four consecutive cycles, a bank is
+released after its word 127 has been read, and a snapshot completes every 512
+cycles. The deal keeps one snapshot waiting behind the one it reads. While
+neither bank is free, ``fde_tready`` stays low on write slots, so a stream
+offered back to back is taken in 256 cycles and then held for about 256.
 
 Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1. ``in_last`` marks bin
 510 on lane 0 and bin 511 on lane 1 (bin 511 on lane 0 with one lane), and
@@ -760,18 +762,20 @@ Modes
 ``test_mode`` at 0. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case
 analysis and both clocks run at 10 ns. ``test_mode`` makes each synchronized
 reset follow its port, so the tester controls reset directly. Every flip-flop is
-on a scan chain. There are eight chains: 0 to 3 at the top, 4 and 5 in lane 0,
-6 and 7 in lane 1. Chains never mix clock domains and never end on a
-synchronizer's first stage. Scan flip-flops replace plain ones and the chains
-are stitched after placement, so ``scan_out`` is tied low in the RTL.
+on a scan chain. There are eight chains: 0 to 3 at the top, 4 and 5 in lane 0, 6
+and 7 in lane 1. With one lane chains 6 and 7 are empty and their outputs stay
+low. Chains never mix clock domains and never end on a synchronizer's first
+stage. Scan flip-flops replace plain ones and the chains are stitched after
+placement, so ``scan_out`` is tied low in the RTL.
 
 Levels and sizes
 ----------------
 
-The lane is hardened once and placed twice (``u_lane0`` at R0 in the north,
-``u_lane1`` at MX in the south), because it is most of the logic and both copies
-are identical. Its ports are all on the long edge that faces the centre, its
-signals use M2 to M6 and its supply pins are M7 straps.
+The lane is hardened once and placed once for each lane, ``u_lane0`` at R0 in
+the north and, with two lanes, ``u_lane1`` at MX in the south, because it is
+most of the logic and every copy is identical. Its ports are all on the long
+edge that faces the centre, its signals use M2 to M6 and its supply pins are M7
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -802,8 +806,11 @@ The hold repair at the top covers about 640 SRAM inputs that need 50 ps of hold
 at every corner, roughly one buffer for every four scan flip-flops, and the lane
 inputs at FF. ``LANES`` is set once, after the first synthesis and a trial
 placement, to whichever value puts the placed cell count nearer 50,000. The
-lanes are never narrowed to change the count. First-synthesis counts: set after
-the first synthesis.
+lanes are never narrowed to change the count. Trial synthesis gives about
+155,000 cells for one ``ptm_lane`` (18,000 flip-flops), against the plan's
+22,000. One lane is therefore nearer 50,000, and the block is built with one
+lane (``LANES`` = 1, the default of ``ptm``). A snapshot then completes every
+512 cycles.
 
 Floorplan
 ---------
@@ -956,7 +963,12 @@ results into tests/cases/<run>. The model's own tests
 DGDs and speeds with the values the snapshots were built from.
 
 The top-level testbench checks every telemetry message, record, histogram
-counter, alarm and register read against the case files. The project's own
+counter, alarm and register read against the case files. It takes the lane
+count from the ``STATUS`` value in the case's regs.hex and predicts
+``fde_tready`` on every write slot from the banks in use. ``model/gen_cases.py``
+writes cases for one lane unless it is given ``--lanes 2``, and it places every
+beat on the first write slot at or after its planned offset at which a bank is
+free, so the sustained run stays back to back. The project's own
 Verilator build (``make sim``) uses behavioural models of the SRAM macros and
 the clock-gate cell from tb/, because the kit's SRAM models OR the written data
 into the old word and would corrupt every reused snapshot bank.
