@@ -95,7 +95,7 @@
   },
   "goal": {
     "figure": "bench_snapshot_cycles",
-    "claimed": 256
+    "claimed": 512
   },
   "lineage": {
     "kind": "own",

@@ -40,6 +40,7 @@ flow_inputs_pdn = $(FLOW_OUT)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/$(1)/pdn.tc
 flow_inputs_scan = $(FLOW_OUT)/$(1)/pdn.stamp $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/load.tcl
 flow_inputs_place = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_gpl = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(call flow_sdc,$(1))
 flow_inputs_abstract = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 
 flow_sections_synth = Synthesis
@@ -61,6 +62,7 @@ flow_run_floorplan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/floorplan.t
 flow_run_pdn = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/pdn.tcl,3_pdn)
 flow_run_scan = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/scan.tcl,4_scan)
 flow_run_place = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/place.tcl,5_place)
+flow_run_gpl = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/global_place.tcl,5_1_gpl)
 flow_run_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,6_abstract_$(corner)) ABSTRACT_CORNER=$(corner) &&) true
 
 # Stamp rule: hash the inputs, run the stage when the hash changed, then record it
@@ -86,6 +88,7 @@ $(eval $(call flow_stage,ptm_lane,floorplan,synth))
 $(eval $(call flow_stage,ptm_lane,pdn,floorplan))
 $(eval $(call flow_stage,ptm_lane,scan,pdn))
 $(eval $(call flow_stage,ptm_lane,place,scan))
+$(eval $(call flow_stage,ptm_lane,gpl,scan))
 $(eval $(call flow_stage,ptm_lane,abstract,place))
 $(eval $(call flow_stage,ptm,synth,))
 $(eval $(call flow_stage,ptm,floorplan,synth))

@@ -40,6 +40,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Join the supply pins of swapped and added cells
+# Scan flops, tie cells and repair buffers come without supply connections.
+global_connect
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/5_place.odb
 

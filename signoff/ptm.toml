@@ -52,3 +52,62 @@ reason = "scan flip-flops replace plain ones and are stitched into eight chains 
 
 [power]
 workload = "test=sustained"
+
+# port budgets, drivers and loads beyond the specification's own entries
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+# scan chain 3 shifts on clk_axil, the others on clk_core
+[[timing.port]]
+name = "scan_*[3]"
+modes = ["func"]
+input_ns = [0.0, 0.753]
+output_ns = [0.0, 0.753]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 4
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "fde_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "tlm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.518]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = "alarm"
+modes = ["shift"]
+output_ns = [0.0, 0.518]
+
+# the FDE source sits next door
+[[timing.port]]
+name = "fde_tready"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

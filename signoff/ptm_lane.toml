@@ -33,3 +33,24 @@ reason = "scan flip-flops replace plain ones and are stitched into two chains af
 
 [power]
 workload = "test=sustained"
+
+# lane ports: the top's registers leave 565 ps of each cycle to the lane side
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
