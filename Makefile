@@ -2,40 +2,61 @@
 
 NUM_CORES ?= 4
 PYTHON ?= python3
-SIGNOFF_OUT := build/signoff-work
+SIGNOFF_OUT := build/signoff-ci
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: sim all test ci model-test cases-check unit-test bench-lane bench-top early-lane early-top floorplan-check signoff clean-signoff
+.PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane signoff
 
 all: test
 
 # the test command of the README, run by CI
-test: ci
-
-ci: model-test cases-check bench-top bench-lane place-ptm_lane floorplan-check early-lane early-top
+test: model-test cases-check unit-test signoff-ptm signoff-ptm_lane check-ptm_lane check-bad-ptm_lane early-ptm_lane early-ptm
 
 # reference model
 model-test:
 	$(PYTHON) -m unittest discover -s model -v
 
-# generated cases match their generator
+# generated cases and unit vectors match their generators
 cases-check:
-	$(PYTHON) model/gen_cases.py --check
+	for generator in model/gen_*.py; do $(PYTHON) $$generator || exit 1; done
+	git diff --exit-code --stat -- tests/cases
 
-# sign-off groups that need only the sources
-bench-top:
-	signoff run signoff/ptm.toml -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ptm-bench
+# unit benches of the lane, centre and control units
+UNIT_BENCHES := ptm_lane_front_tb ptm_lane_tb ptm_unwrap_tb ptm_fit_tb ptm_tracker_tb ptm_histogram_tb ptm_control_tb
+UNIT_RTL = rtl/ptm_pkg.sv $(filter-out rtl/ptm_pkg.sv,$(wildcard rtl/*.sv))
 
-bench-lane:
-	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ptm_lane-bench
+unit-test: $(addprefix build/unit/,$(addsuffix .pass,$(UNIT_BENCHES)))
+	@echo "$(words $(UNIT_BENCHES)) passed, 0 failed"
 
-# constraints and taps before routing
-early-lane:
-	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --early build/ptm_lane/3_place.odb --out $(SIGNOFF_OUT)/ptm_lane-early
+build/unit/%.pass: tb/%.sv $(UNIT_RTL) tb/sram_models.sv tb/icg_model.sv
+	@mkdir -p build/unit
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $* -Mdir build/unit/$* \
+	  $(UNIT_RTL) tb/sram_models.sv tb/icg_model.sv tb/$*.sv > build/unit/$*.build.log 2>&1
+	build/unit/$*/V$* > build/unit/$*.log 2>&1; tail -3 build/unit/$*.log
+	@grep -q "BENCH PASS" build/unit/$*.log && ! grep -q "BENCH FAIL" build/unit/$*.log && touch $@
 
-early-top:
+# sign-off groups that need only the sources; pending rows leave them OPEN
+signoff-ptm:
+	signoff run signoff/ptm.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm-function
+
+signoff-ptm_lane:
+	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm_lane-function
+
+# constraints and taps before routing: the lane on its global placement, the top on its netlist
+early-ptm_lane: gpl-ptm_lane
+	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --early build/ptm_lane/5_1_gpl.odb --out $(SIGNOFF_OUT)/ptm_lane-early
+
+early-ptm: synth-ptm
 	signoff run signoff/ptm.toml -j $(NUM_CORES) --early build/ptm/1_synth.v --out $(SIGNOFF_OUT)/ptm-early
+
+# floorplan and scan targets on the lane's global placement, and once against a wrong target
+check-ptm_lane: gpl-ptm_lane
+check-ptm_lane: CHECK_ODB_ptm_lane = $(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
+
+check-bad-ptm_lane: gpl-ptm_lane
+	@echo "the floorplan check must fail with the lane's pins asked on the top edge"
+	! $(MAKE) --no-print-directory check-ptm_lane FLOOR_PIN_EDGE=top CHECK_ODB_ptm_lane=$(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
 
 # full sign-off of every level, outside CI
 signoff:
