@@ -77,3 +77,8 @@ sim: $(SIM_DIR)/Vptm_tb
 	$(SIM_DIR)/Vptm_tb +test=$(TEST) +period_ns=0.941
 
 -include flow/flow.mk
+
+# layout pictures for the README and the run records
+picture-%:
+	PICTURE_ODB=$(FLOW_ROOT)/build/$*/5_place.odb PICTURE_PNG=$(FLOW_ROOT)/doc/images/$*_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads 2 flow/picture.tcl

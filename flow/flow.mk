@@ -40,7 +40,8 @@ flow_inputs_pdn = $(FLOW_OUT)/$(1)/floorplan.stamp $(FLOW_ROOT)/flow/$(1)/pdn.tc
 flow_inputs_scan = $(FLOW_OUT)/$(1)/pdn.stamp $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/load.tcl
 flow_inputs_place = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
-flow_inputs_gpl = $(call flow_common,$(1)) $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(call flow_sdc,$(1))
+flow_inputs_gpl = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_abstract = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 
 flow_sections_synth = Synthesis
@@ -48,6 +49,7 @@ flow_sections_floorplan = Floorplan
 flow_sections_pdn = Floorplan
 flow_sections_scan = Scan
 flow_sections_place = Scan Placement Routing
+flow_sections_gpl = Scan Placement
 flow_sections_abstract = Routing
 
 # Print the lines of config.mk ahead of its first section, then the named sections

@@ -28,10 +28,12 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS = 16
 
 # Floorplan
 # The lane is sized from the top's outline: the top core is near-square with all cell area of
-# both levels plus the SRAMs at 48%, the lane spans it east of the west column, and two lanes
-# leave the centre band its height. At the plan's estimates this gives about 100 x 58 um.
+# both levels plus the SRAMs at 48%, the lane spans it east of the west column, and the lanes
+# share the height that the centre band leaves.
 export FLOOR_TOP_UTILIZATION = 0.48
-export FLOOR_TOP_CELL_AREA_UM2 = 2520
+# The top's own cell area is the trial top's synthesized 3,912 um2; the block is built with one lane
+export FLOOR_LANES = 1
+export FLOOR_TOP_CELL_AREA_UM2 = 3912
 export FLOOR_SRAM_AREA_UM2 = 6320
 export FLOOR_COLUMN_UM = 76
 export FLOOR_BAND_UM = 60

@@ -19,12 +19,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set all_area [expr {2 * $cell_area + $::env(FLOOR_TOP_CELL_AREA_UM2) + $::env(FLOOR_SRAM_AREA_UM2)}]
+set all_area [expr {$::env(FLOOR_LANES) * $cell_area + $::env(FLOOR_TOP_CELL_AREA_UM2) + $::env(FLOOR_SRAM_AREA_UM2)}]
 set top_side [expr {sqrt($all_area / $::env(FLOOR_TOP_UTILIZATION))}]
 set row_height 0.27
 set margin [expr {4 * $row_height}]
 set die_width [expr {floor(($top_side - $::env(FLOOR_COLUMN_UM)) / 0.432) * 0.432}]
-set core_rows [expr {int((($top_side - $::env(FLOOR_BAND_UM)) / 2 - 2 * $margin) / $row_height)}]
+# The lanes share the height that the centre band leaves
+set core_rows [expr {int((($top_side - $::env(FLOOR_BAND_UM)) / $::env(FLOOR_LANES) - 2 * $margin) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set utilization [expr {$cell_area / (($die_width - 2 * $margin) * $core_height)}]

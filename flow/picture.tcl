@@ -1,0 +1,16 @@
+# Elbaite-PTM layout picture
+# Run as: QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl
+# with PICTURE_ODB and PICTURE_PNG set. Cells are coloured by module.
+read_db $::env(PICTURE_ODB)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Show cells by module, macros and the top straps
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Module view" visible true
+gui::set_display_controls "Layers/M7" visible true
+gui::set_display_controls "Layers/M9" visible true
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 600 $::env(PICTURE_PNG)
+exit
