@@ -1,0 +1,92 @@
+# Elbaite-PTM
+
+Elbaite-PTM is the polarization transient monitor of one line port of a coherent
+optical DSP, built as an ASAP7 hard macro for 1.0625 GHz. It reads 512-bin
+snapshots of the frequency-domain equalizer's Jones matrices, reduces each bin to
+a rotation vector in a hardened log lane, unwraps the vectors across frequency and
+fits a line to them: the intercept is the state of polarization (SOP) and the
+slope the PMD vector, whose length is the DGD. A tracker turns SOP changes into a
+speed, logs transients above a threshold, keeps histograms, and reports on a
+telemetry stream and an AXI4-Lite host port. The top level `ptm` holds six SRAM
+macros and the lane macro `ptm_lane`.
+
+![Placed ptm_lane, cells coloured by unit: lane front (phase removal), logarithm, unwrap terms and moments](doc/images/ptm_lane_placed.png)
+
+The block is **not signed off**. It is placed at both levels; clock tree, routing,
+GDS and the full sign-off have not run yet. Open items stand in `signoff/pending`.
+
+## Targets and measured results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane placed: WNS +0.9 ps, TNS 0; top placed: see runs | lane placement, fcb26b3 |
+| hold at FF, 8 ps uncertainty | no violation | lane placed: +15.0 ps (15 ps margin) | lane placement, fcb26b3 |
+| snapshot period | 512 / lanes cycles | 512 cycles (`FIGURE snapshot_cycles 512.0`, one lane) | bench run sustained, a94af65 |
+| placed cells | about 50,000 | lane 157,122; top see runs | lane placement; lane count |
+| SLVT share | at most 35% | lane 24.2% | lane placement |
+| outline | near-square, aspect at most 1.3, 48% utilization | lane 173.2 x 189.3 um at 61.4%; top derived at 48% | lane placement |
+| signal routing | through M7, M8 and M9 for power | lane signals on M2 to M6 (floorplan check) | lane placement |
+| static IR drop | under 3% per rail | not run | |
+| idle power | at most 14% of full load | not run | |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench and coverage pass at both levels; mutants 24 of 30 | sign-off function groups |
+
+The runs and their figures are in `runs/`, with a record of each run that decided
+something.
+
+## Lane count
+
+Trial synthesis gives one lane 155,499 cells (18,800 flip-flops), seven times the
+plan's estimate, because the lane is 104 stages deep with one CORDIC iteration per
+stage. The block is built with `LANES = 1`, the value whose placed count is nearer
+the 50,000-cell estimate; a snapshot then completes every 512 cycles. The count is
+still far above the estimate. The specification's bound of 256 cycles per snapshot
+assumes two lanes and is listed as open.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench `ptm_tb.sv`, unit benches, behavioural models of the clock-gate cell and SRAMs for own simulations |
+| `model/` | bit-exact Python reference model, case and vector generators, model tests |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | SDC for modes `func` and `shift` at both levels |
+| `flow/` | ORFS synthesis settings and the floorplan, power grid, scan, placement and abstract stages |
+| `scripts/` | floorplan and scan check |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `doc/` | specification, interface and design review |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is the
+project's sign-off, plus OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform
+(`FLOW_HOME`, default `/opt/orfs/flow`), Yosys with `read_slang`, Verilator 5,
+Python 3.11 with NumPy, and GNU make.
+
+## Test command
+
+    make test
+
+This is what CI runs: the model tests, a check that every generated case and
+vector file equals its generator's output, the unit benches, `signoff run
+--only lock,design,bench,coverage,mutants` at both levels, the lane from
+synthesis through global placement (which fails on an illegal macro or an
+unconnected supply), the floorplan and scan check on that placement and once
+against a wrong pin edge (which must fail), and `signoff run --early` at both
+levels (the lane on its global placement, the top on its netlist, where the
+early run judges unconstrained endpoints and constraints that match nothing).
+It takes about an hour, above the 20-minute aim, because the lane alone takes 14
+minutes to synthesize.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make sim TEST=sustained` | own Verilator build and one bench run |
+| `make place-ptm_lane`, `make abstract-ptm_lane`, `make place-ptm` | flow stages (also `synth-`, `floorplan-`, `pdn-`, `scan-`, `gpl-`); a stage reruns when its inputs' content changes |
+| `make check-ptm_lane`, `make check-ptm` | floorplan and scan check of a placed level |
+| `make picture-ptm_lane` | layout picture of a placed level |
+| `make signoff` | the full sign-off of both levels (needs routed databases, which the flow does not make yet) |
+
+Build output goes to `build/`, which may be a link to a cache folder.
