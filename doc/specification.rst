@@ -881,6 +881,17 @@ leaves an 83 um wide east part, so the lane outline is drawn at about 83 by
 62 um for that case. Either lane outline is fixed with the top's outline at RTL
 freeze.
 
+The synthesized lane is far larger than this plan assumed, so the flow derives
+both outlines from measured cell areas. The lane floorplan takes the top's
+square side from the lane's own cell area, the top's cell area and the SRAM
+area at 48%, gives the lane the width east of a 76 um west column, and gives
+it the height that a 60 um centre band leaves. With one lane of 19,654 um2,
+3,912 um2 of top cells and 6,320 um2 of SRAM, the top side is 249.5 um and
+the lane outline 173.2 by 189.3 um, filled to 61.4% at synthesis. The top
+floorplan then sizes its own core from the same sum with its own synthesized
+area, and fails when the aspect exceeds 1.3. These figures are from the lane
+placement run, before RTL freeze.
+
 The FDE pins lie along the west edge beside the ingest channel. Host, telemetry,
 alarm, clock and reset pins lie on the north edge above the west column, and
 test pins on the south edge below it. East-west data crosses the buffer SRAMs on
