@@ -12,5 +12,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Module view" visible true
 gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Layers/M9" visible true
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 600 $::env(PICTURE_PNG)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 400 $::env(PICTURE_PNG)
 exit

@@ -37,7 +37,10 @@ repair_design
 # Repair setup, then hold with a margin at both corners
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-detailed_placement
+
+# Let repair buffers travel further to a free site
+# A repair buffer between the SRAM channels and the lane found no site within the default reach.
+detailed_placement -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
 
