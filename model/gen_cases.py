@@ -2,6 +2,7 @@
 """Write the top-level testbench cases."""
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import sys
@@ -60,6 +61,13 @@ class Case:
 
     def add_snapshot(self, channel: jones.Channel) -> None:
         self.add_words(jones.beats(jones.snapshot(channel)))
+
+    def add_graded(self, channel: jones.Channel, amplitudes) -> None:
+        """Append one snapshot whose bins step through the given amplitudes."""
+        levels = {amplitude: jones.snapshot(dataclasses.replace(channel, amplitude=amplitude))
+                  for amplitude in set(amplitudes)}
+        bins = [levels[amplitudes[index % len(amplitudes)]][index] for index in range(jones.BINS)]
+        self.add_words(jones.beats(bins))
 
     def gap(self, cycles: int) -> None:
         self.next_offset += cycles
@@ -133,6 +141,26 @@ def case_branch() -> Case:
     case.add_snapshot(crossing_channel(340.5, 12))
     case.add_snapshot(whole_turn_channel(331, 13))
     case.add_snapshot(whole_turn_channel(330, 14))
+
+    # sweep the bin amplitude from a few LSBs to beyond full scale
+    octaves = [round(2 ** (1 + 0.5 * step)) for step in range(22)]
+    case.add_graded(jones.Channel(sop=(0.21, -0.13, 0.08), pmd=(4e-4, 2e-4, -3e-4),
+                                  phase=0.35, noise=0.0, seed=15), octaves)
+    case.add_graded(jones.Channel(sop=(-0.31, 0.05, 0.17), pmd=(-2e-4, 5e-4, 1e-4),
+                                  phase=phase_ramp(0.1, 0.003), noise=1.0, seed=16),
+                    octaves[::-1] + [1500, 2047])
+
+    # Sweep the angle over fourteen octaves to take every reciprocal shift. Only a near
+    # half turn about a diagonal axis at the top of an amplitude step reaches |v| of 2^24.
+    sweep = {}
+    for index in range(jones.BINS):
+        octave = index % 29
+        if octave > 2:
+            direction = unit((0.6, -0.3, 0.74))
+        else:
+            direction = unit((1.0, (-1) ** index, 1.0 - 0.1 * octave))
+        sweep[index] = tuple(0.497 * 2 ** (-octave / 2) * direction)
+    case.add_graded(jones.Channel(noise=0.0, overrides=sweep), [1040 + 112 * step for step in range(10)])
     return case
 
 
@@ -199,6 +227,26 @@ def case_drift() -> Case:
     first, second = flipping_seeds(lambda seed: dispersed_channel(near_half, seed), 300)
     for seed in (first, second, first + 1000):
         case.add_snapshot(dispersed_channel(near_half, seed))
+
+    # save a bin 0 axis with an even z, then leave bin 0 without an axis
+    quiet = dataclasses.replace(drift_channel(0.51, 35), noise=0.0)
+    case.add_snapshot(quiet)
+
+    # This phase puts the fitted SOP z within 4/512 of a rounding step, so a wrong
+    # least significant bit of the saved axis shows in the telemetry.
+    case.add_snapshot(dataclasses.replace(quiet, phase=0.3208, overrides={0: (0.0, 0.0, 0.0)}))
+
+    # Turn the axis through a right angle after bins 300 and 340 while k is -1. The
+    # turns were searched so that the quantized axes give a dot product just below zero.
+    square = {}
+    for index, turn in ((300, 1427), (340, 36)):
+        rotation = quiet.rotation(index)
+        along = unit(rotation)
+        across = perpendicular(along)
+        angle = 2 * math.pi * turn / 20000
+        second = math.cos(angle) * across + math.sin(angle) * np.cross(along, across)
+        square[index + 1] = tuple(np.linalg.norm(rotation) * second)
+    case.add_snapshot(dataclasses.replace(quiet, overrides=square))
     return case
 
 
