@@ -23,11 +23,13 @@ cells (lane placement run).
      - 292,522
      - 256 cycles
    * - 1
-     - 157,122 + top (one-lane placement run)
-     - about 135,000
+     - 157,104 + 28,765 = 185,869
+     - 135,869
      - 512 cycles
 
-``LANES`` is therefore 1. The count stays far above the estimate at either
+The one-lane figures are from the top placement run (one lane, placed lane's
+abstract) and the lane placed in its one-lane outline. ``LANES`` is therefore
+1. The count stays far above the estimate at either
 value, because one lane alone holds about 18,800 flip-flops: with one CORDIC
 iteration per stage the lane is 104 stages deep, and the bin, the quaternion
 and the rotation are carried through it. The bench's sustained run gives

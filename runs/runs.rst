@@ -55,6 +55,28 @@ included at the top).
      - not run
      - 72,547
      - 28,278
+   * - lane placement, one-lane outline
+     - ptm_lane
+     - placement
+     - fcb26b3, outline 173.2 x 189.3 um
+     - +0.9
+     - 0.0
+     - +15.0
+     - 0
+     - not run
+     - 21,350
+     - 157,104
+   * - top placement, one lane
+     - ptm
+     - placement
+     - a94af65 RTL, LANES = 1, placed lane's abstract
+     - +20.4
+     - 0.0
+     - +9.7
+     - 0
+     - not run
+     - 43,936
+     - 28,765
 
 The runs that decided something each have a record beside this table:
-"Lane trial placement", "Lane placement" and "Lane count".
+"Lane trial placement", "Lane placement", "Lane count" and "Top placement".

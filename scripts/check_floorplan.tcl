@@ -269,6 +269,11 @@ foreach bterm [$block getBTerms] {
       puts "     scan_in\[$index\] feeds $end"
       continue
     }
+    # The chains of an absent lane read nothing; the chain count still holds the top's own.
+    if {$end eq "" || $end eq "scan_in\[$index\]"} {
+      puts "     scan_in\[$index\] is unused"
+      continue
+    }
   }
   incr chain_count
   incr chained $length

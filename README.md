@@ -10,7 +10,7 @@ speed, logs transients above a threshold, keeps histograms, and reports on a
 telemetry stream and an AXI4-Lite host port. The top level `ptm` holds six SRAM
 macros and the lane macro `ptm_lane`.
 
-![Placed ptm_lane, cells coloured by unit: lane front (phase removal), logarithm, unwrap terms and moments](doc/images/ptm_lane_placed.png)
+![Placed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit](doc/images/ptm_placed.png)
 
 The block is **not signed off**. It is placed at both levels; clock tree, routing,
 GDS and the full sign-off have not run yet. Open items stand in `signoff/pending`.
@@ -19,16 +19,16 @@ GDS and the full sign-off have not run yet. Open items stand in `signoff/pending
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane placed: WNS +0.9 ps, TNS 0; top placed: see runs | lane placement, fcb26b3 |
-| hold at FF, 8 ps uncertainty | no violation | lane placed: +15.0 ps (15 ps margin) | lane placement, fcb26b3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps, placed WNS no worse than -47 ps | lane +0.9 ps, top +20.4 ps (placed, ideal clocks) | lane placement, one-lane outline; top placement (a94af65 RTL, fcb26b3 lane) |
+| hold at FF, 8 ps uncertainty | no violation | lane +15.0 ps, top +9.7 ps (placed, ideal clocks) | same runs |
 | snapshot period | 512 / lanes cycles | 512 cycles (`FIGURE snapshot_cycles 512.0`, one lane) | bench run sustained, a94af65 |
-| placed cells | about 50,000 | lane 157,122; top see runs | lane placement; lane count |
-| SLVT share | at most 35% | lane 24.2% | lane placement |
-| outline | near-square, aspect at most 1.3, 48% utilization | lane 173.2 x 189.3 um at 61.4%; top derived at 48% | lane placement |
-| signal routing | through M7, M8 and M9 for power | lane signals on M2 to M6 (floorplan check) | lane placement |
+| placed cells, hold repair included | about 50,000 | 185,869: lane 157,104, top 28,765 | lane count record |
+| SLVT share | at most 35% | lane 24.2%, top 11.8% | placement runs |
+| outline | near-square, aspect at most 1.3, 48% utilization | top core 249.7 x 249.5 um, 48.0% at the floorplan, 49.3% placed | top placement |
+| signal routing | through M7, M8 and M9 for power | lane on M2 to M6, top through M7, grid on M8 and M9 (floorplan check) | placement runs |
 | static IR drop | under 3% per rail | not run | |
 | idle power | at most 14% of full load | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench and coverage pass at both levels; mutants 24 of 30 | sign-off function groups |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench pass at both levels; coverage passes at the top and misses the lane's branches (79.7%); mutants 21 of 30 | sign-off function groups, open items |
 
 The runs and their figures are in `runs/`, with a record of each run that decided
 something.
