@@ -28,7 +28,7 @@ GDS and the full sign-off have not run yet. Open items stand in `signoff/pending
 | signal routing | through M7, M8 and M9 for power | lane on M2 to M6, top through M7, grid on M8 and M9 (floorplan check) | placement runs |
 | static IR drop | under 3% per rail | not run | |
 | idle power | at most 14% of full load | not run | |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench pass at both levels; coverage passes at the top and misses the lane's branches (79.7%); mutants 21 of 30 | sign-off function groups, open items |
+| sign-off | SIGNOFF PASS at every level | lock, design, bench pass at both levels; coverage passes at the top and misses the lane's branches (79.7%); mutants 26 of 30 at the top (bar 26), pass at the lane | sign-off function groups, open items |
 
 The runs and their figures are in `runs/`, with a record of each run that decided
 something.
