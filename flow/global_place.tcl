@@ -8,9 +8,6 @@ set failures {}
 # Read the constraints
 # Unconstrained endpoints and names that match nothing are judged by the early sign-off run on this database.
 read_sdc $::env(SDC_FILE)
-foreach port [get_ports -quiet {scan_en test_mode}] {
-  unset_case_analysis $port
-}
 
 # Place globally and stitch the chains
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
@@ -50,8 +47,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not legalized yet, so only the fixed shapes of the grid are traced
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "power grid $net: $message"
   }
 }
