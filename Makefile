@@ -56,7 +56,7 @@ check-ptm_lane: CHECK_ODB_ptm_lane = $(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
 
 check-bad-ptm_lane: gpl-ptm_lane
 	@echo "the floorplan check must fail with the lane's pins asked on the top edge"
-	! $(MAKE) --no-print-directory check-ptm_lane FLOOR_PIN_EDGE=top CHECK_ODB_ptm_lane=$(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
+	! $(MAKE) --no-print-directory check-ptm_lane FLOOR_PIN_EDGE=top
 
 # full sign-off of every level, outside CI
 signoff:
