@@ -3,6 +3,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays to one register a word
+# Left to synth, a shift register of words becomes one widened memory whose flops take the first
+# word's name, and the sign-off's register matching against the RTL finds no partner for them.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Elaborate, then keep the larger units by name
 synth -run :fine
 convert_liberty_areas

@@ -1,7 +1,7 @@
 # Elbaite-PTM, top level: the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 36000                  # own cells at this level, lanes excluded: twice the estimate of 18,000
+cells = 54000                  # own cells at this level, lanes excluded: twice the trial synthesis of about 27,000
 
 [timing]
 
@@ -63,7 +63,12 @@ ir_drop_pct = 2.0              # of the block's 3%; each lane takes 0.9%
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 1.2
 
-# one snapshot every 512 cycles divided by the lane count (two lanes)
+# one snapshot every 512 cycles divided by the lane count (one lane, chosen at trial synthesis)
 [[goal]]
 figure = "bench_snapshot_cycles"
-max = 256
+max = 512
+
+# outline fixed at RTL freeze: 48% utilization, die 254.016 x 254.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 64744

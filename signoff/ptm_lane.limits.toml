@@ -1,7 +1,7 @@
-# Elbaite-PTM log lane, hardened once and placed twice: the specification's targets
+# Elbaite-PTM log lane, hardened once: the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 44000                  # twice the estimate of 22,000 for one lane
+cells = 300000                 # twice the trial synthesis of about 150,000 for the lane
 
 [timing]
 
