@@ -39,9 +39,9 @@ write_timing_model -library_name ptm_lane_$corner $out/ptm_lane_$corner.lib
 puts "wrote $out/ptm_lane_$corner.lib from $source"
 
 # Write the LEF once, from the slow session
-# M1 to M6 are blocked over the whole lane except a strip along the pin edge on M5, the pins'
-# layer, which is blocked between the pins only; M7 stays free between the supply straps for
-# the top's routing.
+# M1 to M6 are blocked over the whole lane except a strip along the north and south edges on M5,
+# the pins' layer, which is blocked between the pins only; M7 stays free between the supply
+# straps for the top's routing.
 if {$corner eq "SS"} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -52,28 +52,31 @@ if {$corner eq "SS"} {
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   set m5 [[$block getTech] findLayer M5]
-  odb::dbObstruction_create $block $m5 [$die xMin] [expr {[$die yMin] + $pin_strip}] [$die xMax] [$die yMax]
-  # Between the pins in the strip, leaving each pin a track's clearance either side
-  set edges {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] < [$die yMin] + $pin_strip} {
-          lappend edges [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+  odb::dbObstruction_create $block $m5 [$die xMin] [expr {[$die yMin] + $pin_strip}] [$die xMax] [expr {[$die yMax] - $pin_strip}]
+
+  # Block each strip between its pins, leaving each pin a track's clearance either side
+  foreach {low high} [list [$die yMin] [expr {[$die yMin] + $pin_strip}] [expr {[$die yMax] - $pin_strip}] [$die yMax]] {
+    set edges {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] < $high && [$box yMax] > $low} {
+            lappend edges [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+          }
         }
       }
     }
-  }
-  set x [$die xMin]
-  foreach edge [lsort -integer -index 0 $edges] {
-    lassign $edge left right
-    if {$left > $x} {
-      odb::dbObstruction_create $block $m5 $x [$die yMin] $left [expr {[$die yMin] + $pin_strip}]
+    set x [$die xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge left right
+      if {$left > $x} {
+        odb::dbObstruction_create $block $m5 $x $low $left $high
+      }
+      set x [expr {max($x, $right)}]
     }
-    set x [expr {max($x, $right)}]
-  }
-  if {$x < [$die xMax]} {
-    odb::dbObstruction_create $block $m5 $x [$die yMin] [$die xMax] [expr {[$die yMin] + $pin_strip}]
+    if {$x < [$die xMax]} {
+      odb::dbObstruction_create $block $m5 $x $low [$die xMax] $high
+    }
   }
   write_abstract_lef $out/ptm_lane.lef
   puts "wrote $out/ptm_lane.lef from $source"

@@ -1,12 +1,15 @@
 # Elbaite-PTM clock tree
-# Builds the tree on the placed database, then repairs setup and hold against the built tree
-# with the port budgets taken again from the registers' mean clock arrival.
+# Builds the tree on the placed database, restitches the scan chains leaf by leaf, balances the
+# branches, then repairs setup and hold against the built tree with the port budgets taken again
+# from the registers' mean clock arrival. A level's own steps (flow/<level>/cts_hooks.tcl) run
+# before and after the builder.
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(RESULTS_DIR)/5_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The platform estimates clock wires at 51 ohm/um, while M5, where the tree runs, has 19; estimate
 # clock wires on M5
@@ -20,43 +23,45 @@ proc free_test_ports {} {
 }
 free_test_ports
 
-# Upsize the clock gate in front of each lane
-# The lane's clock port carries 27 fF of its own net, on which the unit's ICGx1 gate gave 335 ps of
-# slew and 149 ps of delay at SS.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ptm_lane"} {
-    continue
-  }
-  foreach candidate [[[$inst findITerm clk_core] getNet] getITerms] {
-    set gate [$candidate getInst]
-    if {[$candidate isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
-      $gate swapMaster [[ord::get_db] findMaster $::env(CTS_BLOCK_GATE)]
-      puts "[$gate getName] sized to $::env(CTS_BLOCK_GATE) for [$inst getName]"
-    }
-  }
+# Read the level's own steps
+# cts_before_tree and cts_after_tree, where defined; ::cts_port_bypass lists the cells that a
+# clock port drives around its tree, which the port-level balancing leaves out.
+set ::cts_port_bypass {}
+set hooks [file join [file dirname [info script]] $::env(DESIGN_NAME) cts_hooks.tcl]
+if {[file exists $hooks]} {
+  source $hooks
+}
+if {[llength [info procs cts_before_tree]]} {
+  cts_before_tree
 }
 
+# Build the tree
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets {*}[expr {$::env(CTS_MACRO_INSERTION) ? {} : {-no_insertion_delay}}]
-
+if {[llength [info procs cts_after_tree]]} {
+  cts_after_tree
+}
 detailed_placement
+
+# Restitch the scan chains leaf by leaf
+set ::scan_order leaf
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Time the built tree, with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
 free_test_ports
-estimate_parasitics -placement
 
-# Balance the gated branches against the ungated tree
-# The tree builder balances the clock gates' branches against the ungated registers only coarsely,
-# puts the SRAMs with the gates on an early tree, and knows nothing of the other clock. Each branch
-# is measured by its registers' mean slow-corner arrival, midway between early and late, an SRAM
-# by its clock pin's, a lane at its pin's arrival plus the routed lane's own insertion; the early
-# ones get buffers in front of their gate, SRAM or clock port.
+# Balance the branches
+# The tree builder balances the clock gates' branches against the ungated registers only coarsely
+# and knows nothing of the other clock. Each branch is measured by its registers' mean slow-corner
+# arrival, midway between early and late, an SRAM by its clock pin's, a lane at its pin's arrival
+# plus the routed lane's own insertion; the early ones get buffers in front of their gate, SRAM or
+# clock port.
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -91,52 +96,52 @@ proc clock_input_net {inst} {
   return $found
 }
 
-# The branch of a clock pin: the nearest clock gate above it, or the root port's tree
-proc clock_branch {iterm} {
-  global branch_of_net
+# The cell that drives a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
+
+# The cells between a pin and its clock port, nearest first, up to the first clock gate
+# when to_gate is set
+proc upstream_insts {iterm {to_gate 0}} {
+  set found {}
   set net [$iterm getNet]
-  set path {}
-  while {1} {
-    if {[info exists branch_of_net($net)]} {
-      set branch $branch_of_net($net)
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || $driver in $found} {
       break
     }
-    lappend path $net
-    if {[llength [$net getBTerms]]} {
-      set branch "root:[[lindex [$net getBTerms] 0] getName]"
-      break
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      set branch "undriven"
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set branch [$driver getName]
+    lappend found $driver
+    if {$to_gate && [string match ICG* [[$driver getMaster] getName]]} {
       break
     }
     set net [clock_input_net $driver]
-    if {$net eq "NULL"} {
-      set branch "undriven"
-      break
-    }
   }
-  foreach visited $path {
-    set branch_of_net($visited) $branch
+  return $found
+}
+
+# The branch of a clock pin: the nearest clock gate above it, or the root port's tree
+proc clock_branch {iterm} {
+  set upstream [upstream_insts $iterm 1]
+  set last [lindex $upstream end]
+  if {$last ne "" && [string match ICG* [[$last getMaster] getName]]} {
+    return [$last getName]
   }
-  return $branch
+  set net [expr {$last eq "" ? [$iterm getNet] : [clock_input_net $last]}]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    return "root:[[lindex [$net getBTerms] 0] getName]"
+  }
+  return "undriven"
 }
 
 proc branch_arrivals {} {
-  global branch_of_net branch_sample lane_insertion
+  global branch_sample lane_insertion
   set ::lane_branches {}
-  array unset branch_of_net
   array unset branch_sample
   sta::worst_slack_cmd max
   set sums {}
@@ -182,22 +187,16 @@ proc branch_entry {branch} {
   if {![string match root:* $branch]} {
     return [[[ord::get_db_block] findInst $branch] findITerm CLK]
   }
-  set entry $branch_sample($branch)
-  set net [$entry getNet]
-  while {![llength [$net getBTerms]]} {
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    set net [clock_input_net $driver]
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] eq $net} {
-        set entry $candidate
-      }
+  set top [lindex [upstream_insts $branch_sample($branch)] end]
+  if {$top eq ""} {
+    return $branch_sample($branch)
+  }
+  set net [clock_input_net $top]
+  foreach candidate [$top getITerms] {
+    if {[$candidate isInputSignal] && [$candidate getNet] eq $net} {
+      return $candidate
     }
   }
-  return $entry
 }
 
 # The clock port a branch hangs from, through any gates above it
@@ -206,26 +205,6 @@ proc branch_root {branch} {
     set branch [clock_branch [branch_entry $branch]]
   }
   return $branch
-}
-
-# The cells between a pin and its clock port
-proc upstream_insts {iterm} {
-  set found {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || $driver in $found} {
-      break
-    }
-    lappend found $driver
-    set net [clock_input_net $driver]
-  }
-  return $found
 }
 
 proc bterm_location {bterm} {
@@ -248,7 +227,8 @@ set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
   # Every branch, of either clock, goes to the latest ungated tree or lane tap at the start, so
   # clk_axil meets clk_core too; the target stays, so that a branch that lands late never drags
-  # the others after it
+  # the others after it. An SRAM aims CTS_SRAM_LEAD_PS ahead of the target, which gives its
+  # write inputs hold margin and its read path time.
   set arrivals [branch_arrivals]
   if {[dict exists $arrivals undriven]} {
     error "registers with no traceable clock driver, such as [[$branch_sample(undriven) getInst] getName]"
@@ -264,7 +244,8 @@ for {set round 1} {$round <= 10} {incr round} {
   set worst_gap 0.0
   set moves {}
   dict for {branch time} $arrivals {
-    set gap [expr {$target - $time}]
+    set aim [expr {[string match sram:* $branch] ? $target - $::env(CTS_SRAM_LEAD_PS) : $target}]
+    set gap [expr {$aim - $time}]
     puts $balance_log [format "round %d %-44s %7.1f ps, %6.1f ps early" $round $branch $time $gap]
     set worst_gap [expr {max($worst_gap, abs($gap))}]
     if {$gap > $::env(CTS_BALANCE_TOLERANCE_PS)} {
@@ -275,9 +256,9 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 
-  # Where a clock's own tree is early, delay the whole clock at its port, all but the lane trunks
-  # Gated branches below the tree move with it. The step is a buffer's delay rounded up, so that
-  # no branch overshoots.
+  # Where a clock's own tree is early, delay the whole clock at its port
+  # Gated branches below the tree move with it, the cells in ::cts_port_bypass stay. The step is
+  # a buffer's delay rounded up, so that no branch overshoots.
   set rooted {}
   foreach {branch gap} $moves {
     if {![string match root:* $branch]} {
@@ -287,7 +268,7 @@ for {set round 1} {$round <= 10} {incr round} {
     for {set i 0} {$i < max(1, int($gap / $::env(CTS_BALANCE_STEP_PS)))} {incr i} {
       set loads {}
       foreach candidate [[$port getNet] getITerms] {
-        if {[$candidate isInputSignal] && ![string match clock_trunk_* [[$candidate getInst] getName]]} {
+        if {[$candidate isInputSignal] && [[$candidate getInst] getName] ni $::cts_port_bypass} {
           lappend loads [get_pins [[$candidate getInst] getName]/[[$candidate getMTerm] getName]]
         }
       }
@@ -313,20 +294,17 @@ for {set round 1} {$round <= 10} {incr round} {
         set below 1
       }
     }
-    if {$below} {
+    if {$below || [branch_root $branch] in $rooted} {
       continue
     }
-    if {[branch_root $branch] ni $rooted} {
-      for {set i 0} {$i < max(1, int($gap / $::env(CTS_BALANCE_STEP_PS)))} {incr i} {
-        set entry [branch_entry $branch]
-        set box [$entry getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
-          -load_pins [get_pins [[$entry getInst] getName]/[[$entry getMTerm] getName]] -location $location \
-          -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
-        incr inserted
-      }
+    for {set i 0} {$i < max(1, int($gap / $::env(CTS_BALANCE_STEP_PS)))} {incr i} {
+      set entry [branch_entry $branch]
+      set box [$entry getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
+        -load_pins [get_pins [[$entry getInst] getName]/[[$entry getMTerm] getName]] -location $location \
+        -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
+      incr inserted
     }
   }
   estimate_parasitics -placement
@@ -335,15 +313,21 @@ puts $balance_log "balanced within [format %.1f $worst_gap] ps with $inserted bu
 close $balance_log
 puts [exec tail -n 15 $::env(REPORTS_DIR)/4_cts_balance.rpt]
 
+# Report the balanced tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-report_clock_skew -setup > $::env(REPORTS_DIR)/4_cts_skew.rpt
+set skew_report [open $::env(REPORTS_DIR)/4_cts_skew.rpt w]
+puts $skew_report "# balanced tree, before timing repair"
+close $skew_report
+report_clock_skew -setup >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_clock_latency >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $::env(REPORTS_DIR)/4_cts_tree_hold.rpt
 
 # Repair setup, then hold with a margin at both corners
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+set hold_buffers_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $hold_buffers_before}]
 detailed_placement -max_displacement {100 50}
 optimize_mirroring
 check_placement -verbose
@@ -374,10 +358,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "clock tree cells $clock_buffers"
+puts $report "balance buffers $inserted"
+puts $report "hold repair cells $hold_buffers"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_cts.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $::env(REPORTS_DIR)/4_cts_setup.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} >> $::env(REPORTS_DIR)/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $::env(REPORTS_DIR)/4_cts_hold.rpt
+set skew_report [open $::env(REPORTS_DIR)/4_cts_skew.rpt a]
+puts $skew_report "\n# after setup and hold repair"
+close $skew_report
 report_clock_skew -setup >> $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/4_cts_skew.rpt

@@ -46,7 +46,8 @@ flow_inputs_place = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/place.tcl $(FL
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_gpl = $(FLOW_OUT)/$(1)/scan.stamp $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
-flow_inputs_cts = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_cts = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/cts.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_hooks.tcl) \
+  $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_grt = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/global_route_layers.tcl
 flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
 flow_inputs_gds = $(FLOW_OUT)/$(1)/route.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)
@@ -66,10 +67,12 @@ flow_sections_gds = Global
 flow_sections_abstract = Routing Global
 flow_sections_abstract_cts = Routing Clock
 
-# Print the lines of config.mk ahead of its first section, then the named sections
+# Print the lines of the shared settings and of config.mk ahead of their first section, then the
+# named sections of both
 flow_settings = awk -v wanted=" $(flow_sections_$(2)) " \
-  '/^\# (Synthesis|Floorplan|Scan|Placement|Routing|Clock|Global)( |$$)/ {section = $$2} \
-   section == "" || index(wanted, " " section " ")' $(FLOW_ROOT)/flow/$(1)/config.mk
+  'FNR == 1 {section = ""} \
+   /^\# (Synthesis|Floorplan|Scan|Placement|Routing|Clock|Global)( |$$)/ {section = $$2} \
+   section == "" || index(wanted, " " section " ")' $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 
 # Stage commands
 flow_run_synth = $(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(FLOW_OUT)/$(1)/1_2_yosys.v $(FLOW_OUT)/$(1)/1_synth.v

@@ -34,9 +34,10 @@ estimate_parasitics -placement
 # Repair slew, capacitance and fanout
 repair_design
 
-# Repair setup, then hold with a margin at both corners
+# Repair setup; hold waits for the clock tree
+# The tree stage restitches the scan chains leaf by leaf, which moves every shift path, and
+# hold against ideal clocks says little about the built tree.
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Let repair buffers travel further to a free site
 # A repair buffer between the SRAM channels and the lane found no site within the default reach.

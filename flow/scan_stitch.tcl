@@ -48,25 +48,58 @@ foreach inst [$block getInsts] {
   dict lappend domains [get_full_name $clocks] $inst
 }
 
-# Stitch each clock's flops in a serpentine by location
-# Bands of 20 rows run from the bottom up, alternately west to east and east to west,
-# and each clock's serpentine is cut into its chains.
+# Order items in a serpentine by location
+# Bands run from the bottom up, alternately west to east and east to west.
+proc serpentine {items band_height} {
+  set keyed {}
+  foreach {item x y} $items {
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $item]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Stitch each clock's flops in a serpentine, cut into its chains
+# Before the clock tree, bands of 20 rows order the flops by location. Once the tree is built
+# (scan_order leaf), the flops of one leaf net follow each other and the leaves follow their
+# centres' serpentine, so that most shift paths launch and capture on the same leaf and need no
+# hold buffer for the skew between leaves.
 set band_height [expr {round(5.4 * $dbu)}]
+set leaf_band_height [expr {round(40 * $dbu)}]
 set chain 0
 foreach {clock count} $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     error "no scan flops on $clock"
   }
-  set keyed {}
+  set leaves {}
   foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    set leaf [expr {[info exists ::scan_order] && $::scan_order eq "leaf" ? [[$inst findITerm CLK] getNet] : "all"}]
+    dict lappend leaves $leaf $inst
+  }
+  set placed_leaves {}
+  dict for {leaf members} $leaves {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    lappend placed_leaves $leaf [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach leaf [serpentine $placed_leaves $leaf_band_height] {
+    set placed {}
+    foreach inst [dict get $leaves $leaf] {
+      lassign [$inst getLocation] x y
+      lappend placed $inst $x $y
+    }
+    lappend ordered {*}[serpentine $placed $band_height]
   }
   set size [expr {int(ceil([llength $ordered] / double($count)))}]
   for {set part 0} {$part < $count} {incr part} {
@@ -123,3 +156,32 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     incr chain
   }
 }
+
+# Remove buffers left driving nothing
+# Restitching moves each serial input to its new predecessor, and a buffer that repair had put in
+# front of a serial input alone is then left without a load.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "removed $removed buffers without a load"

@@ -197,7 +197,9 @@ foreach bterm [$block getBTerms] {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$level eq "ptm_lane" && $::env(FLOOR_PIN_EDGE) eq "top"} {
+  if {$level eq "ptm_lane" && $name eq "clk_core"} {
+    set ok [expr {[$box yMax] == [$die yMax]}]
+  } elseif {$level eq "ptm_lane" && $::env(FLOOR_PIN_EDGE) eq "top"} {
     set ok [expr {[$box yMax] == [$die yMax]}]
   } elseif {$level eq "ptm_lane"} {
     set ok [expr {[$box yMin] == [$die yMin]}]

@@ -1,5 +1,6 @@
 # Elbaite-PTM top-level settings
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common.mk
 # The lane views: the routed lane's, or the early ones that FLOW_LANE_VIEWS names
 LANE_OUT = $(or $(FLOW_LANE_VIEWS),$(FLOW_OUT)/ptm_lane)
 SRAM_DIR = $(PLATFORM_DIR)
@@ -67,44 +68,17 @@ export ROUTE_SIGNAL_LAYERS = M2-M7
 export ROUTE_CLOCK_LAYERS = M4-M7
 
 # Clock
-# A BUFx16f root and BUFx4 to BUFx12f below it, with leaf clusters small enough for the 60 ps
-# clock-pin slew at TT
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
-# Early branches are brought to the latest one's mean arrival with BUFx4 buffers, 26 ps each at SS,
-# counted as 30 so that none overshoots
-export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_BALANCE_STEP_PS = 30
-export CTS_BALANCE_TOLERANCE_PS = 15
-# Hold repair may add buffers up to 40% of the cells: the scan shift links and the SRAM inputs
-# need more than its default 20%
-export HOLD_MAX_BUFFER_PCT = 40
-# The builder balances the top's tree against the lane's insertion from its views
-export CTS_MACRO_INSERTION = 1
 # The gate in front of the lane's clock pin
 export CTS_BLOCK_GATE = ICGx4_ASAP7_75t_L
 # The lane's clock is tapped against the lane's own insertion, which its views record
 export CTS_LANE_VIEWS = $(LANE_OUT)
+# SRAM clock pins aim this far ahead of the registers that launch into them
+export CTS_SRAM_LEAD_PS = 10
 
 # Global and detailed routing
-# The platform flow's stages from global routing to the GDS, at both corners, with the top's
-# signals on M2 to M7 over the lane's M7 straps' gaps, and its clock on M4 to M7
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
-export MIN_ROUTING_LAYER = M2
+# The top's signals run on M2 to M7 over the lane's M7 straps' gaps, its clock on M4 to M7
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS = 1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_layers.tcl
-# A quarter of each layer's tracks held back, as the platform's own setting
-export ROUTING_LAYER_ADJUSTMENT = 0.25
-# The M8 and M9 mesh needs a resistance for the final report's drop analysis
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
 export GDS_ALLOW_EMPTY = fakeram.*
 # The routed lane's GDS, whichever views the top was built with
 export ADDITIONAL_GDS = $(FLOW_OUT)/ptm_lane/6_final.gds

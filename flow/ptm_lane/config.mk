@@ -1,5 +1,6 @@
 # Elbaite-PTM lane settings
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common.mk
 
 export DESIGN_NAME = ptm_lane
 export PLATFORM = asap7
@@ -39,6 +40,8 @@ export FLOOR_COLUMN_UM = 76
 export FLOOR_BAND_UM = 60
 export FLOOR_MAX_UTILIZATION = 0.70
 export FLOOR_PIN_EDGE = bottom
+# The clock pin sits on the north edge, this far from the west corner, next to the top's clock port
+export FLOOR_CLOCK_PIN_X_UM = 6
 
 # Scan
 # Two chains on clk_core; the lane has no synchronizer
@@ -62,36 +65,10 @@ export ROUTE_SIGNAL_LAYERS = M2-M6
 export ROUTE_CLOCK_LAYERS = M4-M6
 
 # Clock
-# A BUFx16f root and BUFx4 to BUFx12f below it, with leaf clusters small enough for the 60 ps
-# clock-pin slew at TT
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
-# Early branches are brought to the latest one's mean arrival with BUFx4 buffers, 26 ps each at SS,
-# counted as 30 so that none overshoots
-export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_BALANCE_STEP_PS = 30
-export CTS_BALANCE_TOLERANCE_PS = 15
-# Hold repair may add buffers up to 40% of the cells: the scan shift links and the SRAM inputs
-# need more than its default 20%
-export HOLD_MAX_BUFFER_PCT = 40
-# The lane has no macros, so the builder's default stays
-export CTS_MACRO_INSERTION = 1
+# The lane has no macros and takes the shared tree settings
 
 # Global and detailed routing
-# The platform flow's stages from global routing to the GDS, at both corners, with the lane's
-# signals on M2 to M6 and its clock on M4 to M6
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
-export MIN_ROUTING_LAYER = M2
+# The lane's signals stay on M2 to M6 and its clock on M4 to M6; hold keeps 15 ps in the lane,
+# since flat timing reads hold inside the lane a few ps worse than the lane alone
 export MAX_ROUTING_LAYER = M6
-export MIN_CLK_ROUTING_LAYER = M4
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS = 1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_layers.tcl
-# A quarter of each layer's tracks held back, as the platform's own setting
-export ROUTING_LAYER_ADJUSTMENT = 0.25
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

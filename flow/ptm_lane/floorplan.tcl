@@ -46,12 +46,11 @@ initialize_floorplan \
 source $::env(MAKE_TRACKS)
 
 # Place the pins along the edge facing the centre, in data-flow order from west to east
-# Test and reset pins face the west column, the deal's inputs follow, then the clock,
-# the unwrap exchange and the fit's moment port.
+# Test and reset pins face the west column, the deal's inputs follow, then the unwrap exchange
+# and the fit's moment port.
 set pin_order {
   scan_en scan_in* scan_out* rst_n
   in_valid in_first in_last in_freq* in_bin*
-  clk_core
   rv_valid rv_first rv_last rv_nz rv_r* rv_n* ax_n* nb_r* nb_n* ds_valid ds_first ds_d* ds_s k_in*
   mom_sel* mom_done mom_data*
 }
@@ -66,7 +65,7 @@ foreach pattern $pin_order {
   }
   lappend pins {*}[lsort -dictionary $names]
 }
-if {[llength $pins] != [llength [$block getBTerms]]} {
+if {[llength $pins] + 1 != [llength [$block getBTerms]]} {
   error "pin order names [llength $pins] of [llength [$block getBTerms]] ports"
 }
 set track 0.048
@@ -79,6 +78,14 @@ foreach name $pins {
   set x [expr {$x + $pitch}]
 }
 puts "placed [llength $pins] pins on the $::env(FLOOR_PIN_EDGE) edge at a [format %.3f $pitch] um pitch"
+
+# Place the clock pin on the north edge near the west corner
+# The top's clock port and the lane's clock gate sit just beyond that corner, so the top reaches
+# the lane's tree with a few microns of wire instead of crossing the lane's height.
+set x [expr {round(($::env(FLOOR_CLOCK_PIN_X_UM) - 0.012) / $track) * $track + 0.012}]
+place_pin -pin_name clk_core -layer M5 -location [list $x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} \
+  -force_to_die_boundary
+puts "placed clk_core on the north edge at x = [format %.3f $x] um"
 
 # Insert taps and end caps
 tapcell \

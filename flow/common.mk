@@ -1,0 +1,34 @@
+# Elbaite-PTM settings shared by both levels
+# Included by each level's config.mk ahead of its own settings, which may override these.
+
+# Clock
+# An SLVT tree: a BUFx16f root and BUFx4 to BUFx12f below it, with leaf clusters small enough for
+# the 60 ps clock-pin slew at TT
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 35
+# Early branches are brought to the latest one's mean arrival with BUFx4 buffers, 26 ps each at SS,
+# counted as 30 so that none overshoots
+export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP_PS = 30
+export CTS_BALANCE_TOLERANCE_PS = 15
+# How far ahead of the registers an SRAM's clock pin aims
+export CTS_SRAM_LEAD_PS = 0
+# The builder counts a macro's own insertion from its views
+export CTS_MACRO_INSERTION = 1
+
+# Global and detailed routing
+# The platform flow's stages from global routing to the GDS, at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_layers.tcl
+# A quarter of each layer's tracks held back, as the platform's own setting
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# The M8 and M9 supply mesh needs a resistance for the final report's drop analysis
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
