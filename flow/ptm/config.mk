@@ -41,6 +41,8 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS = 16
 # synthesized area); the lanes take the east side at the north and south edges, the west column
 # takes what is left of the width.
 export FLOOR_UTILIZATION = 0.48
+# The top's synthesized cell area at RTL freeze, which fixes the outline with the lane's
+export FLOOR_TOP_CELL_AREA_UM2 = 3934.2
 export FLOOR_LANE_AREA_FILE = $(LANE_OUT)/2_floorplan_cell_area.txt
 # Snapshot buffer channels: ingest on the west edge, and the one that S1 and S2 share
 export FLOOR_INGEST_CHANNEL_UM = 12

@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
 set area_file [open $::env(FLOOR_LANE_AREA_FILE)]
 set lane_cell_area [string trim [read $area_file]]
 close $area_file
+# The outline is fixed with the frozen RTL's synthesized top area
+set synthesized_area $top_cell_area
+set top_cell_area $::env(FLOOR_TOP_CELL_AREA_UM2)
+puts [format "top cell area %.1f um2 at freeze, %.1f um2 synthesized" $top_cell_area $synthesized_area]
 set all_area [expr {$top_cell_area + [llength $lanes] * $lane_cell_area + $sram_area}]
 set core_area [expr {$all_area / $::env(FLOOR_UTILIZATION)}]
 

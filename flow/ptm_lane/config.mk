@@ -35,6 +35,8 @@ export FLOOR_TOP_UTILIZATION = 0.48
 # The top's own cell area is the trial top's synthesized 3,912 um2; the block is built with one lane
 export FLOOR_LANES = 1
 export FLOOR_TOP_CELL_AREA_UM2 = 3912
+# The lane's synthesized cell area at RTL freeze, which fixes the outline
+export FLOOR_LANE_CELL_AREA_UM2 = 19653.723
 export FLOOR_SRAM_AREA_UM2 = 6320
 export FLOOR_COLUMN_UM = 76
 export FLOOR_BAND_UM = 60

@@ -14,11 +14,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the outline from the top's derivation
-set cell_area 0.0
+# The outline is fixed with the frozen RTL's synthesized area; today's synthesized area only sets
+# the utilization.
+set synthesized_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set synthesized_area [expr {$synthesized_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set cell_area $::env(FLOOR_LANE_CELL_AREA_UM2)
 set all_area [expr {$::env(FLOOR_LANES) * $cell_area + $::env(FLOOR_TOP_CELL_AREA_UM2) + $::env(FLOOR_SRAM_AREA_UM2)}]
 set top_side [expr {sqrt($all_area / $::env(FLOOR_TOP_UTILIZATION))}]
 set row_height 0.27
@@ -28,9 +31,9 @@ set die_width [expr {floor(($top_side - $::env(FLOOR_COLUMN_UM)) / 0.432) * 0.43
 set core_rows [expr {int((($top_side - $::env(FLOOR_BAND_UM)) / $::env(FLOOR_LANES) - 2 * $margin) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set utilization [expr {$cell_area / (($die_width - 2 * $margin) * $core_height)}]
-puts [format "lane cell area %.1f um2, top core side %.1f um, lane outline %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $top_side $die_width $die_height [expr {100 * $utilization}]]
+set utilization [expr {$synthesized_area / (($die_width - 2 * $margin) * $core_height)}]
+puts [format "lane cell area %.1f um2 at freeze, %.1f um2 synthesized, top core side %.1f um, lane outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $synthesized_area $top_side $die_width $die_height [expr {100 * $utilization}]]
 set area_file [open $::env(RESULTS_DIR)/2_floorplan_cell_area.txt w]
 puts $area_file [format %.3f $cell_area]
 close $area_file
