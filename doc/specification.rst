@@ -773,44 +773,47 @@ Levels and sizes
 
 The lane is hardened once and placed once for each lane, ``u_lane0`` at R0 in
 the north and, with two lanes, ``u_lane1`` at MX in the south, because it is
-most of the logic and every copy is identical. Its ports are all on the long
-edge that faces the centre, its signals use M2 to M6 and its supply pins are M7
-straps.
+most of the logic and every copy is identical. Its data, test and reset ports
+are on the long edge that faces the centre, its clock pin is on the north edge
+next to the top's clock port (see Clock tree), its signals use M2 to M6 and its
+supply pins are M7 straps.
+
+The plan's first estimate (22,000 cells a lane, 18,000 of the top's own) came
+before the lane's arithmetic was fixed. Trial synthesis gives about 150,000
+cells for one lane (18,800 flip-flops) and about 27,000 for the top's own
+cells, and the size limits are twice those figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Level
-     - Logic cells
-     - Hold repair
-     - Plan
+     - First estimate
+     - Trial synthesis
+     - Limit
    * - ``ptm_lane``, each
-     - 20,000 to 25,000
-     - included
      - 22,000
+     - about 150,000
+     - 300,000
    * - ``ptm`` own cells
-     - 14,000
-     - 4,000
      - 18,000
-   * - block, two lanes
-     -
-     -
-     - 62,000
-   * - block, one lane
-     -
-     -
-     - 40,000
+     - about 27,000
+     - 54,000
+
+The lane is 104 stages deep because of its CORDIC chains. The front finds the
+common phase and de-rotates the bin in 44 stages and the logarithm takes 45, and
+every CORDIC stage holds one iteration, since two dependent iterations do not
+fit a 941 ps stage at SS (see Log lane). Each stage carries its
+working words, and the delay lines that carry the bin, its flags and the
+rotation vector alongside the CORDIC chains hold about 8,400 flip-flops. Every
+flip-flop then brings its share of the clock tree, scan and hold repair.
 
 The hold repair at the top covers about 640 SRAM inputs that need 50 ps of hold
-at every corner, roughly one buffer for every four scan flip-flops, and the lane
-inputs at FF. ``LANES`` is set once, after the first synthesis and a trial
-placement, to whichever value puts the placed cell count nearer 50,000. The
-lanes are never narrowed to change the count. Trial synthesis gives about
-155,000 cells for one ``ptm_lane`` (18,000 flip-flops), against the plan's
-22,000. One lane is therefore nearer 50,000, and the block is built with one
-lane (``LANES`` = 1, the default of ``ptm``). A snapshot then completes every
-512 cycles.
+at every corner and the lane inputs at FF. ``LANES`` is set once, after the
+first synthesis and a trial placement, to whichever value puts the placed cell
+count nearer 50,000. The lanes are never narrowed to change the count. One lane
+is nearer 50,000, and the block is built with one lane (``LANES`` = 1, the
+default of ``ptm``). A snapshot then completes every 512 cycles.
 
 Floorplan
 ---------
@@ -888,8 +891,9 @@ area at 48%, gives the lane the width east of a 76 um west column, and gives
 it the height that a 60 um centre band leaves. With one lane of 19,654 um2,
 3,912 um2 of top cells and 6,320 um2 of SRAM, the top side is 249.5 um and
 the lane outline 173.2 by 189.3 um, filled to 61.4% at synthesis. The top
-floorplan then sizes its own core from the same sum with its own synthesized
-area, and fails when the aspect exceeds 1.3.
+floorplan sizes its own core from the same sum, and fails when the aspect
+exceeds 1.3. Both floorplans take the frozen areas below from their settings,
+so that a later synthesis, whose area differs a little, keeps the outline.
 
 RTL freeze
 ~~~~~~~~~~
@@ -958,11 +962,41 @@ Clock tree
 One ICG per unit sits near the clock root, so that with no traffic only the
 root, the gates, the timestamp, the slot phase and the control state toggle.
 Idle standard-cell power must stay at or below 14% of full load, where full load
-is back-to-back snapshots. The top's tree taps each lane's clock early, against
-the routed lane's measured insertion delay, so that lane flip-flops see the
-clock within about 20 ps of the top's. The ``clk_axil`` tree is balanced to the
-insertion delay of ``clk_core`` at the crossing registers. Registers on port
-paths are kept within 30 ps of their clock's mean arrival.
+is back-to-back snapshots.
+
+The lane's own tree sets the depth of the whole block, because every top
+register is balanced to the lane's registers. The lane's clock pin is therefore
+on its north edge, 6 um from its west corner, next to the top's ``clk_core``
+port, and the lane's tree is built from SLVT buffers (BUFx16f at the root,
+BUFx4 to BUFx12f below, leaf clusters of at most 20 sinks within 35 um, clock
+wires estimated on M5).
+
+At the top, the lane's clock gate (upsized to ICGx4) is kept off the tree
+builder's tree. It is placed beside the lane's clock pin and driven straight
+from the ``clk_core`` port, so the lane's registers see the clock one gate and
+a few microns of wire after the port, plus the routed lane's own insertion
+delay, which its timing views record. The builder then makes the tree for the
+top's own registers and gates, and the whole of that tree is delayed at the
+port, with the lane's gate left out, until the top's registers meet the lane's
+registers. Each branch (every clock gate's registers, the ``clk_axil`` tree,
+each SRAM) is then brought to the same target to within 15 ps with BUFx4
+buffers. The target is set by the later of the top's tree and the lane's
+registers, so that no branch is delayed further than the lane needs.
+
+The SRAMs' clock pins are taken off the tree before the builder runs and are
+hung afterwards on the input net of the nearest leaf buffer of their clock's
+tree. An SRAM then sees the clock about one leaf buffer's delay ahead of the
+registers next to it, and it aims 10 ps ahead of the target. This gives the
+write inputs margin against the SRAM's 50 ps hold time and gives the read path
+the same time. The ``clk_axil`` tree is balanced to the insertion delay of
+``clk_core`` at the crossing registers, and registers on port paths are kept
+within 30 ps of their clock's mean arrival.
+
+Once the tree is built, the scan chains are stitched again leaf by leaf. The
+flip-flops of one leaf follow each other in a chain, so most shift paths launch
+and capture on the same leaf net and need no hold buffer for the skew between
+leaves. Hold is repaired only after the tree, with the platform's default cap
+on repair buffers.
 
 Lane timing views are written one corner per session, from constraints without
 a driving cell on the clock. Timing across the hierarchy is checked flat from
