@@ -4,15 +4,27 @@ NUM_CORES ?= 4
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff-ci
 
+# threads of each sign-off run in CI; .ci/run pins them for its parallel make
+FUNCTION_THREADS_ptm ?= $(NUM_CORES)
+FUNCTION_THREADS_ptm_lane ?= $(NUM_CORES)
+EARLY_THREADS ?= $(NUM_CORES)
+
 FLOW_HOME ?= /opt/orfs/flow
+
+# A stage hands ORFS several goals in one call (do-yosys-canonicalize do-yosys), which a parallel
+# make would start together, so the ORFS make runs one job at a time
+override FLOW_ORFS_ARGS += -j1
 
 .PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane scan-shift-gpl signoff
 
 all: test
 
-# the test command of the README, run by CI
-test: model-test cases-check unit-test xcheck xcheck-bad signoff-ptm signoff-ptm_lane check-ptm_lane check-bad-ptm_lane \
-  scan-shift-gpl early-ptm_lane early-ptm
+# the test command of the README, run by CI as make -j4 test
+# The benches read the cases that cases-check writes again, so every other part waits for it
+# (.WAIT needs GNU make 4.4). The lane's chain to global placement is the longest part and
+# starts first.
+test: model-test cases-check .WAIT gpl-ptm_lane unit-test xcheck xcheck-bad signoff-ptm signoff-ptm_lane \
+  check-ptm_lane check-bad-ptm_lane scan-shift-gpl early-ptm_lane early-ptm
 
 # reference model
 model-test:
@@ -39,17 +51,17 @@ build/unit/%.pass: tb/%.sv $(UNIT_RTL) tb/sram_models.sv tb/icg_model.sv
 
 # sign-off groups that need only the sources; pending rows leave them OPEN
 signoff-ptm:
-	signoff run signoff/ptm.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm-function
+	signoff run signoff/ptm.toml -j $(FUNCTION_THREADS_ptm) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm-function
 
 signoff-ptm_lane:
-	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm_lane-function
+	signoff run signoff/ptm_lane.toml -j $(FUNCTION_THREADS_ptm_lane) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ptm_lane-function
 
 # constraints and taps before routing: the lane on its global placement, the top on its netlist
 early-ptm_lane: gpl-ptm_lane
-	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) --early build/ptm_lane/5_1_gpl.odb --out $(SIGNOFF_OUT)/ptm_lane-early
+	signoff run signoff/ptm_lane.toml -j $(EARLY_THREADS) --early build/ptm_lane/5_1_gpl.odb --out $(SIGNOFF_OUT)/ptm_lane-early
 
 early-ptm: synth-ptm
-	signoff run signoff/ptm.toml -j $(NUM_CORES) --early build/ptm/1_synth.v --out $(SIGNOFF_OUT)/ptm-early
+	signoff run signoff/ptm.toml -j $(EARLY_THREADS) --early build/ptm/1_synth.v --out $(SIGNOFF_OUT)/ptm-early
 
 # floorplan and scan targets on the lane's global placement, and once against a wrong target
 check-ptm_lane: gpl-ptm_lane
@@ -59,7 +71,8 @@ check-ptm_lane: CHECK_ODB_ptm_lane = $(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
 scan-shift-gpl: gpl-ptm_lane
 	$(MAKE) --no-print-directory scan-shift-ptm_lane scan-shift-bad SCAN_SHIFT_LANE_ODB=$(FLOW_ROOT)/build/ptm_lane/5_1_gpl.odb
 
-check-bad-ptm_lane: gpl-ptm_lane
+# Run after the passing check, since both write the lane's logs/check.log
+check-bad-ptm_lane: gpl-ptm_lane check-ptm_lane
 	@echo "the floorplan check must fail with the lane's pins asked on the top edge"
 	! $(MAKE) --no-print-directory check-ptm_lane FLOOR_PIN_EDGE=top
 
@@ -86,6 +99,7 @@ sim: $(SIM_DIR)/Vptm_tb
 -include flow/flow.mk
 -include scripts/power_checks.mk
 -include scripts/layout_checks.mk
+-include flow/handoff.mk
 
 # layout pictures for the README and the run records: the routed level, or PICTURE_STAGE=5_place PICTURE_NAME=placed
 PICTURE_STAGE ?= 6_final
