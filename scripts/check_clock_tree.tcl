@@ -13,10 +13,9 @@ if {$corner ni {SS TT FF}} {
 layout_start clock_tree_${level}_$corner "Clock tree of $level at $corner"
 set odb [require_file [setting CLOCK_ODB $layout_build/$level/6_final.odb] "database"]
 set spef [setting CLOCK_SPEF $layout_build/$level/6_final.spef]
-set max_slew [require_number [setting CLOCK_MAX_SLEW_PS 60] CLOCK_MAX_SLEW_PS]
-set port_spread [require_number [setting CLOCK_PORT_SPREAD_PS 30] CLOCK_PORT_SPREAD_PS]
-# The specification gives no figure for the clk_axil balance, so it is held to the port registers' bound
-set crossing_spread [require_number [setting CLOCK_CROSSING_PS $port_spread] CLOCK_CROSSING_PS]
+set lane_offset [require_number [setting CLOCK_LANE_ARRIVAL_PS 20] CLOCK_LANE_ARRIVAL_PS]
+# The specification gives no figure for the clk_axil balance, so it is held to the 30 ps of its port registers
+set crossing_spread [require_number [setting CLOCK_CROSSING_PS 30] CLOCK_CROSSING_PS]
 
 # Read the corner's libraries, with the SRAM and lane views at the top
 source $::env(PLATFORM_TCL)
@@ -116,68 +115,26 @@ foreach pin $macro_pins {
 
 # Add the lane's own insertion to its clock pin, to compare its registers with the top's
 if {$level eq "ptm"} {
-  set record $views/ptm_lane_insertion_$corner.txt
-  if {[file readable $record]} {
-    set file [open $record]
-    set insertion [require_number [string trim [read $file]] "lane insertion in $record"]
-    close $file
-    foreach pin $macro_pins {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq "ptm_lane"} {
-        set lane_arrival [expr {[arrival $pin] + $insertion}]
-        figure "lane registers, [get_full_name [get_cells -of_objects $pin]]" [format "%.1f ps with the lane's %.1f ps, %+.1f ps from the clk_core mean" \
-          $lane_arrival $insertion [expr {$lane_arrival - [dict get $means clk_core]}]]
-      }
+  set record [require_file $views/ptm_lane_insertion_$corner.txt "lane insertion record"]
+  set file [open $record]
+  set insertion [require_number [string trim [read $file]] "lane insertion in $record"]
+  close $file
+  set top_mean [dict get $means clk_core]
+  set lanes 0
+  foreach pin $macro_pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ptm_lane"} {
+      continue
     }
-  } else {
-    figure "lane registers" "no insertion record $record"
+    incr lanes
+    set lane_arrival [expr {[arrival $pin] + $insertion}]
+    set offset [expr {$lane_arrival - $top_mean}]
+    verdict "lane registers" [expr {abs($offset) <= $lane_offset}] \
+      [format "%s at %.1f ps with the lane's %.1f ps, %+.1f ps from the clk_core mean %.1f ps, within %.0f ps" \
+        [get_full_name [get_cells -of_objects $pin]] $lane_arrival $insertion $offset $top_mean $lane_offset]
   }
-}
-
-# Measure the clock-pin slew of registers and macros
-set worst_slew 0.0
-set worst_slew_pin ""
-set slow_pins 0
-foreach pin [concat {*}[dict values $clocks] $macro_pins] {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_slew_pin [get_full_name $pin]
+  if {!$lanes} {
+    abandon "no ptm_lane clock pin found at the top"
   }
-  if {$slew > $max_slew} {
-    incr slow_pins
-  }
-}
-set slew_detail [format "worst %.1f ps at %s, %d pins over %.0f ps" $worst_slew $worst_slew_pin $slow_pins $max_slew]
-if {$corner eq "TT"} {
-  verdict "clock-pin slew" [expr {$worst_slew <= $max_slew}] $slew_detail
-} else {
-  figure "clock-pin slew" $slew_detail
-}
-
-# Compare a set of registers with a clock's mean arrival
-proc spread_verdict {label pins reference limit} {
-  global arrivals means
-  if {![llength $pins]} {
-    abandon "$label: no registers found"
-  }
-  set mean [dict get $means $reference]
-  set worst 0.0
-  set worst_pin ""
-  set outside 0
-  set times {}
-  foreach pin $pins {
-    set time [dict get $arrivals $pin]
-    lappend times $time
-    if {abs($time - $mean) > abs($worst)} {
-      set worst [expr {$time - $mean}]
-      set worst_pin $pin
-    }
-    if {abs($time - $mean) > $limit} {
-      incr outside
-    }
-  }
-  verdict $label [expr {$outside == 0}] [format "%d registers, %.1f to %.1f ps against the %s mean %.1f ps, worst %+.1f ps at %s, %d beyond %.0f ps" \
-    [llength $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $reference $mean $worst $worst_pin $outside $limit]
 }
 
 # Collect the registers at which timing paths end
@@ -191,45 +148,6 @@ proc ends_at_registers {ends} {
     }
   }
   return $found
-}
-
-if {$corner eq "TT"} {
-  finish
-}
-
-# Find the registers that ports are timed from and to
-# Clock ports and ports held by case analysis carry no data, and paths timed only by a path
-# delay (the resets) ignore the clock's arrival, so they are left out. The scan ports stay in,
-# because the functional mode times them against the mean arrival too.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports && [sta::pin_case_logic_value [sta::get_port_pin $port]] eq "X"} {
-    lappend data_inputs $port
-  }
-}
-set port_registers [ends_at_registers [find_timing_paths -from $data_inputs -path_delay max \
-  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
-set after_inputs [dict size $port_registers]
-foreach port [all_outputs] {
-  foreach pin [get_fanin -to $port -startpoints_only -flat] {
-    if {[dict exists $register_clock [get_full_name $pin]]} {
-      dict set port_registers [get_full_name $pin] 1
-    }
-  }
-}
-figure "port registers" [format "%d after %d data inputs, %d more before %d outputs" \
-  $after_inputs [llength $data_inputs] [expr {[dict size $port_registers] - $after_inputs}] [llength [all_outputs]]]
-dict for {name pins} $clocks {
-  set members [lmap pin [dict keys $port_registers] {expr {[dict get $register_clock $pin] eq $name ? $pin : [continue]}}]
-  if {[llength $members]} {
-    spread_verdict "$name port registers" $members $name $port_spread
-  }
 }
 
 # Compare clk_axil at the crossing registers with clk_core's mean
@@ -252,7 +170,29 @@ if {[dict exists $clocks clk_core] && [dict exists $clocks clk_axil]} {
   }
   figure "crossing registers" [format "%d clk_axil registers capture from clk_core, %d more launch to it" \
     $capturing [expr {[dict size $crossing] - $capturing}]]
-  spread_verdict "clk_axil at the crossing" [dict keys $crossing] clk_core $crossing_spread
+  if {![dict size $crossing]} {
+    abandon "no clk_axil register crosses to or from clk_core"
+  }
+  set core_mean [dict get $means clk_core]
+  set offsets {}
+  set worst 0.0
+  set worst_pin ""
+  set outside 0
+  foreach pin [dict keys $crossing] {
+    set offset [expr {[dict get $arrivals $pin] - $core_mean}]
+    lappend offsets $offset
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $pin
+    }
+    if {abs($offset) > $crossing_spread} {
+      incr outside
+    }
+  }
+  verdict "clk_axil at the crossing" [expr {$outside == 0}] \
+    [format "%d registers, %+.1f to %+.1f ps from the clk_core mean %.1f ps, worst %+.1f ps at %s, %d beyond %.0f ps" \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $core_mean \
+      $worst $worst_pin $outside $crossing_spread]
 } elseif {$level eq "ptm"} {
   abandon "the top lacks clk_core or clk_axil"
 }

@@ -51,10 +51,10 @@ check-clock-tree-ptm_lane check-clock-tree-ptm: check-clock-tree-%:
 	done; \
 	exit $$status
 
-# The lane at SS only, with its port registers held to 1 ps of the mean
+# The top at FF only, where the lane's registers pass their 20 ps, held to 1 ps of the top's
 check-clock-tree-bad:
-	@echo "the clock tree check must fail with a 1 ps bound on the port registers"
-	$(call layout_must_fail,clock-tree-session LAYOUT_LEVEL=ptm_lane CLOCK_CORNER=SS CLOCK_PORT_SPREAD_PS=1,clock_tree_ptm_lane_SS,clk_core port registers)
+	@echo "the clock tree check must fail with the lane's registers held to 1 ps of the top's"
+	$(call layout_must_fail,clock-tree-session LAYOUT_LEVEL=ptm CLOCK_CORNER=FF CLOCK_LANE_ARRIVAL_PS=1,clock_tree_ptm_FF,lane registers)
 
 # One corner of one level, for the bad-input run and for trials
 .PHONY: clock-tree-session

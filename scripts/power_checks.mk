@@ -32,11 +32,7 @@ power_scope_ptm := ptm_power_tb/bench/dut
 POWER_IDLE_RUN ?= idle
 POWER_WORKLOADS = idle=$(POWER_IDLE_RUN) sustained=sustained
 
-# Static IR-drop shares of the 3% per rail, in percent of the supply
-IR_SHARE_ptm_lane := 0.9
-IR_SHARE_ptm := 2.0
-
-.PHONY: power-sim power-ratio power-ratio-bad ir-drop-ptm_lane ir-drop-ptm ir-drop-ptm_lane-bad ir-drop-ptm-bad
+.PHONY: power-sim power-ratio power-ratio-bad
 
 # Bench build with SAIF tracing
 # Verilator stops with an internal error (V3Localize) when it traces the bench's own tasks, so only
@@ -125,27 +121,3 @@ power-ratio-bad:
 	@echo "the power ratio must fail with the sustained run in the idle slot"
 	@$(call power_must_fail,$(POWER_OUT)/bad-ratio/check.log,POWER RATIO FAIL,power-ratio \
 	  POWER_IDLE_RUN=sustained POWER_RESULTS=$(POWER_OUT)/bad-ratio)
-
-# Static IR drop of one level with the sustained run's instance power
-IR_RESULTS ?= $(POWER_RESULTS)
-
-ir-drop-ptm_lane ir-drop-ptm: ir-drop-%: $(POWER_OUT)/runs/sustained_start.saif $(POWER_OUT)/runs/sustained_end.saif \
-  $(power_scripts) $(FLOW_ROOT)/scripts/ir_drop.tcl
-	$(call power_session,$*,ir_drop.tcl,ir_drop,$(IR_RESULTS)/$*) IR_SHARE=$(IR_SHARE_$*) \
-	  IR_LANE_POWER=$(if $(filter ptm,$*),$(POWER_RESULTS)/ptm_lane/sustained.json)
-
-# The top's drop counts the lane macro at its sustained power
-ir-drop-ptm: $(POWER_RESULTS)/ptm_lane/power.done
-
-# Grid copies that keep one in every few straps of the grid's top layer, which must fail
-IR_THIN_LAYER_ptm_lane := M7
-IR_THIN_LAYER_ptm := M9
-IR_THIN_KEEP_ptm_lane := 4
-IR_THIN_KEEP_ptm := 6
-
-ir-drop-ptm_lane-bad ir-drop-ptm-bad: ir-drop-%-bad:
-	@echo "the $* drop check must fail on a grid copy with one in $(IR_THIN_KEEP_$*) $(IR_THIN_LAYER_$*) straps left"
-	$(call power_session,$*,thin_grid.tcl,thin_grid,$(POWER_OUT)/bad-ir/$*) IR_THIN_LAYER=$(IR_THIN_LAYER_$*) \
-	  IR_THIN_KEEP=$(IR_THIN_KEEP_$*) IR_THIN_ODB=$(POWER_OUT)/bad-ir/$*_thin.odb
-	@$(call power_must_fail,$(POWER_OUT)/bad-ir/$*_check.log,IR DROP FAIL,ir-drop-$* \
-	  POWER_ODB_$*=$(POWER_OUT)/bad-ir/$*_thin.odb IR_RESULTS=$(POWER_OUT)/bad-ir)

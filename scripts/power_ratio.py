@@ -294,8 +294,15 @@ def standard_cell_power(path):
     return total - macro - pad
 
 
-def cell_power(arguments):
-    print(f"{standard_cell_power(arguments.report):.6e}")
+def clock_tree_power(path):
+    """Return (cells, switching, total) of the clock tree in watts."""
+    try:
+        with open(path) as report:
+            fields = report.read().split()
+        values = dict(zip(fields[::2], fields[1::2]))
+        return int(values["cells"]), float(values["switching"]), float(values["total"])
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"{path} is not a readable clock tree report ({error})")
 
 
 def judge(arguments):
@@ -308,21 +315,28 @@ def judge(arguments):
             fail(f"no inventory of the top ({error})")
         if lanes != 1:
             fail(f"the top holds {lanes} lanes, the check covers exactly one")
+    # Both windows count the clock tree, which must toggle at full load
     rows = []
     for level in arguments.levels:
         idle = standard_cell_power(f"{arguments.dir}/{level}/idle.json")
         load = standard_cell_power(f"{arguments.dir}/{level}/sustained.json")
         if load <= 0:
             fail(f"{level} shows no full-load power")
-        rows.append((level, idle, load))
-    idle_sum = sum(row[1] for row in rows)
-    load_sum = sum(row[2] for row in rows)
-    ratio = idle_sum / load_sum
+        idle_cells, _, idle_clock = clock_tree_power(f"{arguments.dir}/{level}/idle.clock_tree.txt")
+        load_cells, load_switching, load_clock = clock_tree_power(f"{arguments.dir}/{level}/sustained.clock_tree.txt")
+        if idle_cells != load_cells or load_cells == 0:
+            fail(f"{level} counts {idle_cells} clock tree cells idle and {load_cells} at full load")
+        if load_switching <= 0:
+            fail(f"the clock tree of {level} does not switch at full load")
+        rows.append((level, idle, load, idle_clock, load_clock))
+    sums = [sum(row[column] for row in rows) for column in range(1, 5)]
+    ratio = sums[0] / sums[1]
 
     total = "block" if sorted(arguments.levels) == ["ptm", "ptm_lane"] else "sum"
-    print(f"{'level':10s} {'idle mW':>10s} {'load mW':>10s} {'ratio':>8s}")
-    for level, idle, load in rows + [(total, idle_sum, load_sum)]:
-        print(f"{level:10s} {1e3 * idle:10.3f} {1e3 * load:10.3f} {100 * idle / load:7.2f}%")
+    print(f"{'level':10s} {'idle mW':>10s} {'load mW':>10s} {'ratio':>8s} {'idle clock mW':>14s} {'load clock mW':>14s}")
+    for level, idle, load, idle_clock, load_clock in rows + [(total, *sums)]:
+        print(f"{level:10s} {1e3 * idle:10.3f} {1e3 * load:10.3f} {100 * idle / load:7.2f}% "
+              f"{1e3 * idle_clock:14.3f} {1e3 * load_clock:14.3f}")
     verdict = "PASS" if ratio <= LIMIT else "FAIL"
     print(f"POWER RATIO {verdict}: idle {100 * ratio:.2f}% of full load, limit {100 * LIMIT:.0f}%")
     if ratio > LIMIT:
@@ -346,10 +360,6 @@ def main():
     step.add_argument("--tcl", required=True)
     step.add_argument("--min-coverage", type=float, default=0.95)
     step.set_defaults(run=activity)
-
-    step = commands.add_parser("cell-power")
-    step.add_argument("report")
-    step.set_defaults(run=cell_power)
 
     step = commands.add_parser("judge")
     step.add_argument("--dir", required=True)

@@ -11,5 +11,6 @@ foreach workload $::env(POWER_WORKLOADS) {
   report_power -digits 5 -format json > $out_dir/$label.json
   report_activity_annotation
   report_clock_activity $out_dir/$label.clock.txt
+  report_clock_tree_power $out_dir/$label.clock_tree.txt
 }
 puts "power of $level written to $out_dir"

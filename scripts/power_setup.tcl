@@ -1,5 +1,5 @@
 # Elbaite-PTM power session setup
-# Sourced by power_ratio.tcl and ir_drop.tcl in an openroad session with the level's settings.
+# Sourced by power_ratio.tcl in an openroad session with the level's settings.
 set level $::env(DESIGN_NAME)
 set out_dir $::env(POWER_DIR)
 set script_dir [file dirname [info script]]
@@ -42,6 +42,57 @@ if {$::env(POWER_SPEF) ne ""} {
   source $::env(SET_RC_TCL)
   estimate_parasitics -placement
 }
+
+# List the clock tree from each clock port down to the registers and macros
+# The walk runs on the database rather than the timer's clock network, because the timer keeps that
+# network after delete_clock and then reads the deleted clocks when it computes power.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      power_fail "the source of [get_name $clock] is not a connected port"
+    }
+    lappend clock_nets [$port getNet]
+  }
+}
+set clock_tree {}
+set seen {}
+while {[llength $clock_nets]} {
+  set clock_nets [lassign $clock_nets net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isBlock]} {
+      continue
+    }
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    if {[[$inst getMaster] isSequential]} {
+      set outputs [lmap term $outputs {expr {[[$term getMTerm] getName] eq "GCLK" ? $term : [continue]}}]
+      if {![llength $outputs]} {
+        continue
+      }
+    }
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+      power_fail "the clock cell [$inst getName] is not in the timer's netlist"
+    }
+    dict set clock_tree [$inst getName] $cell
+    foreach term $outputs {
+      if {[$term getNet] ne "NULL"} {
+        lappend clock_nets [$term getNet]
+      }
+    }
+  }
+}
+if {![dict size $clock_tree]} {
+  power_fail "no cell lies on a clock net of $level"
+}
+set clock_tree [dict values $clock_tree]
+puts "clock tree of $level: [llength $clock_tree] cells on [dict size $seen] nets"
 
 # Take every toggle from the simulation
 # The clocks are deleted so that OpenSTA does not give every clock pin two toggles a period. The
@@ -87,6 +138,21 @@ proc annotate_activity {run stem} {
     power_fail "activity mapping of the $run run failed: $message"
   }
   source $stem.activity.tcl
+}
+
+# Add up the clock tree's power in one workload
+proc report_clock_tree_power {file} {
+  set sums {0.0 0.0 0.0 0.0}
+  foreach cell $::clock_tree {
+    set sums [lmap sum $sums part [sta::instance_power $cell [sta::cmd_scene]] {expr {$sum + $part}}]
+  }
+  lassign $sums internal switching leakage total
+  set report [open $file w]
+  puts $report [format "cells %d internal %.6e switching %.6e leakage %.6e total %.6e" \
+    [llength $::clock_tree] $internal $switching $leakage $total]
+  close $report
+  puts [format "clock tree: %d cells, %.3f mW, %.3f mW of it switching" [llength $::clock_tree] \
+    [expr {1e3 * $total}] [expr {1e3 * $switching}]]
 }
 
 # Show how far the clock toggles below each gate, against a free-running clk_core
