@@ -276,3 +276,100 @@ Budgets
      - No M6 straps over the SRAMs. The crossing load is about a third of the
        M6 tracks.
      - power grid script, routing congestion of the top
+
+Clock plan
+----------
+
+The clock plan was changed after the first routed top, whose tree reached about
+580 ps at SS, needed 13,662 hold buffers and missed hold at the S2 SRAM's write
+inputs. The changed plan (Clock tree in the specification) was read against the
+requirements alone, and the findings below were taken into the plan or answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan gives no insertion delay for the block, although the output
+       ports' budgets and the chip's clock balance depend on it.
+     - serious
+     - Port budgets are taken at the registers' mean clock arrival, so the
+       insertion does not eat the block's budgets. The insertion at SS and FF
+       that the chip must balance against is measured after routing and given
+       to the integrator with the block's timing views.
+     - clock-tree stage report, sign-off clocks and slack
+   * - C2
+     - Paths between the lane and the top share only the clock port, so 5%
+       OCV applies to the whole insertion on both sides.
+     - moderate
+     - Timing across the hierarchy is checked flat at SS and FF with OCV, and
+       the lane keeps 15 ps of hold margin for the difference.
+     - flat timing at SS and FF
+   * - C3
+     - Balancing buffers of another threshold than the tree scale differently
+       from SS to FF, so branches balanced at SS drift apart at FF.
+     - moderate
+     - Balancing buffers at the top are SLVT like the tree. Branch arrivals are
+       reported at SS by the clock-tree stage and judged at every corner by
+       sign-off.
+     - sign-off clocks at SS, TT and FF
+   * - C4
+     - An SRAM that aims 10 ps early with a 15 ps balancing tolerance can still
+       be 5 ps late, and 25 fF on a shared tree net slows the registers behind
+       it.
+     - serious
+     - Each SRAM gets its own buffer, fed one level above the nearest leaf
+       buffer, and aims 15 ps ahead. Hold repair and the ECO stage take what
+       remains, and SRAM figures rest on a typical-only model.
+     - sign-off hold at FF on the SRAM inputs
+   * - C5
+     - The lane's timing views carry the lane's insertion only inside their
+       arcs, so the top's match to the lane's registers can't be read from
+       them alone.
+     - moderate
+     - The views record the mean insertion at the lane's registers for each
+       corner, the top's tree uses the routed lane's record, and the match is
+       judged in flat timing of both netlists.
+     - own clock check, flat timing
+   * - C6
+     - ``clk_axil`` enters on its own port, so its phase to ``clk_core`` holds
+       only if the chip keeps it.
+     - moderate
+     - The chip divides ``clk_axil`` from ``clk_core`` at the source and keeps
+       the two phase-aligned (Interface), and the two clocks are timed
+       together as related clocks.
+     - sign-off crossings and slack
+   * - C7
+     - The lane's gate is clocked a few microns after the port, while its
+       enable is launched by registers at the full insertion, which shortens
+       the enable's setup window.
+     - minor
+     - The enable path is a single register to the gate and is timed in mode
+       ``func`` by sign-off. Test enables of every gate are joined to
+       ``scan_en``.
+     - sign-off slack in ``func`` and ``shift``
+   * - C8
+     - Leaf-ordered chains still cross leaves and gated branches, where shift
+       hold sees the skew between them.
+     - moderate
+     - Chains never mix clocks or levels. Hold is repaired with ``scan_en``
+       free, and the scan shift simulation runs on the final netlist.
+     - scan shift simulation, sign-off hold in ``shift``
+   * - C9
+     - With the platform's default cap, hold repair may stop with violations
+       left.
+     - moderate
+     - The run record gives the hold-buffer count, and the ECO stage repairs
+       what remains on the routed database.
+     - clock-tree stage report, ECO stage report
+   * - C10
+     - The SLVT tree and the ungated top tree leak and toggle at idle.
+     - minor
+     - Idle and full-load power are taken on the same basis with the tree
+       included, and judged against the 14% limit.
+     - own power-ratio check
