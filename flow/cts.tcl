@@ -23,45 +23,7 @@ proc free_test_ports {} {
 }
 free_test_ports
 
-# Read the level's own steps
-# cts_before_tree and cts_after_tree, where defined; ::cts_port_bypass lists the cells that a
-# clock port drives around its tree, which the port-level balancing leaves out.
-set ::cts_port_bypass {}
-set hooks [file join [file dirname [info script]] $::env(DESIGN_NAME) cts_hooks.tcl]
-if {[file exists $hooks]} {
-  source $hooks
-}
-if {[llength [info procs cts_before_tree]]} {
-  cts_before_tree
-}
-
-# Build the tree
-repair_clock_inverters
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets {*}[expr {$::env(CTS_MACRO_INSERTION) ? {} : {-no_insertion_delay}}]
-if {[llength [info procs cts_after_tree]]} {
-  cts_after_tree
-}
-detailed_placement
-
-# Restitch the scan chains leaf by leaf
-set ::scan_order leaf
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
-# Time the built tree, with the port budgets at the registers' mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_wire_rc -clock -layer M5
-free_test_ports
-
-# Balance the branches
-# The tree builder balances the clock gates' branches against the ungated registers only coarsely
-# and knows nothing of the other clock. Each branch is measured by its registers' mean slow-corner
-# arrival, midway between early and late, an SRAM by its clock pin's, a lane at its pin's arrival
-# plus the routed lane's own insertion; the early ones get buffers in front of their gate, SRAM or
-# clock port.
+# Clock tree helpers
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -141,7 +103,6 @@ proc clock_branch {iterm} {
 
 proc branch_arrivals {} {
   global branch_sample lane_insertion
-  set ::lane_branches {}
   array unset branch_sample
   sta::worst_slack_cmd max
   set sums {}
@@ -170,50 +131,113 @@ proc branch_arrivals {} {
       set time [clock_arrival [sta::find_pin [$inst getName]/clk_core]]
       set branch [clock_branch $iterm]
       set branch_sample($branch) $iterm
-      lappend ::lane_branches $branch
       dict lappend sums $branch [expr {$time + $lane_insertion}]
     }
   }
   return [dict map {branch times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
-# The pin where a branch enters the tree: a gate's or an SRAM's clock input, or for the root's
-# own tree the input that the port drives on the way to one of its registers
-proc branch_entry {branch} {
-  global branch_sample
-  if {[string match sram:* $branch]} {
-    return $branch_sample($branch)
+# Read the level's own steps
+# cts_before_tree and cts_after_tree, where defined
+set hooks [file join [file dirname [info script]] $::env(DESIGN_NAME) cts_hooks.tcl]
+if {[file exists $hooks]} {
+  source $hooks
+}
+if {[llength [info procs cts_before_tree]]} {
+  cts_before_tree
+}
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets {*}[expr {$::env(CTS_MACRO_INSERTION) ? {} : {-no_insertion_delay}}]
+if {[llength [info procs cts_after_tree]]} {
+  cts_after_tree
+}
+detailed_placement
+
+# Restitch the scan chains leaf by leaf
+set ::scan_order leaf
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Time the built tree, with the port budgets at the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+free_test_ports
+
+# Balance the branches
+# The tree builder balances the clock gates' branches against the ungated registers only coarsely
+# and knows nothing of the other clock. Each branch is measured by its registers' mean slow-corner
+# arrival, midway between early and late, an SRAM by its clock pin's, a lane at its pin's arrival
+# plus the routed lane's own insertion; the early ones get buffers at their entry.
+
+# Whether a clock net reaches, through buffers, a clock gate, which starts another branch
+# An SRAM or a block below a branch's tree moves with it, and is balanced on its own after that.
+proc reaches_other {net} {
+  global reaches_other_memo
+  if {[info exists reaches_other_memo($net)]} {
+    return $reaches_other_memo($net)
   }
-  if {![string match root:* $branch]} {
-    return [[[ord::get_db_block] findInst $branch] findITerm CLK]
-  }
-  set top [lindex [upstream_insts $branch_sample($branch)] end]
-  if {$top eq ""} {
-    return $branch_sample($branch)
-  }
-  set net [clock_input_net $top]
-  foreach candidate [$top getITerms] {
-    if {[$candidate isInputSignal] && [$candidate getNet] eq $net} {
-      return $candidate
+  set found 0
+  foreach candidate [$net getITerms] {
+    if {![$candidate isInputSignal]} {
+      continue
+    }
+    set inst [$candidate getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches_other $output]} {
+        set found 1
+      }
+    } elseif {[string match ICG* [$master getName]]} {
+      set found 1
     }
   }
+  set reaches_other_memo($net) $found
+  return $found
 }
 
-# The clock port a branch hangs from, through any gates above it
-proc branch_root {branch} {
-  while {![string match root:* $branch]} {
-    set branch [clock_branch [branch_entry $branch]]
+# The pins where a branch enters the tree: the input of the topmost cell below the branch's gate
+# or port that feeds the branch's registers and nothing else, the registers' own clock pins where
+# they hang on the gate or port directly, or none where every cell also feeds another branch;
+# an SRAM's clock pin
+proc branch_entry {branch} {
+  global branch_sample reaches_other_memo
+  array unset reaches_other_memo
+  set sample $branch_sample($branch)
+  if {[string match sram:* $branch]} {
+    return [list $sample]
   }
-  return $branch
-}
-
-proc bterm_location {bterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set block_box [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max([$box xMin], [$block_box xMin]), [$block_box xMax])}]
-  set y [expr {min(max([$box yMin], [$block_box yMin]), [$block_box yMax])}]
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set cells [upstream_insts $sample 1]
+  if {[llength $cells] && [string match ICG* [[[lindex $cells end] getMaster] getName]]} {
+    set cells [lrange $cells 0 end-1]
+  }
+  foreach top [lreverse $cells] {
+    set output [[$top findITerm Y] getNet]
+    if {![reaches_other $output]} {
+      set net [clock_input_net $top]
+      foreach candidate [$top getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] eq $net} {
+          return [list $candidate]
+        }
+      }
+    }
+  }
+  if {[llength $cells]} {
+    return {}
+  }
+  set pins {}
+  foreach candidate [[$sample getNet] getITerms] {
+    set inst [$candidate getInst]
+    if {[$candidate isInputSignal] && ![regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      lappend pins $candidate
+    }
+  }
+  return $pins
 }
 
 estimate_parasitics -placement
@@ -225,10 +249,10 @@ if {[info exists ::env(CTS_LANE_VIEWS)] && [file exists $::env(CTS_LANE_VIEWS)/p
 set balance_log [open $::env(REPORTS_DIR)/4_cts_balance.rpt w]
 set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
-  # Every branch, of either clock, goes to the latest ungated tree or lane tap at the start, so
-  # clk_axil meets clk_core too; the target stays, so that a branch that lands late never drags
-  # the others after it. An SRAM aims CTS_SRAM_LEAD_PS ahead of the target, which gives its
-  # write inputs hold margin and its read path time.
+  # Every branch, of either clock, goes to the latest branch at the start, so clk_axil meets
+  # clk_core too; the target stays, so that a branch that lands late never drags the others after
+  # it. An SRAM aims CTS_SRAM_LEAD_PS ahead of the target, which gives its write inputs hold
+  # margin and its read path time.
   set arrivals [branch_arrivals]
   if {[dict exists $arrivals undriven]} {
     error "registers with no traceable clock driver, such as [[$branch_sample(undriven) getInst] getName]"
@@ -236,7 +260,7 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$round == 1} {
     set target 0.0
     dict for {branch time} $arrivals {
-      if {[string match root:* $branch] || $branch in $lane_branches} {
+      if {![string match sram:* $branch]} {
         set target [expr {max($target, $time)}]
       }
     }
@@ -256,54 +280,43 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 
-  # Where a clock's own tree is early, delay the whole clock at its port
-  # Gated branches below the tree move with it, the cells in ::cts_port_bypass stay. The step is
+  # Buffers in front of each early branch, placed at its entry
+  # A branch below another one that moves this round waits, since it moves with it. The step is
   # a buffer's delay rounded up, so that no branch overshoots.
-  set rooted {}
-  foreach {branch gap} $moves {
-    if {![string match root:* $branch]} {
-      continue
-    }
-    set port [[ord::get_db_block] findBTerm [string range $branch 5 end]]
-    for {set i 0} {$i < max(1, int($gap / $::env(CTS_BALANCE_STEP_PS)))} {incr i} {
-      set loads {}
-      foreach candidate [[$port getNet] getITerms] {
-        if {[$candidate isInputSignal] && [[$candidate getInst] getName] ni $::cts_port_bypass} {
-          lappend loads [get_pins [[$candidate getInst] getName]/[[$candidate getMTerm] getName]]
-        }
-      }
-      lassign [bterm_location $port] x y
-      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $loads \
-        -location [list $x $y] -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
-      incr inserted
-    }
-    lappend rooted $branch
-  }
-
-  # Buffers in front of each early branch of the other clocks, placed at its entry
-  # A branch below another one that moves this round waits, since it moves with it.
   set moving {}
   foreach {branch gap} $moves {
-    lappend moving [[branch_entry $branch] getInst]
+    foreach pin [branch_entry $branch] {
+      lappend moving [$pin getInst]
+    }
   }
   foreach {branch gap} $moves {
-    set upstream [upstream_insts [branch_entry $branch]]
+    set entry [branch_entry $branch]
+    if {![llength $entry]} {
+      puts $balance_log "round $round $branch shares every cell of its tree with another branch and stays"
+      continue
+    }
     set below 0
-    foreach inst $moving {
-      if {$inst in $upstream} {
+    foreach inst [upstream_insts [lindex $entry 0]] {
+      if {$inst in $moving} {
         set below 1
       }
     }
-    if {$below || [branch_root $branch] in $rooted} {
+    if {$below} {
       continue
     }
+    set box [[lindex $entry 0] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set loads {}
+    foreach pin $entry {
+      lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    }
+    # Each buffer goes in front of the one before, which insert_buffer names with a suffix
+    set front [lindex $entry 0]
     for {set i 0} {$i < max(1, int($gap / $::env(CTS_BALANCE_STEP_PS)))} {incr i} {
-      set entry [branch_entry $branch]
-      set box [$entry getBBox]
-      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
-        -load_pins [get_pins [[$entry getInst] getName]/[[$entry getMTerm] getName]] -location $location \
+      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $loads -location $location \
         -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
+      set front [[net_driver [$front getNet]] findITerm A]
+      set loads [get_pins [[$front getInst] getName]/A]
       incr inserted
     }
   }

@@ -72,10 +72,18 @@ export ROUTE_CLOCK_LAYERS = M4-M7
 # Clock
 # The gate in front of the lane's clock pin
 export CTS_BLOCK_GATE = ICGx4_ASAP7_75t_L
+# The buffer beside each clock port that drives the unit gates and the lane's gate
+export CTS_GATE_DRIVER = BUFx16f_ASAP7_75t_SL
+# Repeater spacing on the wires from that buffer to the gates
+export CTS_GATE_WIRE_UM = 60
 # The lane's clock is tapped against the lane's own insertion, which its views record
 export CTS_LANE_VIEWS = $(LANE_OUT)
-# SRAM clock pins aim this far ahead of the registers that launch into them
-export CTS_SRAM_LEAD_PS = 10
+# SRAM clock pins aim this far ahead of the registers that launch into them, each from its own buffer
+export CTS_SRAM_LEAD_PS = 15
+export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+# Balancing buffers of the tree's own threshold, so that the branches scale alike from SS to FF
+export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_BALANCE_STEP_PS = 20
 
 # Global and detailed routing
 # The top's signals run on M2 to M7 over the lane's M7 straps' gaps, its clock on M4 to M7

@@ -1,8 +1,4 @@
 # Elbaite-PTM top clock tree steps
-# The builder would put the lane's gate and the SRAMs on one early macro tree and balance the
-# whole top against the lane's insertion from the tree's root. Instead, the lane's gate stays off
-# the tree and is driven straight from the clock port, beside the lane's clock pin, and each
-# SRAM's clock pin hangs on the register tree next to it, one buffer level ahead of the leaves.
 
 proc clock_cell {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
@@ -88,10 +84,70 @@ proc cts_after_tree {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Drive the lane's gate from its clock net, beside the lane's clock pin
+  # Remove the builder's padding between each clock port and its register tree
+  # The builder delays a port's registers to its estimate of the unit gates' own trees, which the
+  # gates no longer hang on below; the balancing step delays each branch to the latest one instead.
+  set padding {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^delaybuf_[0-9]+_(clk_core|clk_axil)$} [$inst getName]]} {
+      lappend padding [$inst getName]
+    }
+  }
+  if {[llength $padding]} {
+    remove_buffers {*}$padding
+  }
+  puts "removed [llength $padding] delay buffers between the clock ports and their register trees"
+
+  # Drive the unit gates and the lane's gate from one buffer beside each clock port
+  # The builder hangs each unit gate on a leaf of the port's macro tree and moves it to the root
+  # of the unit's own tree. Each gate stays there, and its clock comes from a buffer beside the
+  # port, with repeaters on the long wires, so the unit's branch starts early. The port's external
+  # driver can't take the gates' pins as well as the tree's root.
+  set drivers {}
+  set gates [list $lane_gate $lane_gate_net]
+  foreach gate [$block getInsts] {
+    if {$gate eq $lane_gate || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set upstream [upstream_insts [$gate findITerm CLK]]
+    set net [expr {[llength $upstream] ? [clock_input_net [lindex $upstream end]] : [[$gate findITerm CLK] getNet]}]
+    if {[lsearch -glob [lmap inst $upstream {[$inst getMaster] getName}] ICG*] < 0 && [llength [$net getBTerms]]} {
+      lappend gates $gate $net
+    }
+  }
+  foreach {gate net} $gates {
+    if {![dict exists $drivers $net]} {
+      set count [dict size $drivers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_GATE_DRIVER)] clock_gates_$count]
+      set output [odb::dbNet_create $block clock_gates_$count]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10 * $dbu)}] \
+        [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) - 3 * round(0.27 * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      dict set drivers $net $output
+    }
+    set clock [$gate findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    $clock connect [dict get $drivers $net]
+  }
+  puts "[expr {[llength $gates] / 2}] clock gates driven from [dict size $drivers] buffers beside their clock ports"
+
+  # Repeat the long gate wires with the tree's strongest buffers
+  # Left to its own choice, repair put BUFx6f cells 150 um apart there, 217 ps over 330 um.
+  set weak [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_* */BUFx8_* */BUFx10_* */BUFx12_* */BUFx16f_ASAP7_75t_L */BUFx16f_ASAP7_75t_R */BUFx24_* */BUFx12f_ASAP7_75t_L */BUFx12f_ASAP7_75t_R}]
+  set_dont_use $weak
+  repair_clock_nets -max_wire_length $::env(CTS_GATE_WIRE_UM)
+  unset_dont_use $weak
+
+  # Place the lane's gate beside the lane's clock pin
   # The gate goes west of the lane, level with the pin on the lane's north edge, so that the
   # port, the gate and the pin lie within a few microns.
-  [$lane_gate findITerm CLK] connect $lane_gate_net
   set lane [[[$lane_gate findITerm GCLK] getNet] getITerms]
   foreach iterm $lane {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -108,12 +164,14 @@ proc cts_after_tree {} {
   $lane_gate setLocation [expr {$lane_x - $halo - $gate_width - $row_height}] \
     [expr {min($pin_y, [$core yMax]) - 2 * $row_height}]
   $lane_gate setPlacementStatus PLACED
-  set ::cts_port_bypass [list [$lane_gate getName]]
-  puts "[$lane_gate getName] placed beside the lane's clock pin and driven from [$lane_gate_net getName]"
+  puts "[$lane_gate getName] placed beside the lane's clock pin"
 
-  # Hang each SRAM on the input of the nearest leaf buffer of its clock's tree
-  # The SRAM then sees the clock a leaf buffer's delay ahead of the registers beside it, which
-  # gives its write inputs hold margin and its read path time.
+  # Give each SRAM its own buffer beside the nearest leaf buffer of its clock's tree, fed from the
+  # net above that leaf's own input
+  # The SRAM then sees the clock about a buffer's delay ahead of the registers next to it, which
+  # gives its write inputs hold margin and its read path time. Its own buffer keeps the 25 fF
+  # clock pin off the tree's shared nets.
+  set count 0
   dict for {name net} $sram_nets {
     set clock [[$block findInst $name] findITerm clk]
     lassign [iterm_center $clock] x y
@@ -123,14 +181,32 @@ proc cts_after_tree {} {
       lassign [$buffer getLocation] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $input
+        set best $buffer
+        set best_input $input
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      set best $net
+      $clock connect $net
+      puts "$name clock pin back on [$net getName], which has no tree"
+      continue
     }
-    $clock connect $best
-    puts [format "%s clock pin on %s, %.1f um from its leaf buffer" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+    set feed $best_input
+    set parent [net_driver $best_input]
+    if {$parent ne "" && [clock_cell $parent]} {
+      set feed [[$parent findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] clock_sram_$count]
+    set output [odb::dbNet_create $block clock_sram_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $clock connect $output
+    lassign [$best getLocation] bx by
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "%s clock pin on its own buffer from %s, beside a leaf buffer %.1f um away" $name \
+      [$feed getName] [expr {double($best_distance) / $dbu}]]
   }
 }
