@@ -74,6 +74,7 @@
       "+test=drift",
       "+test=host",
       "+test=events",
+      "+test=extremes",
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_both"

@@ -63,6 +63,7 @@
       "+test=drift",
       "+test=host",
       "+test=events",
+      "+test=extremes",
       "+test=reset_core",
       "+test=reset_axil",
       "+test=reset_both"

@@ -312,6 +312,12 @@ below one output LSB. Against ideal unitary matrices with amplitudes from 20 to
 2,000, the outputs stay within 0.7 input LSB, which is the quantization of the
 entries.
 
+The 18-bit saturation and the saturating negation never act. Every real and
+imaginary part of ``2P`` to ``2Qz`` lies within +-4,096, and over all 65,536
+phases ``|cos phi| + |sin phi|`` is at most 46,344 (23,065 and -23,279 at
+``phi`` = -16,481 in 2^-17 turn). A sum is therefore at most 4,096 x 46,344 =
+189,825,024 in magnitude and rounds to at most 92,688.
+
 The phase is known only to within half a turn. When ``arg(det)`` crosses half a
 turn between two bins, ``phi`` jumps by half a turn and the de-rotated
 components change sign. The final negation makes ``w >= 0`` and gives the same
@@ -360,6 +366,28 @@ same matrix up to sign, so the other branches are ``r + k n`` for whole turns
    * - rotation
      - ``r = theta n``, rounded by 14 bits and saturated to 16 bits (LSB 2^-16
        turn).
+
+Of the limits in the table, only the upper saturation of ``r`` and the axis
+clamp act. The saturation acts for a half turn about a coordinate axis, where
+``theta`` is 2^15 and one component of ``n`` is 2^14. The axis clamp acts on
+either side where the length of a ``v`` close to an axis comes out slightly
+short, for example at ``v = (-1259, 0, 0)`` after normalization with ``w`` of
+2^16 or more, which gives -16,385. The lower saturation of ``r`` never acts,
+because after their clamps ``theta`` is at most 2^15 and ``|n|`` at most 2^14,
+so ``theta n`` is at least -2^29 and rounds to -32,768.
+
+The clamp of ``theta`` never acts either. After normalization ``w`` or a
+component of ``v`` is at least 2^16, so the half-angle vectoring starts from a
+vector of at least 1.42 x 10^6 LSB after the two dropped bits. Its angle then
+differs from the exact one by less than 20 LSB of 2^-22 turn: ``atan(2^-17)``
+(5.1 LSB), 3.9 LSB of table rounding, and about 8 LSB from the floor shifts,
+which move the vector by less than 26 LSB. The rounded ``theta`` leaves 0 to
+2^15 only for a half angle below -16 or above 2^20 + 16 LSB, so only inputs
+whose exact half angle is near either end need a closer look. The model's
+vectoring was evaluated for every such input within 200 LSB of an end: every
+``w`` from 2^16 up with a length from 44 to 3,603, and every ``w`` up to 70
+with a length from 5.68 x 10^6 up to the largest, 1.97 x 10^7. The half angles
+lie between 3 and 2^20 + 7 LSB.
 
 Unwrap terms, unwrapped vector and moments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -300,6 +300,72 @@ def case_events() -> Case:
     return case
 
 
+# J11, J12, J21, J22 of bins at the edges of the lane arithmetic
+EXTREME_BINS = [
+    # full-scale half turns, where 2^15 n saturates to 32767 about +x, +y and +z
+    # and stays at -32768 about -x
+    (0, -2047j, -2047j, 0),
+    (0, -2047, 2047, 0),
+    (-2047j, 0, 0, 2047j),
+    (0, 2047j, 2047j, 0),
+
+    # These give v = (-1259, 0, 0) with w above 2^16, whose length comes out
+    # short enough that n rounds to -16385 and the axis clamp acts below -1.
+    (2047 - 900j, -16 + 50j, -16 + 50j, 2047 - 900j),
+    (2040 - 900j, 43j, 43j, 2040 - 900j),
+
+    # most negative, full-scale and mixed entries
+    (-2048 - 2048j, -2048 - 2048j, -2048 - 2048j, -2048 - 2048j),
+    (-2048 - 2048j, 0, 0, -2048 - 2048j),
+    (2047 + 2047j, 0, 0, 2047 + 2047j),
+    (2047 - 2048j, -2048 + 2047j, 2047 + 2047j, -2048 - 2048j),
+    (-2048 + 2047j, 2047 - 2048j, -2048 - 2048j, 2047 + 2047j),
+    (2047, -2048, 2047, -2048),
+]
+
+
+# shifts in 2^-16 turn of the rotation of ten bins of the rounding-edge snapshot
+EDGE_SHIFTS = {
+    256: (-50, 0, 0), 257: (-1, 0, 0), 258: (47, 0, 0), 300: (68, 0, 0), 510: (654, 0, 0),
+    259: (0, 21, 0), 260: (0, 41, 0), 261: (0, 41, 0), 310: (0, 80, 0), 509: (0, -534, 0),
+}
+
+# w, x, y, z of a bin whose half-angle vectoring leaves y at -1 after iteration 16
+EDGE_QUATERNION = (1669, -378, 1908, -1736)
+
+
+def case_extremes() -> Case:
+    case = Case("extremes")
+    case.summary = 1
+    case.write(CTRL, 3)
+
+    # The shifts were searched to put two slopes next to the fit's rounding edges. S1 x
+    # lies within 128 below one with bit 7 clear, so any error that raises it moves
+    # PMD x. S1 y is negative and lies within 500 above one in magnitude, and bin 511
+    # raises it by 511 when the last step of its vectoring goes the other way, as it
+    # does when a low bit of x is lost late in the vectoring.
+    quiet = jones.Channel(sop=(0.14, 0.06, -0.09), pmd=(4e-5, -1e-5, 2e-5), phase=0.25,
+                          noise=1.0, seed=95)
+    shifted = {index: tuple(quiet.rotation(index) + np.array(shift) / 65536)
+               for index, shift in EDGE_SHIFTS.items()}
+    bins = jones.snapshot(dataclasses.replace(quiet, overrides=shifted))
+    w, x, y, z = EDGE_QUATERNION
+    bins[511] = jones.pack_bin(np.array([w - 1j * z, -1j * x - y, -1j * x + y, w + 1j * z]))
+    case.add_words(jones.beats(bins))
+
+    # spread the extreme bins over the band, then a few of random full-range entries
+    bins = jones.snapshot(jones.Channel(sop=(0.16, -0.09, 0.12), pmd=(3e-5, 2e-5, -4e-5),
+                                        phase=0.2, noise=1.0, seed=91))
+    for index, entries in enumerate(EXTREME_BINS):
+        bins[7 + 37 * index] = jones.pack_bin(np.array(entries))
+    generator = np.random.default_rng(92)
+    for index in range(460, 512, 4):
+        parts = generator.integers(jones.SAMPLE_MIN, jones.SAMPLE_MAX + 1, (4, 2))
+        bins[index] = jones.pack_bin(parts[:, 0] + 1j * parts[:, 1])
+    case.add_words(jones.beats(bins))
+    return case
+
+
 def reset_case(name: str, seed: int) -> Case:
     case = Case(name)
     case.summary = 1
@@ -320,6 +386,7 @@ RUNS = {
     "drift": case_drift,
     "host": case_host,
     "events": case_events,
+    "extremes": case_extremes,
     "reset_core": lambda: reset_case("reset_core", 60),
     "reset_axil": lambda: reset_case("reset_axil", 70),
     "reset_both": lambda: reset_case("reset_both", 80),

@@ -54,3 +54,19 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# arms that no input reaches, with the bounds derived in the specification
+[[coverage.exclude]]
+module = "ptm_lane_derotate"
+text = ["if (quotient > (SUM_WIDTH-SHIFT+1)'(OUT_MAX))", "else if (quotient < (SUM_WIDTH-SHIFT+1)'(OUT_MIN))", "else if (rounded[index] == OUT_MIN)"]
+reason = "parts of at most 4,096 times |cos| + |sin| of at most 46,344 over all phases round to at most 92,688 in magnitude, so neither 18-bit limit nor -131,072 is ever reached (Elbaite-PTM specification, Common phase removal)"
+
+[[coverage.exclude]]
+module = "ptm_lane_log"
+text = ["else if (rounded < 0)", "else if (rounded > 17'sd32768)"]
+reason = "the half angle of every reachable input lies between 3 and 2^20 + 7 LSB, which rounds to 0 to 2^15 (Elbaite-PTM specification, Matrix logarithm)"
+
+[[coverage.exclude]]
+module = "ptm_lane_log"
+text = ["else if (rounded < -21'sd32768)"]
+reason = "theta is at most 2^15 and n at least -2^14 after their clamps, so theta n rounds to -32,768 at the lowest (Elbaite-PTM specification, Matrix logarithm)"

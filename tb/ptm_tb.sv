@@ -2245,7 +2245,7 @@ module ptm_tb;
     axil_run = test_name == "reset_axil" || test_name == "reset_both";
     $display("[0] %s: Elbaite-PTM testbench, clk_core %0.3f ns, clk_axil %0.3f ns", test_name, period_ns, 2.0 * period_ns);
     if (!(test_name inside {"sustained", "idle", "lone", "branch", "phase_wrap", "drift", "host", "events",
-                            "reset_core", "reset_axil", "reset_both"})) begin
+                            "extremes", "reset_core", "reset_axil", "reset_both"})) begin
       error($sformatf("unknown test %s", test_name));
       finish_run();
     end
