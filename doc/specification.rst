@@ -1000,25 +1000,33 @@ BUFx4 to BUFx12f below, leaf clusters of at most 20 sinks within 35 um, clock
 wires estimated on M5).
 
 At the top, the lane's clock gate (upsized to ICGx4) is kept off the tree
-builder's tree. It is placed beside the lane's clock pin and driven straight
-from the ``clk_core`` port, so the lane's registers see the clock one gate and
-a few microns of wire after the port, plus the routed lane's own insertion
-delay, which its timing views record. The builder then makes the tree for the
-top's own registers and gates, and the whole of that tree is delayed at the
-port, with the lane's gate left out, until the top's registers meet the lane's
-registers. Each branch (every clock gate's registers, the ``clk_axil`` tree,
-each SRAM) is then brought to the same target to within 15 ps with BUFx4
-buffers. The target is set by the later of the top's tree and the lane's
-registers, so that no branch is delayed further than the lane needs.
+builder's tree. It is placed beside the lane's clock pin and driven by its own
+buffer next to the ``clk_core`` port, so the lane's registers see the clock one
+buffer, one gate and a few microns of wire after the port, plus the routed
+lane's own insertion delay, which its timing views record. The units' own
+clock gates are driven the same way, from a buffer next to their clock's port,
+with repeaters on the wire to where the builder placed each gate, at the root
+of its unit's tree. The builder's delay buffers between a port and its register
+tree are removed.
 
-The SRAMs' clock pins are taken off the tree before the builder runs and are
-hung afterwards on the input net of the nearest leaf buffer of their clock's
-tree. An SRAM then sees the clock about one leaf buffer's delay ahead of the
-registers next to it, and it aims 10 ps ahead of the target. This gives the
-write inputs margin against the SRAM's 50 ps hold time and gives the read path
-the same time. The ``clk_axil`` tree is balanced to the insertion delay of
-``clk_core`` at the crossing registers, and registers on port paths are kept
-within 30 ps of their clock's mean arrival.
+Every branch (the registers of a port's own tree, each clock gate's registers,
+the lane, each SRAM) is then brought to one target with SLVT BUFx4 buffers, to
+within 15 ps. A branch is delayed at the topmost cell of its tree that feeds its
+registers and no other gate. The target is the latest branch after the tree is
+built, so no branch is delayed further than the deepest one needs. That branch
+is a unit whose registers sit behind a second, inferred gate, which puts two
+gates and two trees in series, so the top's insertion is set by its own gated
+units, not by the lane, unless the lane is later.
+
+The SRAMs' clock pins are taken off the tree before the builder runs. Each SRAM
+then gets its own buffer, beside the nearest leaf buffer of its clock's tree and
+fed from the net above that leaf's input, so that it sees the clock about a
+buffer's delay ahead of the registers next to it and the 25 fF clock pin stays
+off the tree's shared nets. An SRAM aims 15 ps ahead of the target. This gives
+the write inputs margin against the SRAM's 50 ps hold time and gives the read
+path the same time. The ``clk_axil`` tree is balanced to the same target, which
+puts its crossing registers at the insertion delay of ``clk_core``, and
+registers on port paths are kept within 30 ps of their clock's mean arrival.
 
 Once the tree is built, the scan chains are stitched again leaf by leaf. The
 flip-flops of one leaf follow each other in a chain, so most shift paths launch
