@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # make would start together, so the ORFS make runs one job at a time
 override FLOW_ORFS_ARGS += -j1
 
-.PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane scan-shift-gpl signoff
+.PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane scan-shift-gpl signoff own-checks
 
 all: test
 
@@ -77,9 +77,17 @@ check-bad-ptm_lane: gpl-ptm_lane check-ptm_lane
 	! $(MAKE) --no-print-directory check-ptm_lane FLOOR_PIN_EDGE=top
 
 # full sign-off of every level, outside CI
-signoff:
-	signoff run signoff/ptm_lane.toml -j $(NUM_CORES)
-	signoff run signoff/ptm.toml -j $(NUM_CORES)
+# Every level is rebuilt to GDS with its ECO stage, then both sign-off runs and the own checks run;
+# a failing sign-off run does not stop the rest, and the target fails at the end
+signoff: gds-ptm_lane abstract-ptm_lane gds-ptm
+	status=0; \
+	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/ptm.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the project's own checks of the routed block
+own-checks: xcheck scan-shift-ptm_lane scan-shift-ptm layout-checks power-ratio
 
 # own Verilator build of the top-level bench: make sim TEST=sustained
 TEST ?= sustained

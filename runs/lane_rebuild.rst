@@ -1,0 +1,82 @@
+Lane rebuild
+============
+
+The lane was rebuilt from synthesis with every lane change of the closure
+work in one run: flip-flops named a word a register, the clock pin moved next
+to the top's clock port, an SLVT tree with smaller leaf clusters, scan chains
+restitched leaf by leaf after the tree, and hold repaired only once the tree is
+built. The RTL is the frozen RTL. The flow is that of commit 2e8d17c, with
+8 threads from placement on.
+
+Synthesis
+---------
+
+The sign-off's register comparison with the RTL had found no partner for 4,336
+RTL registers, most of them in two-dimensional arrays such as ``flag_delay``.
+Synthesis widened each shift register of words into one memory, so its flops
+took the first word's name (``flag_delay[0][100]`` for ``flag_delay[1][0]``).
+The arrays are now mapped a word a register before anything widens them, and
+the flops keep the RTL's names (``window_speed[63][...]`` at the top as well).
+The synthesized area rose from 19,654 to 19,824 um2 (0.9%). The outline stays
+at the frozen area's 173.232 x 189.270 um, which the floorplan now takes from
+its settings, at 61.9% utilization.
+
+Placement
+---------
+
+Placement no longer repairs hold, since the tree stage restitches every shift
+path::
+
+    placed cells 157991
+    SLVT cells 38944 (24.6%)
+    setup WNS slow -2.6 ps
+    hold WNS fast -0.6 ps
+
+Clock tree
+----------
+
+The clock pin sits on the north edge, 6 um from the west corner. The tree's
+mean insertion at the lane's registers is 299.8 ps at SS with a BUFx4 on the
+port, against 290.1 ps with the pin in the middle of the south edge. The corner
+pin lengthens the tree by about 35 ps and the SLVT buffers and smaller clusters
+(20 sinks within 35 um) give about 25 ps of it back, so the lane's tree is not
+shorter than before. The branches were balanced within 13.7 ps with 9 buffers.
+
+After the tree the chains are stitched again leaf by leaf (two chains of 9,401
+flip-flops), and 45 buffers that repair had left on serial inputs alone were
+removed. Hold repair then needed far fewer buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chains by location (lane clock tree and global route)
+     - chains by leaf (this run)
+   * - hold buffers at the clock-tree stage
+     - 8,418 on 7,411 endpoints
+     - 2,188 on 1,161 endpoints
+   * - hold buffers at global route
+     - 357
+     - 255
+   * - setup WNS after the tree stage (SS)
+     - -10.7 ps
+     - -5.7 ps
+   * - hold WNS after the tree stage (FF)
+     - +9.5 ps
+     - +12.5 ps
+
+The restitched serial inputs added load to some functional outputs, and setup
+repair after the tree started from -320 ps on 170 endpoints before 45 buffers
+and 152 resized cells brought it to 0.
+
+Global route
+------------
+
+No overflow, 785,474 um of wire. Repair on global-route parasitics left setup
+at -23.7 ps on 105 endpoints in ``u_terms`` (WNS +0.08 ps in the earlier run)
+and added 255 hold buffers::
+
+    M2              780568        351357           45.01%             0 /  0 /  0
+    M3             1134327        491637           43.34%             0 /  0 /  0
+    Total          4150503        925259           22.29%             0 /  0 /  0
+    [INFO FLW-0009] Clock clk_core slack -23.738
