@@ -107,18 +107,21 @@ in about 80 minutes and needs about 41 GB.
 
 | target | what it does |
 |---|---|
-| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `gds`, and for the lane `abstract` (views from the routed lane, one corner a session) and `abstract_cts` (early views from the clock-tree stage); a stage reruns when its inputs' content changes |
-| `make route-ptm FLOW_LANE_VIEWS=$PWD/build/ptm_lane_cts` | the top built on the lane's early views, made first by `make abstract_cts-ptm_lane` |
+| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
+| `make abstract_cts-ptm_lane` | early lane views from its clock-tree stage, for trials only: the top is built on the routed lane's views |
 | `make check-ptm_lane`, `make check-ptm` | floorplan and scan check of a placed level |
 | `make picture-ptm_lane`, `make picture-ptm` | layout picture of a routed level (`PICTURE_STAGE=5_place PICTURE_NAME=placed PICTURE_WIRES=0` for a placed one) |
 | `make sim TEST=sustained` | own Verilator build and one bench run |
-| `make signoff` | the full sign-off of both levels |
+| `make signoff` | every level rebuilt to GDS with its ECO stage, the full sign-off of both levels and the own checks |
+| `make handoff` | the views for chip integration (see the Elbaite-PTM integration guide) in `build/handoff` |
 
-The clock-tree stage builds the tree, measures every branch (each clock gate's
-registers, each SRAM clock pin, the lane at its pin plus its own recorded
-insertion, each clock's ungated tree) by its mean arrival at SS, and delays the
-early ones with buffers at their entry, so that the lane's registers, the top's
-registers, the SRAMs and `clk_axil` meet within 15 ps where they can.
+The clock-tree stage builds the tree, restitches the scan chains leaf by leaf,
+measures every branch (the registers of each port's own tree, each clock
+gate's registers, each SRAM clock pin, the lane at its pin plus its own
+recorded insertion) by its mean arrival at SS, and delays the early ones with
+buffers where their tree starts, so that every branch meets the latest one
+within 15 ps. The ECO stage repairs the last setup and hold misses on the
+routed database.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -129,4 +132,12 @@ Build output goes to `build/`, which may be a link to a cache folder.
 | `make xcheck` | four-state Icarus run: no control output, lane valid bit or clock-gate enable unknown after power-up or any reset (L2) | `make xcheck-bad` |
 | `make scan-shift-ptm_lane`, `make scan-shift-ptm` | a pseudo-random stream through every scan chain of the placed netlists, against each chain's traced length and inversion | `make scan-shift-bad` |
 | `make power-ratio` | idle and full-load standard-cell power of both levels from the bench's `idle` and `sustained` windows, on the final netlists with parasitics; at most 14% | `make power-ratio-bad` |
-| `make ir-drop-ptm_lane`, `make ir-drop-ptm` | static IR drop of each level from its own supply pins, against its share (0.9% lane, 2.0% top) | `make ir-drop-ptm_lane-bad`, `make ir-drop-ptm-bad` |
+| `make check-utilization` | utilization (standard cells of both levels plus SRAMs over the top's core) and aspect at the floorplan | `make check-utilization-bad` |
+| `make check-vt-share` | SLVT share of the standard cells over both levels, at most 35% | `make check-vt-share-bad` |
+| `make check-clock-tree-ptm_lane`, `make check-clock-tree-ptm` | insertion and skew per level and corner, the lane's registers against the top's within 20 ps, `clk_axil`'s crossing registers against `clk_core` within 30 ps | `make check-clock-tree-bad` |
+| `make flat-timing-ss`, `make flat-timing-ff` | setup and hold across both levels' netlists and parasitics at once | `make flat-timing-bad` |
+
+`make own-checks` runs all of them on the routed databases. The static IR drop
+of each level against its share (0.9% lane, 2.0% top) is judged by sign-off's
+`ir` check, and the basis of the idle-power figure is set out in the run record
+"Power basis of the idle ratio".
