@@ -18,6 +18,15 @@ export CTS_SRAM_LEAD_PS = 0
 # The builder counts a macro's own insertion from its views
 export CTS_MACRO_INSERTION = 1
 
+# ECO
+# The last repair on the routed database: setup keeps 5 ps for the difference between the flow's
+# extraction and sign-off's, and a hold miss that repair leaves gets a BUFx2 in front of its pin
+# where setup has 30 ps to spare
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 10
+export ECO_DELAY_CELL = BUFx2_ASAP7_75t_L
+export ECO_DELAY_ROOM_PS = 30
+
 # Global and detailed routing
 # The platform flow's stages from global routing to the GDS, at both corners
 export CORNERS = slow fast

@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 FLOW_OUT ?= $(FLOW_ROOT)/build
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_LEVELS := ptm_lane ptm
-FLOW_STAGES := synth floorplan pdn scan place cts grt route gds abstract
+FLOW_STAGES := synth floorplan pdn scan place cts grt route eco gds abstract
 # The lane views that the top is built with: the routed lane's, or those of a stage before it
 FLOW_LANE_VIEWS ?= $(FLOW_OUT)/ptm_lane
 
@@ -50,8 +50,9 @@ flow_inputs_cts = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/cts.tcl $(wildc
   $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_grt = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/global_route_layers.tcl
 flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
-flow_inputs_gds = $(FLOW_OUT)/$(1)/route.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)
-flow_inputs_abstract = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
+flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_gds = $(FLOW_OUT)/$(1)/eco.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)
+flow_inputs_abstract = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 flow_inputs_abstract_cts = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 
 flow_sections_synth = Synthesis
@@ -63,6 +64,7 @@ flow_sections_gpl = Scan Placement
 flow_sections_cts = Placement Clock
 flow_sections_grt = Clock Global
 flow_sections_route = Global
+flow_sections_eco = Global ECO
 flow_sections_gds = Global
 flow_sections_abstract = Routing Global
 flow_sections_abstract_cts = Routing Clock
@@ -71,7 +73,7 @@ flow_sections_abstract_cts = Routing Clock
 # named sections of both
 flow_settings = awk -v wanted=" $(flow_sections_$(2)) " \
   'FNR == 1 {section = ""} \
-   /^\# (Synthesis|Floorplan|Scan|Placement|Routing|Clock|Global)( |$$)/ {section = $$2} \
+   /^\# (Synthesis|Floorplan|Scan|Placement|Routing|Clock|Global|ECO)( |$$)/ {section = $$2} \
    section == "" || index(wanted, " " section " ")' $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(1)/config.mk
 
 # Stage commands
@@ -86,6 +88,13 @@ flow_run_cts = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/cts.tcl,4_cts)
 # Global and detailed routing, fill, the final database and the GDS run the platform flow's own stages
 flow_run_grt = $(call orfs,$(1)) do-5_1_grt
 flow_run_route = $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+# The ECO repairs the routed database that the route stage left, kept as 6_routed.* for the
+# route stamp it came from, and the platform's finishing steps then write the final database again
+flow_keep_routed = if [ "$$(cat $(FLOW_OUT)/$(1)/6_routed.source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/route.stamp)" ]; then \
+  cp $(FLOW_OUT)/$(1)/6_final.odb $(FLOW_OUT)/$(1)/6_routed.odb && cp $(FLOW_OUT)/$(1)/6_final.spef $(FLOW_OUT)/$(1)/6_routed.spef && \
+  cp $(FLOW_OUT)/$(1)/route.stamp $(FLOW_OUT)/$(1)/6_routed.source; fi
+flow_run_eco = $(flow_keep_routed) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
+  cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish
 flow_run_gds = $(call orfs,$(1)) do-gds
 # One corner a session, each view from the routed lane with its extracted parasitics
 flow_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,$(3)_$(corner)) \
@@ -123,8 +132,9 @@ $(eval $(call flow_stage,ptm_lane,gpl,scan))
 $(eval $(call flow_stage,ptm_lane,cts,place))
 $(eval $(call flow_stage,ptm_lane,grt,cts))
 $(eval $(call flow_stage,ptm_lane,route,grt))
-$(eval $(call flow_stage,ptm_lane,gds,route))
-$(eval $(call flow_stage,ptm_lane,abstract,route))
+$(eval $(call flow_stage,ptm_lane,eco,route))
+$(eval $(call flow_stage,ptm_lane,gds,eco))
+$(eval $(call flow_stage,ptm_lane,abstract,eco))
 $(eval $(call flow_stage,ptm_lane,abstract_cts,cts))
 $(eval $(call flow_stage,ptm,synth,))
 $(eval $(call flow_stage,ptm,floorplan,synth))
@@ -134,7 +144,8 @@ $(eval $(call flow_stage,ptm,place,scan))
 $(eval $(call flow_stage,ptm,cts,place))
 $(eval $(call flow_stage,ptm,grt,cts))
 $(eval $(call flow_stage,ptm,route,grt))
-$(eval $(call flow_stage,ptm,gds,route))
+$(eval $(call flow_stage,ptm,eco,route))
+$(eval $(call flow_stage,ptm,gds,eco))
 
 # The top's GDS takes in the routed lane's
 $(FLOW_OUT)/ptm/gds.stamp: $(FLOW_OUT)/ptm_lane/gds.stamp

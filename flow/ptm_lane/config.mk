@@ -69,6 +69,10 @@ export ROUTE_CLOCK_LAYERS = M4-M6
 # Clock
 # The lane has no macros and takes the shared tree settings
 
+# ECO
+# Hold keeps the lane's 15 ps here too
+export ECO_HOLD_MARGIN_PS = 15
+
 # Global and detailed routing
 # The lane's signals stay on M2 to M6 and its clock on M4 to M6; hold keeps 15 ps in the lane,
 # since flat timing reads hold inside the lane a few ps worse than the lane alone
