@@ -1,0 +1,248 @@
+# Elbaite-PTM timing ECO
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(RESULTS_DIR)/6_routed.odb
+set block [ord::get_db_block]
+set eco_start [clock seconds]
+
+proc progress {message} {
+  puts "eco: $message ([expr {[clock seconds] - $::eco_start}] s)"
+}
+
+# Worst slack and number of failing endpoints of each check at each corner
+proc timing_summary {} {
+  set summary {}
+  foreach {scene side} {slow max fast max slow min fast min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    set failing [llength [sta::find_timing_paths -path_delay $side -scenes $scene \
+      -group_path_count 1000000 -slack_max 0]]
+    dict set summary $scene $side [list $worst $failing]
+  }
+  return $summary
+}
+
+proc summary_text {summary} {
+  set text {}
+  foreach {scene side} {slow max fast max slow min fast min} {
+    lassign [dict get $summary $scene $side] worst failing
+    lappend text "[expr {$side eq "max" ? "setup" : "hold"}] $scene [format %.1f $worst] ps ($failing failing)"
+  }
+  return [join $text ", "]
+}
+
+# Time the routed database on the final report's extraction, the same at both corners
+# Extraction rewrites the wires of every net in the database, after which the router found half a
+# million violations in its first pass; so the routed database is timed on the final report's
+# parasitics, and the ECO's own database is extracted only after it is written.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
+}
+
+# Read the constraints as the flow does after the clock tree
+# scan_en and test_mode stay free, so that shift paths keep their hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach port [get_ports -quiet {scan_en test_mode}] {
+  unset_case_analysis $port
+}
+set before [timing_summary]
+progress "routed database timed: [summary_text $before]"
+
+remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] global_route_layers.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Record each cell's master and place and each net's pins, to find what the repair touched
+proc cell_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $record
+}
+proc net_record {} {
+  set record {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set record [$net getName] [lsort $pins]
+  }
+  return $record
+}
+set cells_before [cell_record]
+set nets_before [net_record]
+
+# Repair setup, then hold at both corners with setup protected
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+progress "setup repaired"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+progress "hold repaired"
+
+# Put a delay cell in front of each hold miss that repair_timing left (RSZ-0064)
+# Only endpoints whose setup slack can take the cell's delay get one.
+set delay_cells 0
+set delayed {}
+foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000000 -slack_max 0] {
+  set pin [$path pin]
+  if {[dict exists $delayed [get_full_name $pin]]} {
+    continue
+  }
+  dict set delayed [get_full_name $pin] 1
+  if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN_PS) + $::env(ECO_DELAY_ROOM_PS)} {
+    puts "eco: [get_full_name $pin] misses hold by [format %.1f [expr {-[$path slack]}]] ps, without room for a delay cell"
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
+    -buffer_name eco_delay_$delay_cells -net_name eco_delay_$delay_cells]
+  foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+    est::estimate_parasitic_net $net
+  }
+  incr delay_cells
+}
+progress "$delay_cells delay cells inserted"
+
+# Legalize the new and resized cells around the others, which stay where they are
+set cells_repaired [cell_record]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_repaired $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+progress "legalizing [expr {[llength [$block getInsts]] - [llength $locked]}] cells around [llength $locked] locked ones"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute each net whose pins changed or moved
+set cells_after [cell_record]
+set nets_after [net_record]
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+progress "[dict size $moved] cells new, resized or moved"
+set rerouted {}
+dict for {name pins} $nets_after {
+  set net [$block findNet $name]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+progress "[llength $rerouted] nets to route again"
+
+# Route the unrouted nets
+# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched;
+# the pin's net is then unrouted too and the route is run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_attempts 0
+while {[llength $rerouted]} {
+  incr route_attempts
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$route_attempts == 3 || ![llength $blocked]} {
+    error "detailed routing failed: $message"
+  }
+  foreach {match pin} $blocked {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $split-1]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin $split+1 end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed routing failed: no net on $pin"
+    }
+    set net [$iterm getNet]
+    puts "eco: [$net getName] unrouted for the router's blocked pin $pin"
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "unrouted nets left after the ECO"
+}
+progress "routed in $route_attempts attempts"
+
+# Fill the rows and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+progress "database written"
+
+# Time the result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+}
+set after [timing_summary]
+progress "ECO database extracted: [summary_text $after]"
+
+# Count the cells added, removed and resized, and the router's markers
+set added 0
+set resized 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [dict size $cells_after]}]
+set route_markers 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set route_markers [regexp -all {violation type:} [read $drc]]
+  close $drc
+}
+
+# Write the report
+set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+puts $report [format "%-28s %10s %10s" "" before after]
+foreach {label scene side} {"setup WNS slow" slow max "setup WNS fast" fast max
+                            "hold WNS slow" slow min "hold WNS fast" fast min} {
+  lassign [dict get $before $scene $side] worst_before failing_before
+  lassign [dict get $after $scene $side] worst_after failing_after
+  puts $report [format "%-28s %10.1f %10.1f" "$label (ps)" $worst_before $worst_after]
+  puts $report [format "%-28s %10d %10d" "  failing endpoints" $failing_before $failing_after]
+}
+puts $report ""
+puts $report "setup margin $::env(ECO_SETUP_MARGIN_PS) ps, hold margin $::env(ECO_HOLD_MARGIN_PS) ps"
+puts $report "cells added $added ($delay_cells $::env(ECO_DELAY_CELL)), removed $removed, resized $resized"
+puts $report "nets routed again [llength [lsort -unique $rerouted]], router attempts $route_attempts, router markers $route_markers"
+puts $report "antenna violations $antenna_violations"
+puts $report "run time [expr {[clock seconds] - $eco_start}] s"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
