@@ -81,24 +81,28 @@ set cells_before [cell_record]
 set nets_before [net_record]
 
 # Repair setup, then hold at both corners with setup protected
+# Setup is repaired by sizing and threshold swaps only: rebuffering, pin swaps and cloning rebuild
+# nets from global routes, which the routed database doesn't keep (RSZ-0074 on the lane).
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal
 progress "setup repaired"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 progress "hold repaired"
 
 # Put a delay cell in front of each hold miss that repair_timing left (RSZ-0064)
-# Only endpoints whose setup slack can take the cell's delay get one.
-set delay_cells 0
-set delayed {}
+# Only endpoints whose setup slack can take the cell's delay get one. The misses are listed before
+# the first edit, since an edit invalidates the timer's paths.
+set misses {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000000 -slack_max 0] {
-  set pin [$path pin]
-  if {[dict exists $delayed [get_full_name $pin]]} {
-    continue
+  if {![dict exists $misses [$path pin]]} {
+    dict set misses [$path pin] [sta::time_sta_ui [$path slack]]
   }
-  dict set delayed [get_full_name $pin] 1
+}
+set delay_cells 0
+dict for {pin slack} $misses {
   if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN_PS) + $::env(ECO_DELAY_ROOM_PS)} {
-    puts "eco: [get_full_name $pin] misses hold by [format %.1f [expr {-[$path slack]}]] ps, without room for a delay cell"
+    puts "eco: [get_full_name $pin] misses hold by [format %.1f [expr {-$slack}]] ps, without room for a delay cell"
     continue
   }
   set buffer [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \

@@ -80,3 +80,25 @@ and added 255 hold buffers::
     M3             1134327        491637           43.34%             0 /  0 /  0
     Total          4150503        925259           22.29%             0 /  0 /  0
     [INFO FLW-0009] Clock clk_core slack -23.738
+
+Detailed route
+--------------
+
+Detailed routing took 57 minutes on 8 threads (peak 41.0 GB) and ended with
+no violation and no antenna violation, 551,833 um of wire. It took 82.5
+minutes before, with 6,300 more hold buffers to route.
+
+ECO
+---
+
+On the routed database, with the flow's extraction, the ECO stage read::
+
+    setup slow -5.7 ps (1 failing), setup fast 154.5 ps, hold slow 35.5 ps, hold fast 10.2 ps
+
+The first attempts stopped in repair: rebuffering asked for global routes that
+the routed database does not keep (RSZ-0074), and a pin swap crashed the global
+router's bookkeeping (signal 11 in ``addDirtyNet``). Setup is now repaired by
+sizing and threshold swaps only. Fifteen resized cells brought setup to
++5.2 ps, and 1,298 hold buffers brought hold at FF from +10.2 ps to the lane's
+15 ps margin. The 2,605 nets they touched were routed again on 12 threads, at
+a peak of about 44 GB.
