@@ -70,8 +70,10 @@ export ROUTE_CLOCK_LAYERS = M4-M6
 # The lane has no macros and takes the shared tree settings
 
 # ECO
-# Hold keeps the lane's 15 ps here too
-export ECO_HOLD_MARGIN_PS = 15
+# Hold keeps 8 ps here, above the 4 to 6 ps that flat timing reads worse inside the lane; the
+# 15 ps margin asked of the routed lane's ECO put in 1,298 buffers whose pins the router could not
+# reach (DRT-1231 twice)
+export ECO_HOLD_MARGIN_PS = 8
 
 # Global and detailed routing
 # The lane's signals stay on M2 to M6 and its clock on M4 to M6; hold keeps 15 ps in the lane,
