@@ -98,7 +98,19 @@ On the routed database, with the flow's extraction, the ECO stage read::
 The first attempts stopped in repair: rebuffering asked for global routes that
 the routed database does not keep (RSZ-0074), and a pin swap crashed the global
 router's bookkeeping (signal 11 in ``addDirtyNet``). Setup is now repaired by
-sizing and threshold swaps only. Fifteen resized cells brought setup to
-+5.2 ps, and 1,298 hold buffers brought hold at FF from +10.2 ps to the lane's
-15 ps margin. The 2,605 nets they touched were routed again on 12 threads, at
-a peak of about 44 GB.
+sizing and threshold swaps only.
+
+With the lane's 15 ps hold margin, repair added 1,298 hold buffers (FF hold
+from +10.2 ps), and rerouting their 2,605 nets stopped twice with DRT-1231, a
+flip-flop pin without an access point next to the new buffers. Each retry is a
+full pass of the router over the lane (about 44 GB on 12 threads). The margin in
+the ECO is now 8 ps, above the 4 to 6 ps that flat timing reads worse inside the
+lane, so the ECO left the routed hold alone. Fifteen resized cells brought setup
+to +5.2 ps, and the 40 nets they touched were routed again without violations
+in 24 minutes.
+
+The run was then killed by the kernel (exit 137) during the extraction that
+follows, when a CI run started beside its 43 GB. Its database was written, but
+the stage stamp was not, so the ECO stage is not complete: the lane's final
+database, GDS and views are still those of the detailed route, and the ECO and
+the views after it are to be run again.
