@@ -111,8 +111,31 @@ reports (macros included at the top).
      - 0
      - 45,105
      - 45,912 besides fill
+   * - lane rebuild
+     - ptm_lane
+     - detailed route, ECO stage cut short
+     - b45b12e flow, frozen RTL
+     - -5.7 (routed, flow extraction)
+     - -5.7
+     - +10.2
+     - 0
+     - 0
+     - not read
+     - 157,991 placed
+   * - top clock-tree trials
+     - ptm
+     - clock-tree balancing only
+     - trial flows between 2e8d17c and 03e6af4, earlier placed top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - earlier placed top
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
-"Lane clock tree and global route", "Lane routing and sign-off" and "Top
-routing".
+"Lane clock tree and global route", "Lane routing and sign-off", "Top
+routing", "Lane rebuild", "Top clock tree trials" and "Power basis of the idle
+ratio".
