@@ -114,3 +114,24 @@ follows, when a CI run started beside its 43 GB. Its database was written, but
 the stage stamp was not, so the ECO stage is not complete: the lane's final
 database, GDS and views are still those of the detailed route, and the ECO and
 the views after it are to be run again.
+
+Sign-off before the ECO
+-----------------------
+
+The full ``signoff run`` (4 threads, 33 minutes) ran on the routed lane as the
+detailed route left it, before its ECO::
+
+    SIGNOFF FAIL ptm_lane (not signed off): 22 passed; failed: drc, lvs, slack, record; open: rtl
+
+- slack: -5.678 ps at SS on one endpoint, ``axis[38]`` to
+  ``u_terms/rotation_low[2][24]``, the same figure as the flow's extraction,
+  which the ECO had repaired. Hold and the other modes and corners pass.
+- size, structure, crossings, equiv, gatesim, coverage, mutants, clocks,
+  electrical, power, ir and routing pass.
+- rtl: 144 of 18,444 registers reported different and 17 RTL registers
+  without a partner, against 1,005 and 4,336 before. All are CORDIC angle
+  registers of the front's vectoring (``u_front.u_vector``); what synthesis
+  does to them was not traced.
+- lvs and drc read the earlier run's GDS, because the GDS stage follows the
+  ECO stage, which did not complete, so neither judges this lane.
+- record: the row is from the earlier run.
