@@ -12,31 +12,35 @@ macros and the lane macro `ptm_lane`.
 
 ![Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit](doc/images/ptm_routed.png)
 
-The block is **not signed off**. Both levels are routed to GDS and have been
-through the full sign-off in modes `func` and `shift`. The lane passes every
-check but its size, the register-by-register comparison with the RTL and the
-record; the top still misses hold at FF, a few picoseconds of setup and one
-clock-pin slew, because it was built on the lane's early views while the lane
-routed. Open items stand in `signoff/pending`. The routed lane is shown in
-doc/images/ptm_lane_routed.png.
+The block is **not signed off**. The lane has been rebuilt from synthesis with
+leaf-ordered scan chains, its clock pin beside the top's clock port and an
+SLVT tree, and is routed without violations; its sign-off before the ECO
+stage fails only on one setup endpoint (-5.7 ps, which the ECO repairs), on
+LVS and DRC of a GDS that predates the rebuild, and is open on 144 CORDIC angle
+registers in the comparison with the RTL. The lane's ECO run did not complete,
+so its final database, GDS and views are still to be written. The top has not
+yet been rebuilt on the routed lane's views, and its figures below are from its
+earlier run on the lane's early views. Open items stand in `signoff/pending`.
+The picture shows that earlier top, and doc/images/ptm_lane_routed.png the
+earlier lane.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +7.2 ps; top -5.1 ps (3 endpoints); flat across both levels -5.1 ps | lane routing and sign-off; top routing |
-| hold at FF, 8 ps uncertainty | no violation | lane +9.7 ps; top -22.0 ps (268 endpoints at SRAM inputs) | same runs |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane -5.7 ps on one endpoint before its ECO (+5.2 ps in the ECO's run, not completed); top -5.1 ps (3 endpoints) | lane rebuild; top routing |
+| hold at FF, 8 ps uncertainty | no violation | lane passes (+10.2 ps in the flow's extraction); top -22.0 ps (268 endpoints at SRAM inputs) | lane rebuild; top routing |
 | lane registers against the top's clock | within about 20 ps | -34.7 ps at SS, -11.7 ps at FF (flat timing) | top routing |
-| clock-pin slew at TT | at most 60 ps | lane 40.5 ps; top 64.2 ps at one pin | same runs |
-| port registers from the mean arrival | within 30 ps | lane 14.5 ps; top 31.8 ps at SS | same runs |
+| clock-pin slew at TT | at most 60 ps | lane passes (sign-off's clocks); top 64.2 ps at one pin | lane rebuild; top routing |
+| port registers from the mean arrival | within 30 ps | lane passes (sign-off's clocks); top 31.8 ps at SS | lane rebuild; top routing |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) | bench run sustained |
-| cells, hold repair included | about 50,000 | lane 146,761 logic cells; top 45,912 instances besides fill | lane routing and sign-off; top routing |
+| cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top 45,912 instances besides fill | lane rebuild; top routing |
 | SLVT share | at most 35% | 20.0% over both levels (lane 22.8%, top 8.8%) | top routing, own check |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um | RTL freeze |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's analysis passes at both levels (lane 0.12%); own check: lane 1.03%, top 1.02% at its worst cell and 3.60% where the lane's current enters | lane routing and sign-off; top routing |
-| idle power | at most 14% of full load | 4.76% (5.5 of 116.3 mW over both levels) | top routing, own check |
-| DRC, LVS, antennas | clean | lane: drc and lvs pass, no antenna violation; top: lvs passes, drc has 1,981 V6 spacing and 36 M6 width markers over the event-log SRAM, no antenna violation | same runs |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (23 checks pass; size, rtl, record fail); top SIGNOFF FAIL (20 pass; slack, clocks, rtl, drc, macros, levels, record fail) | same runs |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels | lane rebuild; top routing |
+| idle power | at most 14% of full load | 4.76% (5.5 of 116.3 mW over both levels; basis in "Power basis of the idle ratio") | top routing, own check |
+| DRC, LVS, antennas | clean | lane: routed without violations or antenna violations, GDS not yet rewritten; top: lvs passes, drc has 1,981 V6 spacing and 36 M6 width markers over the event-log SRAM (grid's via stack now given the core grid's cut pitch, not yet rebuilt) | lane rebuild; top routing |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL before its ECO (22 checks pass; slack, lvs, drc, record fail; rtl open); top SIGNOFF FAIL (20 pass; slack, clocks, rtl, drc, macros, levels, record fail) | lane rebuild; top routing |
 
 The runs and their figures are in `runs/`, with a record of each run that decided
 something.
