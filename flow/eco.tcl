@@ -1,6 +1,9 @@
 # Elbaite-PTM timing ECO
 source [file join [file dirname [info script]] load.tcl]
-read_db $::env(RESULTS_DIR)/6_routed.odb
+
+# Read the routed database, or with ECO_REPORT the finished one
+set database [expr {[info exists ::env(ECO_REPORT)] ? "6_final" : "6_routed"}]
+read_db $::env(RESULTS_DIR)/$database.odb
 set block [ord::get_db_block]
 set eco_start [clock seconds]
 
@@ -29,12 +32,11 @@ proc summary_text {summary} {
   return [join $text ", "]
 }
 
-# Time the routed database on the final report's extraction, the same at both corners
+# Time the database on the final report's extraction, the same at both corners
 # Extraction rewrites the wires of every net in the database, after which the router found half a
-# million violations in its first pass; so the routed database is timed on the final report's
-# parasitics, and the ECO's own database is extracted only after it is written.
+# million violations in its first pass, so the ECO never extracts itself.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$database.spef
 }
 
 # Read the constraints as the flow does after the clock tree
@@ -44,8 +46,40 @@ read_sdc $::env(SDC_FILE)
 foreach port [get_ports -quiet {scan_en test_mode}] {
   unset_case_analysis $port
 }
-set before [timing_summary]
-progress "routed database timed: [summary_text $before]"
+set timing [timing_summary]
+progress "$database timed: [summary_text $timing]"
+
+# Write the report from the ECO's figures and the two timings
+# The finished database is timed in a session of its own after the final report's extraction,
+# because the router keeps its memory after routing: extracting in the ECO's session ran the lane
+# out of memory.
+if {[info exists ::env(ECO_REPORT)]} {
+  set saved [open $::env(OBJECTS_DIR)/5_4_eco_figures.txt]
+  set figures [read $saved]
+  close $saved
+  set before [dict get $figures before]
+  set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+  puts $report [format "%-28s %10s %10s" "" before after]
+  foreach {label scene side} {"setup WNS slow" slow max "setup WNS fast" fast max
+                              "hold WNS slow" slow min "hold WNS fast" fast min} {
+    lassign [dict get $before $scene $side] worst_before failing_before
+    lassign [dict get $timing $scene $side] worst_after failing_after
+    puts $report [format "%-28s %10.1f %10.1f" "$label (ps)" $worst_before $worst_after]
+    puts $report [format "%-28s %10d %10d" "  failing endpoints" $failing_before $failing_after]
+  }
+  puts $report ""
+  dict with figures {
+    puts $report "setup margin $setup_margin ps, hold margin $hold_margin ps"
+    puts $report "cells added $added ($delay_cells $delay_cell), removed $removed, resized $resized"
+    puts $report "nets routed again $rerouted, router attempts $attempts, router markers $markers"
+    puts $report "antenna violations $antennas"
+    puts $report "ECO run time $seconds s"
+  }
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
+  exit
+}
+set before $timing
 
 remove_fillers
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -162,31 +196,26 @@ global_route -end_incremental
 progress "[llength $rerouted] nets to route again"
 
 # Route the unrouted nets
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched;
-# the pin's net is then unrouted too and the route is run again.
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that
+# was not touched. On the top, unrouting that net and routing again met the error on other pins
+# twice, an hour each, so every signal net is then unrouted and routed again from its guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_attempts 0
 while {[llength $rerouted]} {
   incr route_attempts
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$route_attempts == 3 || ![llength $blocked]} {
+  if {$route_attempts == 2 || ![string match *DRT-1231* $message]} {
     error "detailed routing failed: $message"
   }
-  foreach {match pin} $blocked {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 $split-1]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin $split+1 end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed routing failed: no net on $pin"
-    }
-    set net [$iterm getNet]
-    puts "eco: [$net getName] unrouted for the router's blocked pin $pin"
-    lappend rerouted [$net getName]
-    if {[$net getWire] ne "NULL"} {
+  progress "a pin without access point stopped the router, so every signal net is routed again"
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend rerouted [$net getName]
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -203,16 +232,6 @@ global_connect
 set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 progress "database written"
-
-# Time the result on its own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
-}
-set after [timing_summary]
-progress "ECO database extracted: [summary_text $after]"
 
 # Count the cells added, removed and resized, and the router's markers
 set added 0
@@ -232,21 +251,13 @@ if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   close $drc
 }
 
-# Write the report
-set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
-puts $report [format "%-28s %10s %10s" "" before after]
-foreach {label scene side} {"setup WNS slow" slow max "setup WNS fast" fast max
-                            "hold WNS slow" slow min "hold WNS fast" fast min} {
-  lassign [dict get $before $scene $side] worst_before failing_before
-  lassign [dict get $after $scene $side] worst_after failing_after
-  puts $report [format "%-28s %10.1f %10.1f" "$label (ps)" $worst_before $worst_after]
-  puts $report [format "%-28s %10d %10d" "  failing endpoints" $failing_before $failing_after]
-}
-puts $report ""
-puts $report "setup margin $::env(ECO_SETUP_MARGIN_PS) ps, hold margin $::env(ECO_HOLD_MARGIN_PS) ps"
-puts $report "cells added $added ($delay_cells $::env(ECO_DELAY_CELL)), removed $removed, resized $resized"
-puts $report "nets routed again [llength [lsort -unique $rerouted]], router attempts $route_attempts, router markers $route_markers"
-puts $report "antenna violations $antenna_violations"
-puts $report "run time [expr {[clock seconds] - $eco_start}] s"
-close $report
-puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
+# Keep the figures for the report, which follows the final report's extraction
+set saved [open $::env(OBJECTS_DIR)/5_4_eco_figures.txt w]
+puts $saved [dict create before $before setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+  hold_margin $::env(ECO_HOLD_MARGIN_PS) added $added removed $removed resized $resized \
+  delay_cells $delay_cells delay_cell $::env(ECO_DELAY_CELL) rerouted [llength [lsort -unique $rerouted]] \
+  attempts $route_attempts markers $route_markers antennas $antenna_violations \
+  seconds [expr {[clock seconds] - $eco_start}]]
+close $saved
+progress "cells added $added, removed $removed, resized $resized,\
+  [llength [lsort -unique $rerouted]] nets routed again, $route_markers router markers"

@@ -89,12 +89,14 @@ flow_run_cts = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/cts.tcl,4_cts)
 flow_run_grt = $(call orfs,$(1)) do-5_1_grt
 flow_run_route = $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 # The ECO repairs the routed database that the route stage left, kept as 6_routed.* for the
-# route stamp it came from, and the platform's finishing steps then write the final database again
+# route stamp it came from, and the platform's finishing steps then write the final database again;
+# a second session times that database on the final report's extraction and writes the ECO report
 flow_keep_routed = if [ "$$(cat $(FLOW_OUT)/$(1)/6_routed.source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/route.stamp)" ]; then \
   cp $(FLOW_OUT)/$(1)/6_final.odb $(FLOW_OUT)/$(1)/6_routed.odb && cp $(FLOW_OUT)/$(1)/6_final.spef $(FLOW_OUT)/$(1)/6_routed.spef && \
   cp $(FLOW_OUT)/$(1)/route.stamp $(FLOW_OUT)/$(1)/6_routed.source; fi
 flow_run_eco = $(flow_keep_routed) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
-  cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish
+  cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish && \
+  $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco_report) ECO_REPORT=1
 flow_run_gds = $(call orfs,$(1)) do-gds
 # One corner a session, each view from the routed lane with its extracted parasitics
 flow_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,$(3)_$(corner)) \
