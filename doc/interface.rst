@@ -6,9 +6,9 @@ matrices on a 384-bit stream, fits the state of polarization (SOP) rotation and
 the PMD vector of every snapshot, and tracks the SOP speed between snapshots.
 Results leave on a 64-bit telemetry stream and an alarm output, and the host
 configures the block and reads its registers, event log and histograms over
-AXI4-Lite. This page gives everything that is seen at the ports. The arithmetic
-behind each result is given in the Elbaite-PTM specification, and the Python
-reference model reproduces every output bit for bit.
+AXI4-Lite. This page describes everything you see at the ports. You will find
+the arithmetic behind each result in the Elbaite-PTM specification, and the
+Python reference model reproduces every output bit for bit.
 
 The parameter ``LANES`` (1 or 2, default 1) sets the number of log lanes, and
 the block is built with one. With one lane a snapshot is processed every 512
@@ -268,10 +268,10 @@ replaces a waiting one without a count. Event records wait in the event log.
 The port holds two beats (the output register and one skid register). With
 ``tlm_tready`` low the block keeps forming the current message until both are
 full and then waits. A record leaves the event log when its message starts, even
-while the port is full. So with ``tlm_tready`` held low from reset, the first
-alarm and the first beat of the first record wait in the port, that record no
-longer counts as unsent, and the records that follow fill the log up to its drop
-rule.
+while the port is full. With ``tlm_tready`` held low from reset, therefore,
+the first alarm and the first beat of the first record wait in the port, that
+record no longer counts as unsent, and the records that follow fill the log up
+to its drop rule.
 
 Event log
 ---------
@@ -325,7 +325,7 @@ Host port
 The host port is an AXI4-Lite slave on ``clk_axil`` that serves one transfer at
 a time. A ready output is offered for one cycle at a time and the port
 alternates between offering the write channels and the read channel, so a
-master must keep its valid high until the handshake completes. The address and
+master must hold its valid high until the handshake completes. The address and
 data of a write may arrive in either order. The response of every access comes
 after the access is complete in the core (for a histogram clear, after the
 clear).
@@ -479,8 +479,8 @@ Registers
 
 Address bits 1 and 0 are ignored. Every address in 0x0000 to 0x00FF not listed
 is unmapped, as is every address outside the register page and the two
-windows. The result registers follow every fit
-result, whether or not summaries are enabled.
+windows. The result registers follow every fit result, whether or not
+summaries are enabled.
 
 Values wider than 32 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,11 +12,10 @@ snapshots into a speed, logs transients above a threshold as events and keeps
 speed and DGD-change histograms.
 
 The block is an ASAP7 hard macro at 1.0625 GHz (941 ps) at SS, 0.63 V and
-100 C. What is seen at the ports and registers is specified in the
-Elbaite-PTM interface, and the design review's findings and their fixes are
-listed in the Elbaite-PTM design review. The Python reference model in model/
-is bit-exact to the RTL, and every rounding rule below is written there as
-code.
+100 C. You will find its ports and registers in the Elbaite-PTM interface, and
+the review findings with their fixes in the Elbaite-PTM design review. The
+Python reference model in model/ is bit-exact to the RTL and contains every
+rounding rule below as code.
 
 Units and data flow
 -------------------
@@ -37,7 +36,7 @@ the telemetry port and the result registers.
    * - Unit
      - Module
      - Function
-     - Cells (plan)
+     - Cells (first estimate)
    * - ingest
      - ``ptm_ingest``
      - registers the stream, writes beats on write slots, owns the two banks,
@@ -119,8 +118,8 @@ data register loads only while ``fde_tready`` is high, so a beat accepted in
 write slot C is still held in write slot C+2, where it is written. ``fde_tready``
 is a register, cleared by the core port reset, loaded at the end of every read
 slot with "the bank that the next beat goes to is free" and cleared at the end
-of every write slot. It therefore first rises at timestamp 2. A beat is checked
-in the read slot after it is accepted against a 7-bit beat counter:
+of every write slot. It therefore first rises at timestamp 2. In the read slot
+after a beat is accepted, the beat is checked against a 7-bit beat counter:
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +173,6 @@ offered back to back is taken in 256 cycles and then held for about 256.
 Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1. ``in_last`` marks bin
 510 on lane 0 and bin 511 on lane 1 (bin 511 on lane 0 with one lane), and
 ``in_freq`` is ``f = 2i - 511``.
-
-The lane clock enable is high while a snapshot waits or is dealt, while a drain
-counter runs, and while the fit reads the moments. The drain counter is reloaded
-with ``LANE_LATENCY + LANE_K_RETURN + 8`` on every dealt bin, which covers the
-lane pipeline, the ``k`` round trip, the gate latch and the fit raising its read
-flag after ``mom_done``. The top ORs the synchronized reset into the enable.
 
 Log lane
 --------
@@ -383,11 +376,11 @@ differs from the exact one by less than 20 LSB of 2^-22 turn: ``atan(2^-17)``
 (5.1 LSB), 3.9 LSB of table rounding, and about 8 LSB from the floor shifts,
 which move the vector by less than 26 LSB. The rounded ``theta`` leaves 0 to
 2^15 only for a half angle below -16 or above 2^20 + 16 LSB, so only inputs
-whose exact half angle is near either end need a closer look. The model's
-vectoring was evaluated for every such input within 200 LSB of an end: every
+whose exact half angle is near either end need a closer look. These are every
 ``w`` from 2^16 up with a length from 44 to 3,603, and every ``w`` up to 70
-with a length from 5.68 x 10^6 up to the largest, 1.97 x 10^7. The half angles
-lie between 3 and 2^20 + 7 LSB.
+with a length from 5.68 x 10^6 up to the largest, 1.97 x 10^7. For every such
+input within 200 LSB of an end, the model's vectoring gives a half angle
+between 3 and 2^20 + 7 LSB.
 
 Unwrap terms, unwrapped vector and moments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,13 +494,12 @@ cannot occur).
 
 The fit starts when every lane has pulsed ``mom_done`` and runs on a fixed
 schedule with one 24 x 4-bit multiplier that takes its second operand in
-chunks, a
-non-restoring divider and a non-restoring square root. The divider works on the
-magnitude and applies the sign afterwards, which is exact because rounding half
-to even is symmetric. It produces 17 quotient bits and a half bit, rounds up
-when the half bit is 1 and the remainder after it is nonzero or the quotient is
-odd, and saturates a quotient of 65,536 or more. The square root produces one
-bit below the integer root and adds it.
+chunks, a non-restoring divider and a non-restoring square root. The divider
+works on the magnitude and applies the sign afterwards, which is exact because
+rounding half to even is symmetric. It produces 17 quotient bits and a half
+bit, rounds up when the half bit is 1 and the remainder after it is nonzero or
+the quotient is odd, and saturates a quotient of 65,536 or more. The square
+root produces one bit below the integer root and adds it.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +539,7 @@ Tracker
 The tracker handles one fit result at a time and latches the result and the
 configuration at ``fit_valid``, so a register written while a snapshot is
 processed takes effect with the next snapshot. ``WINDOW`` is clamped to 1 to 64
-at the latch. It works sequentially with one 18 x 6-bit multiplier, a
+at the latch. The tracker works sequentially with one 18 x 6-bit multiplier, a
 non-restoring square root (one bit every two cycles) and a restoring divider
 (one bit a cycle), and scans the window beside the arithmetic.
 ``summary_valid`` comes at most 220 cycles after ``fit_valid`` (157 on branch
@@ -659,8 +651,9 @@ of a low word copies the upper words of the same value into a latch in the same
 cycle, and reads of the upper words always return the latch. ``ptm_axil`` takes
 one transfer at a time. Its ready outputs are offered for one cycle and then
 withdrawn, read and write offers alternating, because the AXI4-Lite valid inputs
-reach its logic only through input registers. The register map and the answers
-are given in the Elbaite-PTM interface.
+reach its logic only through input registers. You will find the register map
+and the host responses in the Elbaite-PTM interface, sections Host port and
+Registers.
 
 Clocking
 --------
@@ -696,13 +689,17 @@ between coinciding edges.
 
 Each unit's clock comes through its own ``ptm_clock_gate`` (an ICG with its test
 enable on ``scan_en``). The synchronized core reset is ORed into every gate's
-enable, so every gated unit sees its reset edges. The lane gate's enable is the
-deal's busy flag, or a drain counter covering the lane pipeline and the ``k``
-round trip, or the fit reading moments, so a lone snapshot finishes without a
-successor. The fit's gate is enabled from ``mom_done`` until one edge after its
-``fit_valid`` pulse, and the tracker's from ``fit_valid`` until one edge after
-its last output pulse, because a pulse register whose clock stops stays high.
-Port valid and ready registers are on ungated clocks.
+enable, so every gated unit sees its reset edges.
+
+The lane gate is enabled while a snapshot waits or is dealt (the deal's busy
+flag), while a drain counter runs, and while the fit reads the moments. A lone
+snapshot therefore finishes without a successor. The drain counter is reloaded
+with ``LANE_LATENCY + LANE_K_RETURN + 8`` on every dealt bin, which covers the
+lane pipeline, the ``k`` round trip, the gate latch and the fit raising its read
+flag after ``mom_done``. The fit's gate is enabled from ``mom_done`` until one
+edge after its ``fit_valid`` pulse, and the tracker's from ``fit_valid`` until
+one edge after its last output pulse, because a pulse register whose clock
+stops stays high. Port valid and ready registers are on ungated clocks.
 
 Resets
 ------
@@ -799,17 +796,16 @@ placement, so ``scan_out`` is tied low in the RTL.
 Levels and sizes
 ----------------
 
-The lane is hardened once and placed once for each lane, ``u_lane0`` at R0 in
-the north and, with two lanes, ``u_lane1`` at MX in the south, because it is
-most of the logic and every copy is identical. Its data, test and reset ports
-are on the long edge that faces the centre, its clock pin is on the north edge
-next to the top's clock port (see Clock tree), its signals use M2 to M6 and its
-supply pins are M7 straps.
+The lane is hardened as a macro of its own, because it holds most of the logic
+and every copy is identical. It is placed once for each lane, ``u_lane0`` at R0
+in the north and, with two lanes, ``u_lane1`` at MX in the south. Its data,
+test and reset ports are on the long edge that faces the centre, its clock pin
+is on the north edge next to the top's clock port (see Clock tree), its signals
+use M2 to M6 and its supply pins are M7 straps.
 
-The plan's first estimate (22,000 cells a lane, 18,000 of the top's own) came
-before the lane's arithmetic was fixed. Trial synthesis gives about 150,000
-cells for one lane (18,800 flip-flops) and about 27,000 for the top's own
-cells, and the size limits are twice those figures.
+The size limits are twice the cell counts of trial synthesis, which finds
+18,800 flip-flops in one lane. The first estimate was made before the lane's
+arithmetic was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -828,20 +824,16 @@ cells, and the size limits are twice those figures.
      - about 27,000
      - 54,000
 
-The lane is 104 stages deep because of its CORDIC chains. The front finds the
-common phase and de-rotates the bin in 44 stages and the logarithm takes 45, and
-every CORDIC stage holds one iteration, since two dependent iterations do not
-fit a 941 ps stage at SS (see Log lane). Each stage carries its
-working words, and the delay lines that carry the bin, its flags and the
-rotation vector alongside the CORDIC chains hold about 8,400 flip-flops. Every
-flip-flop then brings its share of the clock tree, scan and hold repair.
+The lane's size comes from the depth of its CORDIC chains, one iteration a
+stage (see Log lane). Each stage carries its working words, and the delay lines
+that carry the bin, its flags and the rotation vector alongside the CORDIC
+chains hold about 8,400 flip-flops. Every flip-flop adds its share of the clock
+tree, scan and hold repair.
 
-The hold repair at the top covers about 640 SRAM inputs that need 50 ps of hold
-at every corner and the lane inputs at FF. ``LANES`` is set once, after the
-first synthesis and a trial placement, to whichever value puts the placed cell
-count nearer 50,000. The lanes are never narrowed to change the count. One lane
-is nearer 50,000, and the block is built with one lane (``LANES`` = 1, the
-default of ``ptm``). A snapshot then completes every 512 cycles.
+``LANES`` is set once, after the first synthesis and a trial placement, to the
+value that puts the placed cell count nearer 50,000, and the lanes are not
+narrowed to change the count. One lane is nearer, so the block is built with
+``LANES`` = 1, the default of ``ptm``.
 
 Floorplan
 ---------
@@ -871,8 +863,10 @@ reads higher, so it is not the target.
      - 177 um
      - 158 um
 
-The outline is near-square (aspect at most 1.3:1) and is fixed at RTL freeze
-from the same sum with the synthesized cell areas.
+The top's outline is near-square (aspect at most 1.3:1). It and the lane
+outline are fixed at RTL freeze from the same sum with the synthesized cell
+areas (see RTL freeze). The regions are arranged as follows, with the sizes of
+the first estimate.
 
 .. list-table::
    :header-rows: 1
@@ -883,9 +877,10 @@ from the same sum with the synthesized cell areas.
      - Contents
    * - west column
      - x 0 to 75 um
-     - ingest channel on the west edge, S0 (R0, pins west), S1 (MY) back to
-       back with S0, a shared channel, S2 (R0), centred in height; host port,
-       registers and telemetry north of them; test logic south
+     - Ingest channel on the west edge, then S0 (R0, pins west), S1 (MY)
+       back to back with S0, a shared channel and S2 (R0), centred in
+       height. Host port, registers and telemetry lie north of them and the
+       test logic south.
    * - north lane
      - east of the column, top 50 um
      - ``u_lane0``, pins on its south edge
@@ -904,21 +899,21 @@ with S0 and S1 and S2 share one channel: 12 + 16.72 + 16.72 + 12 + 16.72 =
 177 um height and leave no halo, so the three 256x64 SRAMs are placed east in
 the centre band beside the tracker that uses them.
 
-With two lanes the lane bands are 102 um wide (177 - 75) and 50 um high. A lane
-of 22,000 cells (about 3,090 um2) then fills its 5,100 um2 outline to about 61%,
-and the centre band keeps 77 um of height for the deal, unwrap, fit, tracker and
-the small SRAMs. With one lane ``u_lane1`` and its band go, and the 158 um core
-leaves an 83 um wide east part, so the lane outline is drawn at about 83 by
-62 um for that case. Either lane outline is fixed with the top's outline at RTL
-freeze.
+In the first estimate with two lanes, the lane bands are 102 um wide
+(177 - 75) and 50 um high. A lane of 22,000 cells (about 3,090 um2) then fills
+its 5,100 um2 outline to about 61%, and the centre band keeps 77 um of height
+for the deal, unwrap, fit, tracker and the small SRAMs. With one lane
+``u_lane1`` and its band go, and the 158 um core leaves an 83 um wide east
+part, so the lane outline is drawn at about 83 by 62 um for that case.
 
-The synthesized lane is far larger than this plan assumed, so the flow derives
-both outlines from measured cell areas. The lane floorplan takes the top's
-square side from the lane's own cell area, the top's cell area and the SRAM
-area at 48%, gives the lane the width east of a 76 um west column, and gives
-it the height that a 60 um centre band leaves. With one lane of 19,654 um2,
-3,912 um2 of top cells and 6,320 um2 of SRAM, the top side is 249.5 um and
-the lane outline 173.2 by 189.3 um, filled to 61.4% at synthesis. The top
+Because the synthesized lane is far larger than the first estimate, the flow
+derives both outlines from measured cell areas. The lane floorplan takes the
+top's square side from the lane's own cell area, the top's cell area and the
+SRAM area at 48%, gives the lane the width east of a 76 um west column, and
+gives it the height that a 60 um centre band leaves. For example, one lane of
+19,654 um2, 3,912 um2 of top cells and 6,320 um2 of SRAM give a top side of
+249.5 um and a lane outline of 173.2 by 189.3 um, filled to 61.4% at
+synthesis. The top
 floorplan sizes its own core from the same sum, and fails when the aspect
 exceeds 1.3. Both floorplans take the frozen areas below from their settings,
 so that a later synthesis, whose area differs a little, keeps the outline.
@@ -926,14 +921,13 @@ so that a later synthesis, whose area differs a little, keeps the outline.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. After freeze an RTL change needs a reason from a report, a
-review or a failing test, and that reason goes into the change's commit
-message. The last changes before freeze reset the telemetry beat count behind
-``tlm_tlast`` and the host response codes, which the four-state reset check
-found unknown after reset (L2).
+The RTL is frozen. An RTL change needs a reason from a report, a review or a
+failing test, and the reason must be given in the change's commit message. The
+telemetry beat count behind ``tlm_tlast`` and the host response codes have a
+reset, because the four-state reset check finds them unknown after reset
+otherwise (finding L2 of the Elbaite-PTM design review).
 
-The outline is derived from the frozen RTL's synthesized cell areas and is
-fixed with it.
+The frozen RTL's synthesized cell areas give the following outline.
 
 .. list-table::
    :header-rows: 1
@@ -958,7 +952,7 @@ fixed with it.
    * - lane outline, east of the 76 um column, below the 60 um centre band
      - 173.232 x 189.270 um, 61.4% of its core at synthesis
 
-The core is rounded up, so the utilization at the floorplan lands just below
+Because the core is rounded up, the utilization at the floorplan is just below
 48%. Placement, the clock tree and repair add cells, so the routed figure is
 higher (see the run records).
 
@@ -982,7 +976,7 @@ by M5 straps and the lanes' M7 straps by M8. Signals route up to M7.
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add: at most 2.0% at the top and 0.9% inside each lane. The drop
 analysis counts 2.0 mW for each 256x128 SRAM and 1.2 mW for each 256x64, 9.6 mW
-in all. Standard-cell power at full load: set after the first synthesis.
+in all. The standard-cell power at full load is set after the first synthesis.
 
 Clock tree
 ----------
@@ -1032,11 +1026,12 @@ Once the tree is built, the scan chains are stitched again leaf by leaf. The
 flip-flops of one leaf follow each other in a chain, so most shift paths launch
 and capture on the same leaf net and need no hold buffer for the skew between
 leaves. Hold is repaired only after the tree, with the platform's default cap
-on repair buffers.
+on repair buffers. At the top the repair covers about 640 SRAM inputs, whose
+hold time applies at every corner, and the lane inputs at FF.
 
-Lane timing views are written one corner per session, from constraints without
-a driving cell on the clock. Timing across the hierarchy is checked flat from
-both levels' netlists and parasitics.
+Each lane timing view is written for one corner by its own OpenROAD run, from
+constraints without a driving cell on the clock. Timing across the hierarchy is
+checked flat from both levels' netlists and parasitics.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1060,9 +1055,9 @@ Timing budgets
    * - unwrap loop register to register
      -
      - about 300 ps used of 913 ps
-   * - lane stage, two CORDIC iterations at most
+   * - lane stage, one CORDIC iteration
      -
-     - about 750 ps of logic after synthesis
+     - the rest of 913 ps, with the routed lane's slack in the README's targets table
 
 Hold uses 8 ps of uncertainty and is met at FF as well as SS. SLVT cells are
 used only where timing needs them and never above 35% of cells, because they
@@ -1071,15 +1066,15 @@ leak about ten times as much as LVT.
 Verification
 ------------
 
-The reference model (``model/``) is bit-exact. ``model/ptm.py`` takes the
-register writes and the stream beats with their offsets and returns the
-telemetry beats, register values, histogram counters and event log records.
+``model/ptm.py`` takes the register writes and the stream beats with their
+offsets and returns the telemetry beats, register values, histogram counters
+and event log records.
 ``model/gen_cases.py`` builds each run's snapshots from a physical description
 (SOP rotation, PMD vector, common phase per bin, amplitude and noise, quantized
 to 12 bits with rounding half to even) and writes the stimulus and expected
-results into tests/cases/<run>. The model's own tests
-(``python3 -m unittest discover -s model``) compare fitted SOPs, PMD vectors,
-DGDs and speeds with the values the snapshots were built from.
+results into tests/cases/<run>. You run the model's own tests with
+``python3 -m unittest discover -s model``. They compare fitted SOPs, PMD
+vectors, DGDs and speeds with the values that the snapshots were built from.
 
 The top-level testbench checks every telemetry message, record, histogram
 counter, alarm and register read against the case files. It takes the lane
@@ -1087,10 +1082,10 @@ count from the ``STATUS`` value in the case's regs.hex and predicts
 ``fde_tready`` on every write slot from the banks in use. ``model/gen_cases.py``
 writes cases for one lane unless it is given ``--lanes 2``, and it places every
 beat on the first write slot at or after its planned offset at which a bank is
-free, so the sustained run stays back to back. The project's own
-Verilator build (``make sim``) uses behavioural models of the SRAM macros and
-the clock-gate cell from tb/, because the kit's SRAM models OR the written data
-into the old word and would corrupt every reused snapshot bank.
+free, so the sustained run stays back to back. The Verilator build
+(``make sim``) uses behavioural models of the SRAM macros and the clock-gate
+cell from tb/, because the kit's SRAM models OR the written data into the old
+word and would corrupt every reused snapshot bank.
 
 .. list-table::
    :header-rows: 1
@@ -1136,8 +1131,8 @@ into the old word and would corrupt every reused snapshot bank.
    * - stream.hex
      - ``{offset[31:0], ctrl[7:0], data[383:0]}`` (106)
      - a beat driven in the cycle ``offset`` cycles after the anchor, the
-       first cycle with ``fde_tready`` high after reset (timestamp 2);
-       ``ctrl[0]`` is ``fde_tlast``
+       first cycle with ``fde_tready`` high after reset (timestamp 2).
+       ``ctrl[0]`` is ``fde_tlast``.
    * - tlm.hex
      - ``{3'b0, tlast, data[63:0]}`` (17)
      - expected telemetry beats. The order across message types follows the
