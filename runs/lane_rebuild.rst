@@ -109,11 +109,30 @@ lane, so the ECO left the routed hold alone. Fifteen resized cells brought setup
 to +5.2 ps, and the 40 nets they touched were routed again without violations
 in 24 minutes.
 
-The run was then killed by the kernel (exit 137) during the extraction that
-follows, when a CI run started beside its 43 GB. Its database was written, but
-the stage stamp was not, so the ECO stage is not complete: the lane's final
-database, GDS and views are still those of the detailed route, and the ECO and
-the views after it are to be run again.
+That first complete attempt was killed by the kernel (exit 137) in the
+extraction that followed, when a CI run started beside its 43 GB. The stage now
+leaves extraction to the platform's final report and times the finished
+database in a session of its own. The rerun at commit 871dbcb (12 threads,
+27 minutes for the ECO session, peak 44.3 GB in its router pass) wrote this
+report (``6_eco.rpt``)::
+
+                                     before      after
+    setup WNS slow (ps)                -5.7        4.6
+      failing endpoints                   1          0
+    setup WNS fast (ps)               154.5      154.4
+    hold WNS slow (ps)                 35.5       35.6
+    hold WNS fast (ps)                 10.2       10.1
+
+    setup margin 5 ps, hold margin 8 ps
+    cells added 0 (0 BUFx2_ASAP7_75t_L), removed 0, resized 15
+    nets routed again 40, router attempts 1, router markers 0
+    antenna violations 0
+
+The views written from the final database, one corner a session, give the mean
+``clk_core`` insertion at the lane's registers as 242.7 ps at SS, 194.8 ps at
+TT and 170.5 ps at FF. The earlier routed lane, with its pin in the middle of
+the south edge, read 225.7 ps at SS in the same way (Lane routing), so the
+rebuilt lane's tree is 17 ps longer, not shorter.
 
 Sign-off before the ECO
 -----------------------
