@@ -41,7 +41,7 @@ proc iterm_center {iterm} {
 }
 
 proc cts_before_tree {} {
-  global lane_gate lane_gate_net sram_nets
+  global lane_gate lane_gate_net lane_inst sram_nets
   set block [ord::get_db_block]
 
   # Take the lane's gate off the tree, upsized
@@ -57,6 +57,7 @@ proc cts_before_tree {} {
       if {[$candidate isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
         $gate swapMaster [[ord::get_db] findMaster $::env(CTS_BLOCK_GATE)]
         set lane_gate $gate
+        set lane_inst $inst
       }
     }
   }
@@ -80,7 +81,7 @@ proc cts_before_tree {} {
 }
 
 proc cts_after_tree {} {
-  global lane_gate lane_gate_net sram_nets
+  global lane_gate lane_gate_net lane_inst sram_nets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -138,21 +139,23 @@ proc cts_after_tree {} {
   }
   puts "[expr {[llength $gates] / 2}] clock gates driven from [dict size $drivers] buffers beside their clock ports"
 
-  # Repeat the long gate wires with the tree's strongest buffers
-  # Left to its own choice, repair put BUFx6f cells 150 um apart there, 217 ps over 330 um.
-  set weak [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_* */BUFx8_* */BUFx10_* */BUFx12_* */BUFx16f_ASAP7_75t_L */BUFx16f_ASAP7_75t_R */BUFx24_* */BUFx12f_ASAP7_75t_L */BUFx12f_ASAP7_75t_R}]
-  set_dont_use $weak
-  repair_clock_nets -max_wire_length $::env(CTS_GATE_WIRE_UM)
-  unset_dont_use $weak
-
   # Place the lane's gate beside the lane's clock pin
   # The gate goes west of the lane, level with the pin on the lane's north edge, so that the
-  # port, the gate and the pin lie within a few microns.
-  set lane [[[$lane_gate findITerm GCLK] getNet] getITerms]
-  foreach iterm $lane {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set lane_inst [$iterm getInst]
-      set pin $iterm
+  # port, the gate and the pin lie within a few microns. Repair may have put a repeater between
+  # the gate where the placer left it and the pin, so the pin goes back on the gate's own net.
+  set pin [$lane_inst findITerm clk_core]
+  set gate_output [[$lane_gate findITerm GCLK] getNet]
+  if {[$pin getNet] ne $gate_output} {
+    set stale [$pin getNet]
+    $pin disconnect
+    $pin connect $gate_output
+    while {$stale ne "NULL" && [llength [$stale getITerms]] == 1} {
+      set repeater [[lindex [$stale getITerms] 0] getInst]
+      set upstream [[$repeater findITerm A] getNet]
+      puts "[$repeater getName] removed between the lane's gate and its clock pin"
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $stale
+      set stale [expr {$upstream eq $gate_output ? "NULL" : $upstream}]
     }
   }
   lassign [$lane_inst getLocation] lane_x lane_y
@@ -165,6 +168,13 @@ proc cts_after_tree {} {
     [expr {min($pin_y, [$core yMax]) - 2 * $row_height}]
   $lane_gate setPlacementStatus PLACED
   puts "[$lane_gate getName] placed beside the lane's clock pin"
+
+  # Repeat the long gate wires with the tree's strongest buffers
+  # Left to its own choice, repair put BUFx6f cells 150 um apart there, 217 ps over 330 um.
+  set weak [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_* */BUFx6f_* */BUFx8_* */BUFx10_* */BUFx12_* */BUFx16f_ASAP7_75t_L */BUFx16f_ASAP7_75t_R */BUFx24_* */BUFx12f_ASAP7_75t_L */BUFx12f_ASAP7_75t_R}]
+  set_dont_use $weak
+  repair_clock_nets -max_wire_length $::env(CTS_GATE_WIRE_UM)
+  unset_dont_use $weak
 
   # Give each SRAM its own buffer beside the nearest leaf buffer of its clock's tree, fed from the
   # net above that leaf's own input
