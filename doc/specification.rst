@@ -910,12 +910,8 @@ Because the synthesized lane is far larger than the first estimate, the flow
 derives both outlines from measured cell areas. The lane floorplan takes the
 top's square side from the lane's own cell area, the top's cell area and the
 SRAM area at 48%, gives the lane the width east of a 76 um west column, and
-gives it the height that a 60 um centre band leaves. For example, one lane of
-19,654 um2, 3,912 um2 of top cells and 6,320 um2 of SRAM give a top side of
-249.5 um and a lane outline of 173.2 by 189.3 um, filled to 61.4% at
-synthesis. The top
-floorplan sizes its own core from the same sum, and fails when the aspect
-exceeds 1.3. Both floorplans take the frozen areas below from their settings,
+gives it the height that a 60 um centre band leaves. The top floorplan sizes
+its own core from the same sum, and fails when the aspect exceeds 1.3. Both floorplans take the frozen areas below from their settings,
 so that a later synthesis, whose area differs a little, keeps the outline.
 
 RTL freeze
