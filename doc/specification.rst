@@ -487,7 +487,7 @@ with saturation to 40 bits. It then solves the fit sequentially.
        the sum of ``f^2`` over the 512 bins and the factor 32 converts from per
        unit of ``f`` in 2^-16 turn to per bin in 2^-20 turn.
    * - DGD
-     - ``round(sqrt(bx^2 + by^2 + bz^2))`` in the LSB of ``b``, at most 56,755.
+     - ``round(sqrt(bx^2 + by^2 + bz^2))`` in the LSB of ``b``, at most 56,756 (all three components at -32,768).
 
 Divisions round half to even, and square roots round to nearest (an exact half
 cannot occur).
