@@ -23,9 +23,11 @@ ptm_lane,bench_snapshot_cycles,512
 ptm_lane,cell_area_um2,22104.3
 ptm_lane,core_area_um2,32009.3
 ptm_lane,die_area_um2,32787.6
-ptm_lane,hold_slack_ns,0.009677
+ptm_lane,excepted_endpoints,0
+ptm_lane,exceptions,1
+ptm_lane,hold_slack_ns,0.010131
 ptm_lane,period_ns,0.941
-ptm_lane,power_mw,17.7181
-ptm_lane,setup_slack_ns,0.007231
+ptm_lane,power_mw,18.3324
+ptm_lane,setup_slack_ns,0.004572
 ptm_lane,synth_cells,155499
-ptm_lane,wire_length_um,538465
+ptm_lane,wire_length_um,551832
