@@ -30,4 +30,5 @@ ptm_lane,period_ns,0.941
 ptm_lane,power_mw,18.3324
 ptm_lane,setup_slack_ns,0.004572
 ptm_lane,synth_cells,155499
+ptm_lane,timed_endpoints,75312
 ptm_lane,wire_length_um,551832
