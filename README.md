@@ -98,12 +98,11 @@ against a wrong pin edge (which must fail), the scan shift simulation through
 the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
-parts side by side at pinned thread counts that add up to at most 15. On
-2026-12-24 a clean clone took 17 minutes with those counts roughly halved, on a
-15-core machine that other runs already kept busy (a one-minute load average
-of 17 during the run, this one included), against 37 minutes serially. The
-longest chain is lane synthesis, which is single-threaded, then the lane's
-global placement and its early sign-off.
+parts side by side at pinned thread counts that add up to at most 15. A clean
+clone of commit f1b7786 with an empty `HOME` passed `.ci/run` in 14 min 43 s
+on the 15-core machine, beside a detailed route on 12 threads. The longest
+chain is lane synthesis, which is single-threaded, then the lane's global
+placement and its early sign-off.
 Clock tree, routing and the full sign-off are not in CI: the lane alone routes
 in about 80 minutes and needs about 41 GB.
 
