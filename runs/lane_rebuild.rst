@@ -154,3 +154,28 @@ detailed route left it, before its ECO::
 - lvs and drc read the earlier run's GDS, because the GDS stage follows the
   ECO stage, which did not complete, so neither judges this lane.
 - record: the row is from the earlier run.
+
+Sign-off after the ECO
+----------------------
+
+The full ``signoff run`` (4 threads, 49 minutes, commit 871dbcb) on the lane
+after its ECO, GDS and views read::
+
+    SIGNOFF FAIL ptm_lane (not signed off): 22 passed; failed: drc, lvs, slack, record; open: rtl
+
+- drc, lvs and slack failed only on their pending rows, under which nothing
+  failed any more: the GDS is now the ECO's and setup is +4.572 ps at SS. The
+  rows were removed.
+- record: power (18.33 mW against 17.72 recorded) and wire length (551,832 um
+  against 538,465) had moved with the rebuild. Two runs with ``--record
+  --only`` (power, routing, slack, exceptions; then slack and constrained)
+  renewed the figures in the sign-off table.
+- rtl: the same 144 registers as before the ECO. They are traced to Yosys's
+  FSM pass, which takes the first angle register of each CORDIC (one of two
+  constants) for a two-state machine and recodes it one-hot under the
+  register's own name. Synthesizing the vectoring CORDIC alone with
+  ``fsm_encoding`` set to ``none`` on its wires left no unpaired register in a
+  register-by-register comparison; the change needs a new lane synthesis and
+  route and was not made.
+
+The full run was not repeated after the rows and figures were renewed.

@@ -12,24 +12,21 @@ macros and the lane macro `ptm_lane`.
 
 ![Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit](doc/images/ptm_routed.png)
 
-The block is **not signed off**. The lane has been rebuilt from synthesis with
-leaf-ordered scan chains, its clock pin beside the top's clock port and an
-SLVT tree, and is routed without violations; its sign-off before the ECO
-stage fails only on one setup endpoint (-5.7 ps, which the ECO repairs), on
-LVS and DRC of a GDS that predates the rebuild, and is open on 144 CORDIC angle
-registers in the comparison with the RTL. The lane's ECO run did not complete,
-so its final database, GDS and views are still to be written. The top has not
-yet been rebuilt on the routed lane's views, and its figures below are from its
-earlier run on the lane's early views. Open items stand in `signoff/pending`.
-The picture shows that earlier top, and doc/images/ptm_lane_routed.png the
-earlier lane.
+The block is **not signed off**. The lane is routed and repaired by its ECO
+stage, and its full sign-off (run "Lane rebuild", commit 871dbcb) passes every
+check but `rtl`, which stays open on 144 CORDIC angle registers whose cause is
+traced in `signoff/pending`. That run's other failures were pending rows under
+which nothing failed any more and the recorded figures, both since renewed.
+The top was rebuilt from its floorplan on the routed lane's views (run "Top
+rebuild"), TOP_STATUS Open items stand in `signoff/pending`. The picture
+shows the earlier top.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane -5.7 ps on one endpoint before its ECO (+5.2 ps in the ECO's run, not completed); top -5.1 ps (3 endpoints) | lane rebuild; top routing |
-| hold at FF, 8 ps uncertainty | no violation | lane passes (+10.2 ps in the flow's extraction); top -22.0 ps (268 endpoints at SRAM inputs) | lane rebuild; top routing |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +4.6 ps after its ECO (-5.7 ps on one endpoint before); top TOP_SETUP | lane rebuild; top rebuild |
+| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps; top TOP_HOLD | lane rebuild; top rebuild |
 | lane registers against the top's clock | within about 20 ps | -34.7 ps at SS, -11.7 ps at FF (flat timing) | top routing |
 | clock-pin slew at TT | at most 60 ps | lane passes (sign-off's clocks); top 64.2 ps at one pin | lane rebuild; top routing |
 | port registers from the mean arrival | within 30 ps | lane passes (sign-off's clocks); top 31.8 ps at SS | lane rebuild; top routing |
@@ -39,8 +36,8 @@ earlier lane.
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um | RTL freeze |
 | static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels | lane rebuild; top routing |
 | idle power | at most 14% of full load | 4.76% (5.5 of 116.3 mW over both levels; basis in "Power basis of the idle ratio") | top routing, own check |
-| DRC, LVS, antennas | clean | lane: routed without violations or antenna violations, GDS not yet rewritten; top: lvs passes, drc has 1,981 V6 spacing and 36 M6 width markers over the event-log SRAM (grid's via stack now given the core grid's cut pitch, not yet rebuilt) | lane rebuild; top routing |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL before its ECO (22 checks pass; slack, lvs, drc, record fail; rtl open); top SIGNOFF FAIL (20 pass; slack, clocks, rtl, drc, macros, levels, record fail) | lane rebuild; top routing |
+| DRC, LVS, antennas | clean | lane: drc, lvs and antennas pass in its sign-off; top: TOP_DRC | lane rebuild; top rebuild |
+| sign-off | SIGNOFF PASS at every level | lane: every check passes but rtl (open); top: TOP_SIGNOFF | lane rebuild; top rebuild |
 
 The runs and their figures are in `runs/`, with a record of each run that decided
 something.
