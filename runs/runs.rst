@@ -133,9 +133,42 @@ reports (macros included at the top).
      - not run
      - not read
      - earlier placed top
+   * - lane rebuild, ECO
+     - ptm_lane
+     - ECO stage, GDS, views, sign-off
+     - 871dbcb
+     - +4.6 (sign-off +4.572)
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - not read
+     - 157,991 placed
+   * - top rebuild
+     - ptm
+     - clock tree
+     - a9b652e
+     - -31.5
+     - -54.8
+     - -3.0
+     - not run
+     - not run
+     - not read
+     - not read
+   * - top rebuild
+     - ptm
+     - detailed route, before its ECO
+     - a9b652e
+     - -63.5 (flow extraction)
+     - not read
+     - -22.4 (flow extraction)
+     - 0
+     - 0
+     - not read
+     - not read
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
-routing", "Lane rebuild", "Top clock tree trials" and "Power basis of the idle
+routing", "Lane rebuild", "Top clock tree trials", "Top rebuild" and "Power basis of the idle
 ratio".

@@ -88,3 +88,27 @@ Global routing
 No overflow (14.4% of the resources on M2 to M7, 397,201 um of wire). Repair
 on global-route parasitics left setup at +1.0 ps at SS, and took hold at FF
 from -18.1 ps on 518 endpoints to its 10 ps margin with 526 buffers.
+
+Detailed routing
+----------------
+
+Detailed routing on 12 threads took 2 h 23 min (peak 25.8 GB), part of it
+beside a CI run, and ended with no violation. On the routed database, with the
+final report's extraction, the ECO stage read::
+
+    6_routed timed: setup slow -63.5 ps (251 failing), setup fast 199.3 ps (0 failing),
+                    hold slow -3.3 ps (3 failing), hold fast -22.4 ps (353 failing)
+
+Setup at SS had read +1.0 ps after global-route repair. The failing endpoints
+are the enables of clock gates in ``u_tracker`` and ``u_regs`` (worst
+``u_tracker/_15673_/ENA``, -63.5 ps) and registers of ``u_regs`` and
+``u_tracker`` (137 and 106 endpoints), all behind the synchronized core
+reset ``u_reset.core_stage``, whose net reaches every unit's gate enable over
+long wires. Hold at FF misses on the telemetry beat registers (138
+endpoints) and on the S2 and S1 SRAMs' write data (120 and 62), as in the
+earlier top.
+
+The ECO stage then resized or moved 1,207 cells and routed 2,403 nets again.
+Its router had reached its third iteration (1,108 markers after the second)
+when this record was written, so the ECO's result, the top's GDS, its
+sign-off and the own checks are not in this record.

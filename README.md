@@ -18,15 +18,15 @@ check but `rtl`, which stays open on 144 CORDIC angle registers whose cause is
 traced in `signoff/pending`. That run's other failures were pending rows under
 which nothing failed any more and the recorded figures, both since renewed.
 The top was rebuilt from its floorplan on the routed lane's views (run "Top
-rebuild"), TOP_STATUS Open items stand in `signoff/pending`. The picture
+rebuild"), and routed without violations, but its ECO stage, GDS and sign-off had not finished at this commit; on the routed database the flow's extraction reads setup -63.5 ps at SS and hold -22.4 ps at FF. Open items stand in `signoff/pending`. The picture
 shows the earlier top.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +4.6 ps after its ECO (-5.7 ps on one endpoint before); top TOP_SETUP | lane rebuild; top rebuild |
-| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps; top TOP_HOLD | lane rebuild; top rebuild |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +4.6 ps after its ECO (-5.7 ps on one endpoint before); top -63.5 ps on 251 endpoints on the routed top before its ECO (flow's extraction: gating checks and registers fed by the synchronized core reset), not yet judged by sign-off | lane rebuild; top rebuild |
+| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps; top -22.4 ps on 353 endpoints before its ECO (flow's extraction: telemetry beat registers and the S1 and S2 SRAMs' write data) | lane rebuild; top rebuild |
 | lane registers against the top's clock | within about 20 ps | -34.7 ps at SS, -11.7 ps at FF (flat timing) | top routing |
 | clock-pin slew at TT | at most 60 ps | lane passes (sign-off's clocks); top 64.2 ps at one pin | lane rebuild; top routing |
 | port registers from the mean arrival | within 30 ps | lane passes (sign-off's clocks); top 31.8 ps at SS | lane rebuild; top routing |
@@ -36,8 +36,8 @@ shows the earlier top.
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um | RTL freeze |
 | static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels | lane rebuild; top routing |
 | idle power | at most 14% of full load | 4.76% (5.5 of 116.3 mW over both levels; basis in "Power basis of the idle ratio") | top routing, own check |
-| DRC, LVS, antennas | clean | lane: drc, lvs and antennas pass in its sign-off; top: TOP_DRC | lane rebuild; top rebuild |
-| sign-off | SIGNOFF PASS at every level | lane: every check passes but rtl (open); top: TOP_SIGNOFF | lane rebuild; top rebuild |
+| DRC, LVS, antennas | clean | lane: drc, lvs and antennas pass in its sign-off; top: detailed route ended with no violation; GDS and sign-off's drc and lvs not yet run on the rebuilt top | lane rebuild; top rebuild |
+| sign-off | SIGNOFF PASS at every level | lane: every check passes but rtl (open); top: not yet run on the rebuilt top (the earlier top: SIGNOFF FAIL, see "Top routing") | lane rebuild; top rebuild |
 
 The runs and their figures are in `runs/`, with a record of each run that decided
 something.
