@@ -109,6 +109,6 @@ endpoints) and on the S2 and S1 SRAMs' write data (120 and 62), as in the
 earlier top.
 
 The ECO stage then resized or moved 1,207 cells and routed 2,403 nets again.
-Its router had reached its third iteration (1,108 markers after the second)
-when this record was written, so the ECO's result, the top's GDS, its
+Its router left 2,836, 1,108 and 1,041 markers after its first three passes,
+about 20 minutes a pass, when this record was written, so the ECO's result, the top's GDS, its
 sign-off and the own checks are not in this record.
