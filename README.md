@@ -17,9 +17,13 @@ stage, and its full sign-off (run "Lane rebuild", commit 871dbcb) passes every
 check but `rtl`, which stays open on 144 CORDIC angle registers whose cause is
 traced in `signoff/pending`. That run's other failures were pending rows under
 which nothing failed any more and the recorded figures, both since renewed.
+
 The top was rebuilt from its floorplan on the routed lane's views (run "Top
-rebuild"), and routed without violations, but its ECO stage, GDS and sign-off had not finished at this commit; on the routed database the flow's extraction reads setup -63.5 ps at SS and hold -22.4 ps at FF. Open items stand in `signoff/pending`. The picture
-shows the earlier top.
+rebuild", flow of commit a9b652e) and routed without violations. Its ECO
+stage, GDS and sign-off had not finished at this commit. On the routed
+database the flow's extraction reads setup -63.5 ps at SS and hold -22.4 ps
+at FF. Open items stand in `signoff/pending`. The picture shows the earlier
+top.
 
 ## Targets and measured results
 
