@@ -3,7 +3,8 @@ Lane placement
 
 The lane was synthesized again at commit fcb26b3 (lane RTL with the
 narrower half-angle vectoring) and placed with full repair. Synthesis gave
-155,499 cells and 19,654 um2; the outline stayed at 239.8 x 128.0 um.
+155,499 cells and 19,654 um2, and the outline is unchanged at 239.8 x 128.0
+um.
 
 Report lines (placement stage)::
 
@@ -17,14 +18,17 @@ Report lines (placement stage)::
     Total          5360049        935674           17.46%             0 /  0 /  0
 
 Setup is met at SS at placement, with 5% derates and 28 ps of uncertainty,
-and hold at FF carries the 15 ps margin that the flow asks for. Global
-routing on M2 to M6 has no overflow; M2 carries the most demand.
+and hold at FF carries the 15 ps margin that the flow requires. Global
+routing on M2 to M6 has no overflow, and M2 carries the most demand.
 
-The floorplan check passed every item on this database: utilization 70.7%
-of the lane core, every pin on the south edge, two chains of 9,401 scan
-flip-flops on clk_core ending at scan_out[0] and scan_out[1], all nine clock
-gates' test enables on scan_en, signals through M6 and the supply grid on
-M1, M2, M3, M5, M6 and M7.
+The floorplan check passed every item on this database:
 
-Not run: clock tree, routing and extraction, so the slack rests on ideal
+- utilization of 70.7% of the lane core
+- every pin on the south edge
+- two chains of 9,401 scan flip-flops on clk_core, ending at scan_out[0] and
+  scan_out[1]
+- the test enables of all nine clock gates on scan_en
+- signals through M6 and the supply grid on M1, M2, M3, M5, M6 and M7
+
+Clock tree, routing and extraction were not run, so the slack rests on ideal
 clocks and placement parasitics.

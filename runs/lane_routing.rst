@@ -2,17 +2,17 @@ Lane routing and sign-off
 =========================
 
 The lane from the clock-tree run (see "Lane clock tree and global route") was
-routed with the platform's detailed router on 8 threads, filled, extracted,
-streamed to GDS, and its views were written one corner a session. The full
-sign-off then ran on it (signoff 1.6d, both modes, -j 4, 52 minutes).
+routed with the platform's detailed router on 8 threads, filled, extracted and
+streamed to GDS, and its timing views were written one corner at a time. The
+full sign-off then ran on it (signoff 1.6d, both modes, -j 4, 52 minutes).
 
 Detailed routing
 ----------------
 
 Detailed routing took 82.5 minutes and ended with no violation after the
-first iteration's 41,798; antenna checks found none, so no diode and no
-reroute went in. It held about 41 GB for most of the run, so nothing else
-large can run beside it on this machine::
+first iteration's 41,798. The antenna check found none, so no diode was
+inserted and no net was rerouted. The router held about 41 GB for most of the
+run, and no other large job can run beside it::
 
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
@@ -52,23 +52,27 @@ Sign-off
    * - IR drop (sign-off's own analysis)
      - 0.12%
 
-Verdict: SIGNOFF FAIL with 23 checks passed (drc, lvs, slack, clocks,
-electrical, sdc, ir, routing, gatesim, equiv, mutants among them). Misses:
+The verdict is SIGNOFF FAIL with 23 checks passed (drc, lvs, slack, clocks,
+electrical, sdc, ir, routing, gatesim, equiv, mutants among them). The
+following items failed:
 
-- size: 146,761 logic cells against at most 66,000. The limit comes from the
-  plan's estimate of 22,000 cells a lane; the lane is 104 stages deep.
-- rtl: 1,005 of 14,236 registers' next states differ from the RTL. 4,336 RTL
-  registers find no partner, most of them in two-dimensional arrays that the
-  netlist names with one flattened index (flag_delay[0][100] for
-  flag_delay[1][0]). The reported registers are likely those they feed; that
-  was not shown. equiv and gatesim pass on the same netlist.
-- record: runs/signoff.csv had no row for the lane.
-- coverage (listed as open): 81.4% of branches (48 of 59), bar 90.
+- size, with 146,761 logic cells against at most 66,000. The limit was
+  derived from the first estimate of 22,000 cells a lane (Levels and sizes in
+  the specification), and the lane is 104 stages deep.
+- rtl, where the next states of 1,005 of 14,236 registers differ from the
+  RTL. 4,336 RTL registers find no partner, most of them in two-dimensional
+  arrays that the netlist names with one flattened index (flag_delay[0][100]
+  for flag_delay[1][0]). The reported registers are likely those that these
+  arrays feed, which was not shown. equiv and gatesim pass on the same
+  netlist.
+- record, because the sign-off record had no row for the lane.
+- coverage (listed as open), with 81.4% of branches (48 of 59) against a bar
+  of 90.
 
-The drc item ran the deck on 69 of the die's 342 windows, as the tool does by
-default; 24,882 markers in 16 rules that stock blocks break too are not
-judged.
+By default the drc item runs the deck on 69 of the die's 342 windows. The
+24,882 markers in 16 rules that stock blocks also break are not judged.
 
-Own checks on the same database: the clock-tree check passes at all three
-corners; the own static IR drop with the sustained window's power and the
-lane fed only at its M7 pins reads 1.03%, above the lane's 0.9% share.
+The project's clock-tree check passes at all three corners on the same
+database. The static IR-drop check of the project, with the sustained window's power and the
+lane fed only at its M7 pins, reads 1.03%, which is above the lane's 0.9%
+share.

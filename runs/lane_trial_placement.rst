@@ -8,9 +8,10 @@ placement stages. Repair at placement covered a fifth of the failing
 endpoints, to bound its time.
 
 Synthesis gave 154,982 cells and 19,545 um2, with 18,216 flip-flops, against
-the plan's 22,000 cells for a lane. The outline could not be the planned
-50 um strip (it would be about 640 um wide), so it was derived from the top
-instead: 239.8 x 128.0 um, 65.4% full at synthesis.
+the first estimate of 22,000 cells for a lane (Levels and sizes in the
+specification). A 50 um strip as in that estimate would be about 640 um wide,
+so the outline was derived from the top instead. It measures 239.8 x 128.0 um
+and is 65.4% full at synthesis.
 
 Report lines (placement stage)::
 
@@ -21,17 +22,18 @@ Report lines (placement stage)::
     setup TNS slow -632.8 ps
     Total          5327758        930564           17.46%             0 /  0 /  0
 
-The worst path ran from the lane's axis delay line through the 16 x 8 signed
-product of the unwrap terms (``u_terms/rotation_low``), about 30 logic levels,
-arriving at 932 ps against 884 ps required.
+The worst path runs from the lane's axis delay line through the 16 x 8 signed
+product of the unwrap terms (``u_terms/rotation_low``). It has about 30 logic
+levels and arrives at 932 ps against 884 ps required.
 
-The placement also showed that 36,432 supply pins of scan flip-flops and
-2,600 of tie cells and repair buffers were on no net, because the stage did
-not run ``global_connect`` after swapping and adding cells.
+In the placed database 36,432 supply pins of scan flip-flops and 2,600 of tie
+cells and repair buffers were on no net, because the stage did not run
+``global_connect`` after swapping and adding cells.
 
-Fixes that followed: placement repairs every failing endpoint
-(REPAIR_TNS_PCT 100), ``global_connect`` runs after placement and after the
-CI's global placement, and the CI stage fails on any supply pin off its net.
+In the flow of the next run, placement repairs every failing endpoint
+(REPAIR_TNS_PCT 100), and ``global_connect`` runs after placement and after
+the CI's global placement. The CI stage fails on any supply pin that is off
+its net.
 
 .. list-table::
    :header-rows: 1
@@ -49,4 +51,5 @@ CI's global placement, and the CI stage fails on any supply pin off its net.
      - 40,974
      - 0
 
-Not run: clock tree, routing, extraction. Hold is judged with ideal clocks.
+Clock tree, routing and extraction were not run, and hold is judged with
+ideal clocks.

@@ -2,20 +2,20 @@ Power basis of the idle ratio
 =============================
 
 Idle standard-cell power is held to 14% of full load, where full load is
-back-to-back snapshots. The own check (``make power-ratio``) judges this and
-read 4.76% (5.5 of 116.3 mW over both levels) in "Top routing", while
-sign-off's power check gives 17.7 mW for the lane and 51.0 mW for the top on
-the same bench workload. The two figures answer different questions. This run
-sets out the basis of each on the routed databases of "Lane routing and
-sign-off" and "Top routing" (build/ptm_lane/6_final.odb and
+back-to-back snapshots. The project's check (``make power-ratio``) judges
+this ratio and read 4.76% (5.5 of 116.3 mW over both levels) in "Top
+routing". Sign-off's power check gives 17.7 mW for the lane and 51.0 mW for
+the top on the same testbench workload. The two figures answer different
+questions, and this run sets out the basis of each on the routed databases of
+"Lane routing and sign-off" and "Top routing" (build/ptm_lane/6_final.odb and
 build/ptm/6_final.odb).
 
-Own check
----------
+Project check
+-------------
 
 Both windows are read on the same basis. The libraries are the typical
 corner's, the parasitics are each level's 6_final.spef, and the activity comes
-from Verilator SAIF traces of the RTL bench, taken as the difference between a
+from Verilator SAIF traces of the RTL testbench, taken as the difference between a
 trace that stops at the window's start and one that stops at its end. The idle
 window is 4,000 cycles without traffic in the ``idle`` run (1,726.7 to 5,490.7
 ns). The full-load window in the ``sustained`` run starts when the first
@@ -28,7 +28,7 @@ OpenSTA's propagation. Macros are left out of both figures.
 
 The clocks are deleted after the constraints are read, so each clock port
 carries its simulated toggles into the tree and a stopped gate quiets its
-branch. The check now walks the tree from the clock ports to the registers and
+branch. The check walks the tree from the clock ports to the registers and
 macros (1,031 cells on 936 nets in the lane, 1,368 cells on 1,100 nets at the
 top) and reports its power in each window. The verdict fails if the two
 windows count a different tree or if the tree does not switch at full load::
@@ -47,21 +47,21 @@ top's tree.
 Sign-off
 --------
 
-Sign-off reads the same corner. Its own extraction gives the same values as
+Sign-off reads the same corner. Its extraction gives the same values as
 6_final.spef (the files differ only in how hierarchical names are escaped).
 The activity comes from a zero-delay run of the final netlist over the whole
 ``sustained`` run, 0 to 17,704.9 ns, with every pin set from the simulation
 (576,005 pins in the lane, none left to propagation), clock pins included.
-There is no idle figure. At the top, 45.3 of the 51.0 mW are macros: the lane
-at its own run's 17.7 mW, and each SRAM at its Liberty power plus the 2.0 or
-1.2 mW that the specification's drop analysis counts for it. The top's
-standard cells draw 5.7 mW.
+There is no idle figure. At the top, macros account for 45.3 of the 51.0 mW.
+The lane is counted at the 17.7 mW of its own sign-off run, and each SRAM at
+its Liberty power plus the 2.0 or 1.2 mW that the specification's drop
+analysis counts for it. The top's standard cells draw 5.7 mW.
 
 Comparison
 ----------
 
-To separate the window from the activity, the own method was also run over
-sign-off's window (the whole ``sustained`` run, 0 to 17,704.0 ns). It reads
+To separate the window from the activity, the project's method was also
+applied to sign-off's window (the whole ``sustained`` run, 0 to 17,704.0 ns). It reads
 22.3 mW in the lane and 5.97 mW at the top, against sign-off's 17.7 and 5.7
 mW. The clock trees agree within 3% (lane 2.44 against 2.52 mW, top 2.77
 against 2.78 mW). The factor of five between 116.3 and 23.4 mW is therefore
@@ -119,18 +119,19 @@ load falls to about 93 mW and the ratio rises to about 6%, still within the
      - 23.4 standard cells (lane 17.7, top 5.7); top 51.0 with macros
      - none
 
-Notes
------
+Limits and checks
+-----------------
 
-- The whole-run figures came from two extra traces (``+power_to_ns=0.001``
-  and ``+power_to_ns=17704``) and ``make power-ratio
-  POWER_WORKLOADS="idle=idle sustained=whole"``. Its verdict (19.6%) has no
-  meaning, because that window is not full load.
+- The whole-run figures come from two additional traces
+  (``+power_to_ns=0.001`` and ``+power_to_ns=17704``) and ``make power-ratio
+  POWER_WORKLOADS="idle=idle sustained=whole"``. The verdict of that run
+  (19.6%) has no meaning, because its window is not full load.
 - ``make power-ratio-bad`` fails on its verdict line with the sustained run in
   the idle slot.
-- A first version listed the tree from the timer's clock network before the
-  clocks were deleted. The timer kept that network and read the deleted
-  clocks, so the top came out at about 1e31 mW and the lane 0.4 mW high. The
-  tree is now walked on the database.
-- The 6% above is an estimate. The own check's full-load figure still rests on
-  propagated activity in the lane, and glitches are counted by neither method.
+- The tree must be walked on the database and not taken from the timer's
+  clock network before the clocks are deleted. The timer keeps that network
+  and reads the deleted clocks, which put the top at about 1e31 mW and the
+  lane 0.4 mW high.
+- The ratio of about 6% is an estimate. The full-load figure of the project's
+  check rests on propagated activity in the lane, and neither method counts
+  glitches.

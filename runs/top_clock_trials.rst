@@ -2,14 +2,16 @@ Top clock tree trials
 =====================
 
 The top's tree reached about 580 ps at SS in "Top routing", and every branch
-was delayed to it. Before the top is rebuilt on the routed lane's views, the
-changed clock stage was tried on that run's placed top (its database from
-before the tree, with the lane's earlier views, whose clock pin is still in the
-middle of the lane's south edge). Each trial ran the clock-tree stage up to
-its balancing report on 3 threads. Figures are mean arrivals at SS from that
-report. The lane's figure is its gate's branch, the pin's arrival plus the
-lane's recorded 225.7 ps, and is not representative of the rebuilt lane, whose
-pin sits next to the port.
+was delayed to it. The changed clock stage was tried on the placed top of that
+run, ahead of the rebuild on the routed lane's views. The trials start from
+its database before the tree, with the lane's earlier views, whose clock pin
+is in the middle of the lane's south edge. Each trial ran the clock-tree stage
+up to its balancing report on 3 threads.
+
+The figures are mean arrivals at SS from that report. The lane's figure is
+the branch of its gate, which is the pin's arrival plus the lane's recorded
+225.7 ps. It is not representative of the rebuilt lane, whose pin is next to
+the port.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +70,14 @@ pin sits next to the port.
      - 514 ps
      - worse, not kept; balanced within 29.5 ps with 908 buffers
 
-The flow keeps the seventh trial. Against "Top routing" it lowers the target
-from about 580 to about 516 ps at SS, which is set by the fit's nested gates,
-not by the lane. A shorter tree needs the inferred gates of the fit and the
-tracker moved next to their unit's gate, or a tree of their own, which was not
-tried.
+The flow uses the seventh trial. Against "Top routing" it lowers the target
+from about 580 to about 516 ps at SS. The target is set by the nested gates of
+the fit, not by the lane. A shorter tree needs the inferred gates of the fit
+and the tracker to be moved next to the gate of their unit or given a tree of
+their own. Neither was tried.
 
-The earlier balancing loop had put only one buffer a branch in each round,
-because ``insert_buffer`` appends a number to the buffer name it is given and
-the loop looked for the next buffer's input by the plain name. The clock-tree
-stage of the lane was run again with the mended loop, and its result did not
-change (9 balance buffers, within 13.7 ps).
+Note that ``insert_buffer`` appends a number to the buffer name it is given,
+so the balancing loop must follow the renamed cell to find the next buffer's
+input. A loop that looks for the plain name puts only one buffer a branch in
+each round. The clock-tree stage of the lane was run again with the corrected
+loop, and its result did not change (9 balance buffers, within 13.7 ps).
