@@ -10,10 +10,12 @@ AXI4-Lite. This page describes everything you see at the ports. You will find
 the arithmetic behind each result in the Elbaite-PTM specification, and the
 Python reference model reproduces every output bit for bit.
 
-The parameter ``LANES`` (1 or 2, default 1) sets the number of log lanes, and
-the block is built with one. With one lane a snapshot is processed every 512
-``clk_core`` cycles, with two lanes every 256. Nothing else at the ports depends
-on it except ``STATUS[1]`` and the ``fde_tready`` pattern.
+The block is built with one log lane (parameter ``LANES`` = 1), so it processes
+a snapshot every 512 ``clk_core`` cycles. The Elbaite-PTM specification,
+section Lane count, lists everything that a second lane changes. At the ports
+these are the snapshot period of 256 cycles, the ``fde_tready`` pattern,
+``STATUS[1]`` and scan chains 6 and 7. A given snapshot gives the same SOP,
+PMD vector and DGD for either value.
 
 Ports
 -----
@@ -142,7 +144,8 @@ Every input goes to a register first and every output comes from a register.
 Number formats
 --------------
 
-Every narrowing in the block rounds half to even and saturates.
+The rounding, saturation and wrapping of every result are given in the
+Elbaite-PTM specification, section Rounding and saturation.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +443,8 @@ Registers
      - ``RESULT_TS_LO``
      - RO
      - 0
-     - ts[31:0] of the latest fit result, latches 0x44 to 0x54
+     - ts[31:0] of the last snapshot that the tracker finished, latches 0x44
+       to 0x54
    * - 0x44
      - ``RESULT_TS_HI``
      - RO
@@ -479,8 +483,15 @@ Registers
 
 Address bits 1 and 0 are ignored. Every address in 0x0000 to 0x00FF not listed
 is unmapped, as is every address outside the register page and the two
-windows. The result registers follow every fit result, whether or not
-summaries are enabled.
+windows.
+
+The result registers (0x40 to 0x54) hold the last snapshot that the tracker
+has finished. All of them change together once for every accepted snapshot,
+whether or not the tracker or summaries are enabled, when the tracker finishes
+that snapshot. That is at most 220 ``clk_core`` cycles after the snapshot's fit
+is complete, in the same cycle as any alarm or record that the snapshot raises,
+and one cycle before its summary is queued. A host access never changes them,
+and a core reset clears them to 0.
 
 Values wider than 32 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,7 +60,7 @@ the telemetry port and the result registers.
      - 20,000 to 25,000 each
    * - unwrap
      - ``ptm_unwrap``
-     - axis substitution, neighbours and the branch-count loop across both
+     - axis substitution, neighbours and the branch-count loop across the
        lanes
      - 400
    * - fit
@@ -138,11 +138,11 @@ after a beat is accepted, the beat is checked against a 7-bit beat counter:
        including the next ``fde_tlast`` is discarded without being written
 
 A bank is busy from the acceptance of its snapshot until the deal releases it.
-The deal issues reads in read slots, and since the SRAM gives its read data for
-one cycle only, it registers each word in the following write slot. With two
-lanes it reads on every read slot and gives lane 0 bins ``4w`` and ``4w+2`` and
-lane 1 bins ``4w+1`` and ``4w+3`` on two consecutive cycles. It starts on
-ingest's last-write strobe and releases the bank with its first read, because
+The deal starts on ingest's last-write strobe and issues reads in read slots,
+and since the SRAM gives its read data for one cycle only, it registers each
+word in the following write slot. With two lanes it reads on every read slot,
+gives lane 0 bins ``4w`` and ``4w+2`` and lane 1 bins ``4w+1`` and ``4w+3`` on
+two consecutive cycles, and releases the bank with its first read, because
 ingest then trails the reader by at least 255 cycles.
 
 .. list-table::
@@ -173,6 +173,95 @@ offered back to back is taken in 256 cycles and then held for about 256.
 Lane 0 asserts ``in_first`` at bin 0 and lane 1 at bin 1. ``in_last`` marks bin
 510 on lane 0 and bin 511 on lane 1 (bin 511 on lane 0 with one lane), and
 ``in_freq`` is ``f = 2i - 511``.
+
+Lane count
+~~~~~~~~~~
+
+The parameter ``LANES`` of ``ptm`` (1 or 2) sets the number of log lanes. The
+block is built with ``LANES`` = 1, the default (see Levels and sizes). Both
+values give the same SOP, PMD vector and DGD for a given snapshot, because the
+unwrap's composed step is exact and the moment sums cannot saturate. Only the
+items in the following table depend on ``LANES``. The register map, the number
+formats, the speed unit of 256 cycles, the tracker, the event log, the
+histograms and the telemetry do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``LANES`` = 1, as built
+     - ``LANES`` = 2
+   * - lane macros
+     - ``u_lane0``
+     - ``u_lane0`` and ``u_lane1``, each behind its own clock gate
+   * - deal
+     - one word in every second read slot, four bins a word to lane 0
+     - one word in every read slot, two bins a word to each lane
+   * - snapshot period, back to back
+     - 512 ``clk_core`` cycles
+     - 256 ``clk_core`` cycles
+   * - bank release
+     - after word 127 has been read
+     - with the read of word 0
+   * - ``fde_tready``
+     - also low on write slots while neither bank is free
+     - high on every write slot while snapshots come no faster than back to
+       back
+   * - unwrap
+     - one step a bin, lane 0's own output as the next neighbour
+     - two steps composed for each pair of bins
+   * - fit
+     - starts on lane 0's ``mom_done``
+     - waits for both ``mom_done`` pulses and adds the lanes' moments
+   * - ``STATUS[1]``
+     - 0
+     - 1
+   * - scan chains 6 and 7
+     - empty, ``scan_out[7:6]`` low
+     - in ``u_lane1``
+   * - outline
+     - the outline of RTL freeze
+     - needs a new outline (see Floorplan)
+
+Rounding and saturation
+-----------------------
+
+A step that drops low bits rounds half to even, and a step that drops high bits
+saturates to the range of its width, or to the narrower range that the step
+names. Square roots round to nearest, where an exact half cannot occur. Every
+saturating counter stops at its maximum. The following narrowings are the
+exceptions, and the steps below give their details.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Narrowing
+     - Behaviour
+   * - CORDIC shifts ``>>> i`` in every vectoring and rotation
+     - floor
+   * - ``z`` times ``K`` and ``w`` times ``K^2`` in the logarithm, by 9 bits
+     - floor
+   * - the two bits dropped in front of the half-angle vectoring
+     - floor
+   * - the Newton step of the reciprocal (``1 - m y0`` by 17 bits, the
+       correction by 19 bits)
+     - floor
+   * - histogram bins ``speed >> speed_shift`` and ``change >> dgd_shift``
+     - floor, then clamped to 255
+   * - CORDIC angles and ``2 phi`` (16 bits)
+     - wrap
+   * - ``theta mod 2^16`` in the fit
+     - wrap, which folds the SOP into half a turn
+   * - timestamp (48 bits), elapsed time in the tracker (modulo 2^48),
+       ``SNAP_COUNT`` (32 bits), event-log write pointer (8 bits)
+     - wrap
+   * - moment sums in the lane (48 bits)
+     - wrap, but they cannot overflow
+
+The determinant, the components ``2P`` to ``2Qz``, the de-rotation sums, the
+dot products of the unwrap terms, ``R``, ``f R`` and the DGD change are exact.
 
 Log lane
 --------
@@ -341,18 +430,20 @@ same matrix up to sign, so the other branches are ``r + k n`` for whole turns
        first quarter-turn rotation and 10 iterations, gives ``K |(x, y)|``.
        ``z`` is scaled by ``K`` (a 14-bit fraction), and a second vectoring of
        10 iterations in 26 bits gives ``K^2 |v|``. ``w`` is scaled by ``K^2`` to
-       match.
+       match. Both scaled products drop 9 bits with floor.
    * - axis defined
      - ``rv_nz`` is 1 when the scaled length is at least 44. Otherwise ``r``,
        ``n`` and ``|r|`` are all zero.
    * - half angle
-     - CORDIC vectoring of ``(K^2 w, K^2 |v|)`` in 27 bits with 18 iterations,
-       angle LSB 2^-22 turn, rounded by 5 bits and clamped to 0 to 2^15, gives
-       ``theta`` with LSB 2^-16 turn (``|r|``).
+     - ``K^2 w`` and ``K^2 |v|`` drop 2 bits with floor, and CORDIC vectoring
+       of the pair in 25 bits with 18 iterations, angle LSB 2^-22 turn,
+       rounded by 5 bits and clamped to 0 to 2^15, gives ``theta`` with LSB
+       2^-16 turn (``|r|``).
    * - reciprocal
      - The length is normalized to a 25-bit mantissa. Its top 8 fraction bits
        select a seed ``1/m`` (12-bit fraction) and ``K^2`` times it, and one
-       Newton step refines the product to ``K^2/m``.
+       Newton step refines the product to ``K^2/m``. The step's error term
+       drops 17 bits and its correction 19 bits, both with floor.
    * - axis
      - ``n = v K^2/m``, rounded by 23 bits and clamped to +-16,384
        (1.0 = 2^14).
@@ -543,9 +634,13 @@ at the latch. The tracker works sequentially with one 18 x 6-bit multiplier, a
 non-restoring square root (one bit every two cycles) and a restoring divider
 (one bit a cycle), and scans the window beside the arithmetic.
 ``summary_valid`` comes at most 220 cycles after ``fit_valid`` (157 on branch
-0), and ``record_valid`` and ``alarm_valid`` two cycles before it. ``fit_valid``
-must not come again within 221 cycles, which the 256-cycle snapshot period
-ensures.
+0), and ``record_valid`` and ``alarm_valid`` one cycle before it. The summary
+registers (timestamp, SOP, PMD vector, DGD, speed and its valid bit) load
+together at the edge that raises ``record_valid`` and ``alarm_valid``, for every
+fit result, whether or not the tracker or summaries are enabled. They are the
+result registers of the host port and are cleared by the core reset.
+``fit_valid`` must not come again within 221 cycles, which a snapshot period of
+at least 256 cycles ensures.
 
 Speed
 ~~~~~
@@ -601,7 +696,8 @@ The histogram SRAM holds the speed bins at words 0 to 127 and the DGD-change
 bins at words 128 to 255, two 32-bit counters a word, counter ``c`` in word
 ``c/2`` and in the low half when ``c`` is even. A snapshot with a speed counts
 ``min(speed >> speed_shift, 255)`` and ``256 + min(change >> dgd_shift, 255)``,
-saturating at 0xFFFFFFFF.
+where the shifts drop bits with floor, and every counter saturates at
+0xFFFFFFFF.
 
 One sequencer owns the SRAM and performs every update, host read, host write
 and clear as a whole read-modify-write (read, capture, modify, write, 5 cycles),
@@ -645,10 +741,12 @@ Registers and host port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ptm_regs`` decodes the register page, the event-log window and the histogram
-window, ignoring address bits 1 and 0. The result registers hold the last
-snapshot that the tracker finished, whether or not its summary was sent. A read
-of a low word copies the upper words of the same value into a latch in the same
-cycle, and reads of the upper words always return the latch. ``ptm_axil`` takes
+window, ignoring address bits 1 and 0. It holds no copy of the results of its
+own. ``RESULT_TS_LO`` reads the tracker's summary registers directly (see
+Tracker), so the result registers show the last snapshot that the tracker
+finished. A read of a low word copies the upper words of the same value into a
+latch at the edge that samples the low word, and reads of the upper words
+always return the latch, which the core reset clears. ``ptm_axil`` takes
 one transfer at a time. Its ready outputs are offered for one cycle and then
 withdrawn, read and write offers alternating, because the AXI4-Lite valid inputs
 reach its logic only through input registers. You will find the register map
@@ -799,9 +897,9 @@ Levels and sizes
 The lane is hardened as a macro of its own, because it holds most of the logic
 and every copy is identical. It is placed once for each lane, ``u_lane0`` at R0
 in the north and, with two lanes, ``u_lane1`` at MX in the south. Its data,
-test and reset ports are on the long edge that faces the centre, its clock pin
-is on the north edge next to the top's clock port (see Clock tree), its signals
-use M2 to M6 and its supply pins are M7 straps.
+test and reset ports are on its south edge, which faces the centre band. Its
+clock pin is on the north edge next to the top's clock port (see Clock tree),
+its signals use M2 to M6 and its supply pins are M7 straps.
 
 The size limits are twice the cell counts of trial synthesis, which finds
 18,800 flip-flops in one lane. The first estimate was made before the lane's
@@ -843,11 +941,13 @@ the top's core area, and its target is 48%. It is measured by the project's own
 script. Sign-off's own utilization figure counts each lane at its outline and
 reads higher, so it is not the target.
 
+The first estimate sized a square core before synthesis, for both lane counts.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Area
+   * - Area, first estimate
      - Two lanes
      - One lane
    * - standard cells (62,000 or 40,000 at about 0.14 um2)
@@ -863,56 +963,24 @@ reads higher, so it is not the target.
      - 177 um
      - 158 um
 
-The top's outline is near-square (aspect at most 1.3:1). It and the lane
-outline are fixed at RTL freeze from the same sum with the synthesized cell
-areas (see RTL freeze). The regions are arranged as follows, with the sizes of
-the first estimate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Region
-     - Place
-     - Contents
-   * - west column
-     - x 0 to 75 um
-     - Ingest channel on the west edge, then S0 (R0, pins west), S1 (MY)
-       back to back with S0, a shared channel and S2 (R0), centred in
-       height. Host port, registers and telemetry lie north of them and the
-       test logic south.
-   * - north lane
-     - east of the column, top 50 um
-     - ``u_lane0``, pins on its south edge
-   * - centre band
-     - east of the column, middle
-     - deal at the west end, unwrap and fit in the middle, tracker with the
-       event-log and histogram SRAMs at the east end
-   * - south lane
-     - east of the column, bottom 50 um
-     - ``u_lane1``, mirrored, pins on its north edge
-
-The column width follows from the buffer SRAMs. A 12 um channel in front of
-every SRAM would need 3 x 16.72 + 3 x 12 = 86 um, so S1 is mirrored back to back
-with S0 and S1 and S2 share one channel: 12 + 16.72 + 16.72 + 12 + 16.72 =
-74.2 um. Stacking all six SRAMs in the column would need 84 + 42 + 42 um of the
-177 um height and leave no halo, so the three 256x64 SRAMs are placed east in
-the centre band beside the tracker that uses them.
-
-In the first estimate with two lanes, the lane bands are 102 um wide
-(177 - 75) and 50 um high. A lane of 22,000 cells (about 3,090 um2) then fills
-its 5,100 um2 outline to about 61%, and the centre band keeps 77 um of height
-for the deal, unwrap, fit, tracker and the small SRAMs. With one lane
-``u_lane1`` and its band go, and the 158 um core leaves an 83 um wide east
-part, so the lane outline is drawn at about 83 by 62 um for that case.
+With two lanes, the first estimate put the lanes in bands 102 um wide
+(177 - 75) and 50 um high at the north and south edges of a 177 um core, east
+of a 75 um west column, with a centre band of 77 um between them for the deal,
+unwrap, fit, tracker and the small SRAMs. A lane of 22,000 cells (about
+3,090 um2) then filled its 5,100 um2 outline to about 61%. With one lane
+``u_lane1`` and its band went, and the 158 um core left an 83 um wide east part
+for a lane of about 83 by 62 um. None of these sizes is used by the layout.
 
 Because the synthesized lane is far larger than the first estimate, the flow
-derives both outlines from measured cell areas. The lane floorplan takes the
-top's square side from the lane's own cell area, the top's cell area and the
-SRAM area at 48%, gives the lane the width east of a 76 um west column, and
-gives it the height that a 60 um centre band leaves. The top floorplan sizes
-its own core from the same sum, and fails when the aspect exceeds 1.3. Both floorplans take the frozen areas below from their settings,
-so that a later synthesis, whose area differs a little, keeps the outline.
+derives both outlines from measured cell areas. The top's outline is
+near-square (aspect at most 1.3:1). The lane floorplan takes the top's square
+side from the lane's own cell area, the top's cell area and the SRAM area at
+48%, gives the lane the width east of a 76 um west column, and gives it the
+height that a 60 um centre band leaves. The top floorplan sizes its own core
+from the same kind of sum, and fails when the aspect exceeds 1.3. Both
+floorplans take the frozen lane cell area from their settings, and the top
+also its own frozen cell area, so that a later synthesis, whose area differs a
+little, keeps the outline.
 
 RTL freeze
 ~~~~~~~~~~
@@ -923,7 +991,8 @@ telemetry beat count behind ``tlm_tlast`` and the host response codes have a
 reset, because the four-state reset check finds them unknown after reset
 otherwise (finding L2 of the Elbaite-PTM design review).
 
-The frozen RTL's synthesized cell areas give the following outline.
+The frozen RTL's synthesized cell areas give the following outline, for one
+lane.
 
 .. list-table::
    :header-rows: 1
@@ -945,21 +1014,77 @@ The frozen RTL's synthesized cell areas give the following outline.
      - 249.696 x 250.560 um, aspect 1.00, 47.8%
    * - top die, 2.16 um margin on each side
      - 254.016 x 254.880 um, 64,743.6 um2
-   * - lane outline, east of the 76 um column, below the 60 um centre band
+   * - lane outline, 1.08 um margin on each side
      - 173.232 x 189.270 um, 61.4% of its core at synthesis
 
-Because the core is rounded up, the utilization at the floorplan is just below
-48%. Placement, the clock tree and repair add cells, so the routed figure is
-higher (see the run records).
+The lane floorplan takes the top at the trial top's synthesized 3,912 um2 and
+the SRAMs at 6,320 um2, so its square side is 249.5 um rather than 249.6 um.
+The lane's width is that side less the 76 um column, rounded down to 0.432 um
+(173.232 um). Its core height is that side less the 60 um band and
+the two margins, rounded down to whole rows (693 rows, 187.110 um). Because the
+top core is rounded up, the utilization at the floorplan is just below 48%.
+Placement, the clock tree and repair add cells, so the routed figure is higher
+(see the run records).
 
-The FDE pins lie along the west edge beside the ingest channel. Host, telemetry,
+The frozen outline holds one lane. Two lanes of 189.270 um do not fit the
+250.560 um core height, so a build with ``LANES`` = 2 needs a new outline
+derived for two lanes.
+
+Regions
+~~~~~~~
+
+The top floorplan places the lane at the north-east corner of the core and
+the west column takes the width that is left. The positions below are those of
+the floorplan of the run "Top rebuild" (flow of a9b652e), in die coordinates
+with the origin at the die's south-west corner. The core spans x 2.160 to
+251.856 um and y 2.160 to 252.720 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - west column
+     - x 2.160 to 78.624 (76.464 wide), full core height
+     - The 12 um ingest channel on the west edge, then S0 (R0, pins west)
+       at x 14.160, S1 (MY) back to back with S0 at x 30.880, the 12 um
+       shared channel and S2 (R0) at x 59.600, all at y 85.344 to 169.344.
+       Host port, registers and telemetry lie north of them and the test
+       logic south.
+   * - lane
+     - x 78.624 to 251.856, y 63.450 to 252.720
+     - ``u_lane0`` at R0, pins on its south edge
+   * - centre band
+     - x 78.624 to 251.856, y 2.160 to 63.450 (61.290 high)
+     - Deal at the west end, unwrap and fit in the middle, tracker at the
+       east end. The two event-log SRAMs sit back to back at x 189.696 and
+       206.416, and the histogram SRAM at the east core edge at x 235.136,
+       behind a 12 um channel, all at y 11.904 to 53.904.
+
+With one lane the centre band lies along the south edge of the core. With two
+lanes ``u_lane1`` would take the south edge at MX, pins on its north edge, and
+the band would lie between the lanes.
+
+The column width follows from the buffer SRAMs. A 12 um channel in front of
+every SRAM would need 3 x 16.72 + 3 x 12 = 86 um, so S1 is mirrored back to back
+with S0 and S1 and S2 share one channel: 12 + 16.72 + 16.72 + 12 + 16.72 =
+74.2 um, and 76.2 um with the 2 um halo east of S2. The three 256x64 SRAMs are
+placed in the centre band beside the tracker that uses them. In the first
+estimate's 177 um core, stacking all six SRAMs in the column would have needed
+84 + 42 + 42 um of its height and left no halo.
+
+The FDE pins lie along the west edge beside the buffer SRAMs. Host, telemetry,
 alarm, clock and reset pins lie on the north edge above the west column, and
 test pins on the south edge below it. East-west data crosses the buffer SRAMs on
 M6, the only horizontal layer that their views leave free, at most 384 wires
 over each SRAM, about a third of its M6 tracks. The centre band is expected to
 be the most congested place, so the deal and fit keep their wide registers next
-to the lane pins they serve, and the placer gets a density limit and soft
-blockages there.
+to the lane pins they serve. The placer's density target of 0.55 spreads the
+band, and soft blockages keep logic out of the SRAM channels. The band has no
+blockage of its own, because one with a density limit stalled the detailed
+placer.
 
 Power grid
 ----------
