@@ -83,7 +83,7 @@ signoff: gds-ptm_lane abstract-ptm_lane gds-ptm
 	status=0; \
 	signoff run signoff/ptm_lane.toml -j $(NUM_CORES) || status=1; \
 	signoff run signoff/ptm.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # the project's own checks of the routed block

@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 FLOW_OUT ?= $(FLOW_ROOT)/build
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_LEVELS := ptm_lane ptm
-FLOW_STAGES := synth floorplan pdn scan place cts grt route eco gds abstract
+FLOW_STAGES := synth floorplan pdn scan place cts grt route eco swap gds abstract
 # The lane views that the top is built with: the routed lane's, or those of a stage before it
 FLOW_LANE_VIEWS ?= $(FLOW_OUT)/ptm_lane
 
@@ -51,7 +51,8 @@ flow_inputs_cts = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/cts.tcl $(wildc
 flow_inputs_grt = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/global_route_layers.tcl
 flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
 flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
-flow_inputs_gds = $(FLOW_OUT)/$(1)/eco.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)
+flow_inputs_swap = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/$(1)/swap.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_gds = $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm/swap.stamp $(FLOW_OUT)/ptm_lane/gds.stamp,$(FLOW_OUT)/$(1)/eco.stamp)
 flow_inputs_abstract = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 flow_inputs_abstract_cts = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
 
@@ -65,6 +66,7 @@ flow_sections_cts = Placement Clock
 flow_sections_grt = Clock Global
 flow_sections_route = Global
 flow_sections_eco = Global ECO
+flow_sections_swap = Global
 flow_sections_gds = Global
 flow_sections_abstract = Routing Global
 flow_sections_abstract_cts = Routing Clock
@@ -97,6 +99,12 @@ flow_keep_routed = if [ "$$(cat $(FLOW_OUT)/$(1)/6_routed.source 2> /dev/null)" 
 flow_run_eco = $(flow_keep_routed) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
   cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish && \
   $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco_report) ECO_REPORT=1
+# The top's threshold swaps and net names, on the finished database without touching a wire; the
+# ECO's finished database is kept as 6_eco_final.odb for the ECO stamp it came from
+flow_keep_eco = if [ "$$(cat $(FLOW_OUT)/$(1)/6_eco_final.source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/eco.stamp)" ]; then \
+  cp $(FLOW_OUT)/$(1)/6_final.odb $(FLOW_OUT)/$(1)/6_eco_final.odb && cp $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_OUT)/$(1)/6_eco_final.source; fi
+flow_run_swap = $(flow_keep_eco) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/swap.tcl,6_swap_extract) SWAP_EXTRACT=1 && \
+  $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/swap.tcl,6_swap)
 flow_run_gds = $(call orfs,$(1)) do-gds
 # One corner a session, each view from the routed lane with its extracted parasitics
 flow_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,$(3)_$(corner)) \
@@ -147,7 +155,8 @@ $(eval $(call flow_stage,ptm,cts,place))
 $(eval $(call flow_stage,ptm,grt,cts))
 $(eval $(call flow_stage,ptm,route,grt))
 $(eval $(call flow_stage,ptm,eco,route))
-$(eval $(call flow_stage,ptm,gds,eco))
+$(eval $(call flow_stage,ptm,swap,eco))
+$(eval $(call flow_stage,ptm,gds,swap))
 
 # The top's GDS takes in the routed lane's
 $(FLOW_OUT)/ptm/gds.stamp: $(FLOW_OUT)/ptm_lane/gds.stamp
