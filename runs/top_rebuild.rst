@@ -108,7 +108,64 @@ long wires. Hold at FF misses on the telemetry beat registers (138
 endpoints) and on the S2 and S1 SRAMs' write data (120 and 62), as in the
 earlier top.
 
-The ECO stage then resized or moved 1,207 cells and routed 2,403 nets again.
-Its router left 2,836, 1,108 and 1,041 markers after its first three passes,
-about 20 minutes a pass, when this record was written, so the ECO's result, the top's GDS, its
-sign-off and the own checks are not in this record.
+ECO stage
+---------
+
+The ECO stage (12 threads) sized 14 cells for setup and inserted 1,193 hold
+buffers at both corners with its 10 ps hold margin. Legalizing them around the
+locked cells moved 1,207 cells, so 2,403 nets were routed again. The router
+left 2,760, 1,108, 1,041, 44, 2, 2 and 1 markers after its passes and ended
+with none; the stage took 105 minutes (peak 25.8 GB). A first attempt was stopped in
+its fifth pass, and the stage was run again unchanged. Its report
+(``6_eco.rpt``), timed on the final report's extraction::
+
+                                 before      after
+    setup WNS slow (ps)               -63.5        6.3
+      failing endpoints                 251          0
+    setup WNS fast (ps)               199.3      185.2
+    hold WNS slow (ps)                 -3.3       11.6
+      failing endpoints                   3          0
+    hold WNS fast (ps)                -22.4       -5.1
+      failing endpoints                 353          4
+
+    setup margin 5 ps, hold margin 10 ps
+    cells added 1193 (0 BUFx2_ASAP7_75t_L), removed 0, resized 14
+    nets routed again 2403, router attempts 1, router markers 0
+    antenna violations 0
+
+The parenthesis counts the delay cells put in front of misses that hold repair
+left (none were needed).
+
+Net names and threshold swaps
+-----------------------------
+
+A first sign-off of that database failed to read its netlist. The clock stage
+gives each port-side buffer and its output net the same name
+(``clock_gates_0`` and ``clock_gates_1`` at the clock ports, ``clock_sram_0``
+to ``clock_sram_5`` at the SRAMs), which Verilog and SPEF can't tell apart: the
+netlist checks (structure, crossings, equiv, rtl, gatesim, power, ir) stopped
+in Yosys, and the eight nets had no parasitics in the flow's extraction or in
+sign-off's. With their wires counted, the SRAM clocks arrive later and the
+S0 and S1 SRAMs' write data missed hold by 4.6 ps at FF.
+
+A swap stage after the ECO, for the top only, renames those nets, extracts the
+database again in a session of its own, and changes cells between threshold
+flavours, which keeps every footprint and wire. It slowed 18 cells on hold
+misses below a 3 ps margin (17 write-data flip-flops of ``u_ingest`` and one
+buffer, LVT to RVT), sped up one buffer on a setup miss (``hold9306``, RVT to
+LVT), and one inverter over the slew limit (``u_ingest/_1218_``, RVT to LVT).
+Every swap is taken back if the other check of the cell's output falls below
+its margin, and the stage stops before writing if any corner ends worse than
+before. Its report (``6_swap.rpt``)::
+
+    before: setup slow -1.2 ps, setup fast 177.5 ps, hold slow 8.3 ps, hold fast -4.6 ps
+    after:  setup slow 7.7 ps, setup fast 177.5 ps, hold slow 8.3 ps, hold fast 3.0 ps
+
+OpenROAD's incremental timing read setup at SS as -736 ps right after the slew
+swap, and as +7.7 ps once arrivals were computed afresh, the same as a new
+session with the same cells. The stage recomputes arrivals after each slew
+swap and before its final figures.
+
+The cause of the shared names is in the top's clock-stage hook, which is left
+as it is until the top's tree is built again. Renaming there changes the
+clock stage and would take the top through routing and its ECO again.
