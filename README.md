@@ -12,39 +12,43 @@ macros and the lane macro `ptm_lane`.
 
 ![Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit](doc/images/ptm_routed.png)
 
-The block is **not signed off**. The lane is routed and repaired by its ECO
-stage, and its full sign-off (run "Lane rebuild", commit 871dbcb) passes every
-check but `rtl`, which stays open on 144 CORDIC angle registers whose cause is
-traced in `signoff/pending`. That run's other failures were pending rows under
-which nothing failed any more and the recorded figures, both since renewed.
+The block is **not signed off**. Both levels are routed to GDS with their ECO
+stages, and every timing, clock, power, IR, LVS and electrical check of the
+sign-off passes at both levels. Four items stay open, each listed with its
+cause in `signoff/pending`:
 
-The top was rebuilt from its floorplan on the routed lane's views (run "Top
-rebuild", flow of commit a9b652e) and routed without violations. Its ECO
-stage, GDS and sign-off had not finished at this commit. On the routed
-database the flow's extraction reads setup -63.5 ps at SS and hold -22.4 ps
-at FF. Open items stand in `signoff/pending`. The picture shows the earlier
-top.
+- `rtl` of the lane: 144 CORDIC angle registers that Yosys's FSM pass recodes
+  (remedy known, needs a new lane synthesis and layout).
+- `rtl` of the top: one telemetry register whose constant bit synthesis drops.
+- `drc` of the top: 39 M6 maximum-width markers over the event-log SRAM's
+  power grid.
+- the project's clock check: `clk_axil`'s crossing registers up to 49.2 ps
+  after `clk_core`'s mean at SS (bound 30 ps).
+
+The figures below come from the release run "Release 1.0" (see "Release 1.0"
+in the release notes), made on the databases of the runs "Lane rebuild" and
+"Top rebuild".
 
 ## Targets and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +4.6 ps after its ECO (-5.7 ps on one endpoint before); top -63.5 ps on 251 endpoints on the routed top before its ECO (flow's extraction: gating checks and registers fed by the synchronized core reset), not yet judged by sign-off | lane rebuild; top rebuild |
-| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps; top -22.4 ps on 353 endpoints before its ECO (flow's extraction: telemetry beat registers and the S1 and S2 SRAMs' write data) | lane rebuild; top rebuild |
-| lane registers against the top's clock | within about 20 ps | -34.7 ps at SS, -11.7 ps at FF (flat timing) | top routing |
-| clock-pin slew at TT | at most 60 ps | lane passes (sign-off's clocks); top 64.2 ps at one pin | lane rebuild; top routing |
-| port registers from the mean arrival | within 30 ps | lane passes (sign-off's clocks); top 31.8 ps at SS | lane rebuild; top routing |
-| snapshot period | 512 / lanes cycles | 512 cycles (one lane) | bench run sustained |
-| cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top 45,912 instances besides fill | lane rebuild; top routing |
-| SLVT share | at most 35% | 20.0% over both levels (lane 22.8%, top 8.8%) | top routing, own check |
-| outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um | RTL freeze |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels | lane rebuild; top routing |
-| idle power | at most 14% of full load | 4.76% (5.5 of 116.3 mW over both levels; basis in "Power basis of the idle ratio") | top routing, own check |
-| DRC, LVS, antennas | clean | lane: drc, lvs and antennas pass in its sign-off; top: detailed route ended with no violation; GDS and sign-off's drc and lvs not yet run on the rebuilt top | lane rebuild; top rebuild |
-| sign-off | SIGNOFF PASS at every level | lane: every check passes but rtl (open); top: not yet run on the rebuilt top (the earlier top: SIGNOFF FAIL, see "Top routing") | lane rebuild; top rebuild |
+| target | specification | measured |
+|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +4.6 ps lane (sign-off), +7.7 ps top (flow extraction); flat timing of both levels +4.6 ps |
+| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps, top +3.0 ps (flow extraction); flat timing of both levels +1.5 ps |
+| lane registers against the top's clock | within about 20 ps | +6.9 ps at SS, -7.4 ps at FF (flat timing) |
+| clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
+| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers +49.2 ps at SS (open) |
+| snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
+| cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top within its 54,000 limit (size passes) |
+| SLVT share | at most 35% | 23.1% over both levels (lane 25.0%, top 15.0%) |
+| outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels |
+| idle power | at most 14% of full load | 5.35% (6.4 of 119.8 mW over both levels, basis in "Power basis of the idle ratio") |
+| DRC, LVS, antennas | clean | lane: drc, lvs pass; top: lvs passes, drc open on 39 M6 width markers |
+| sign-off | SIGNOFF PASS at every level | lane OPEN (rtl), top OPEN (rtl, drc, levels) |
 
-The runs and their figures are in `runs/`, with a record of each run that decided
-something.
+The runs and their figures are in `runs/`, with a record of each run that
+decided something.
 
 ## Lane count
 
