@@ -11,9 +11,9 @@ needs nothing from you. This guide gives what you need to place the block,
 supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
-The block is not signed off yet. Its views are built again after the final
-run, and every figure that comes from a layout run is collected in section
-Measured figures, with the run that made it.
+The block is not signed off: the open items are listed in the Elbaite-PTM
+1.0 release notes. Every figure that comes from a layout run is collected in
+section Measured figures, with the run that made it.
 
 Outline and pins
 ----------------
@@ -26,7 +26,7 @@ has no pins.
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide. Pins are placed by the floorplan in a fixed order, and the table
-summarizes that order as the top routing run placed it.
+summarizes that order as the top rebuild run placed it.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +128,9 @@ Each clock pin is expected to be driven like a ``BUFx4_ASAP7_75t_L``. The
 block's own tree starts at the pin, and its insertion delay is in the timing
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 clock pin. Balance your tree against the mean insertion at the block's
-registers, which is also where the port budgets are counted from. At SS the
-minimum of ``clk_core`` is the lane's clock pin, which the block taps ahead of
-its own registers by the lane's internal insertion. The figures at SS, TT and
-FF are in section Measured figures.
+registers, which is also where the port budgets are counted from. The lane's
+registers are balanced to the top's within 8 ps at every corner. The figures
+at SS, TT and FF are in section Measured figures.
 
 Resets
 ------
@@ -398,8 +397,8 @@ Measured figures
 ----------------
 
 Each figure names the run that made it. The hand-off views were built from the
-top routing run's database with the routed lane's views, and are named here
-as the hand-off of that run.
+final databases of the runs "Lane rebuild" and "Top rebuild", and are named
+here as the hand-off of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -410,50 +409,50 @@ as the hand-off of that run.
      - Run
    * - signal pins of the block, west, north and south
      - 387, 186, 18
-     - top routing, hand-off
+     - hand-off of release 1.0
    * - ``clk_core`` insertion at SS, min, mean of the registers, max
-     - 252.6, 519.4, 584.1 ps
-     - top routing, hand-off
+     - 499.2, 539.5, 585.7 ps
+     - hand-off of release 1.0
    * - ``clk_core`` insertion at TT
-     - 358.8, 400.6, 451.9 ps
-     - top routing, hand-off
+     - 397.2, 428.4, 464.7 ps
+     - hand-off of release 1.0
    * - ``clk_core`` insertion at FF
-     - 298.5, 334.0, 377.3 ps
-     - top routing, hand-off
+     - 334.6, 369.3, 399.1 ps
+     - hand-off of release 1.0
    * - ``clk_axil`` insertion at SS
-     - 559.5, 570.7, 582.4 ps
-     - top routing, hand-off
+     - 565.4, 584.3, 603.6 ps
+     - hand-off of release 1.0
    * - ``clk_axil`` insertion at TT
-     - 413.2, 422.2, 430.6 ps
-     - top routing, hand-off
+     - 435.7, 451.2, 467.8 ps
+     - hand-off of release 1.0
    * - ``clk_axil`` insertion at FF
-     - 327.1, 334.9, 342.7 ps
-     - top routing, hand-off
+     - 363.3, 377.3, 392.7 ps
+     - hand-off of release 1.0
    * - standard-cell power of the top, idle and full load (TT)
-     - 4.87 mW, 8.68 mW
-     - top routing
+     - 5.67 mW, 9.57 mW
+     - hand-off of release 1.0
    * - standard-cell power of the lane, idle and full load (TT)
-     - 0.66 mW, 107.62 mW
-     - top routing
+     - 0.75 mW, 110.26 mW
+     - hand-off of release 1.0
    * - idle over full load, both levels
-     - 4.76% (5.5 of 116.3 mW)
-     - top routing
+     - 5.35% (6.4 of 119.8 mW)
+     - hand-off of release 1.0
    * - sign-off's power over the whole ``sustained`` run (TT)
-     - 51.0 mW at the top with the lane and the SRAMs, of which 5.7 mW the
-       top's standard cells and 17.7 mW the lane
-     - top routing, lane routing and sign-off
+     - 52.4 mW at the top with the lane and the SRAMs, of which 6.5 mW the
+       top's standard cells and 18.3 mW the lane
+     - top rebuild and lane rebuild, sign-off
    * - static IR drop of the top from its M9 pins, ``VDD`` and ``VSS``
-     - 0.97%, 1.27% (share 2.0%)
-     - top routing
-   * - static IR drop of the lane from its M7 pins, ``VDD`` and ``VSS``
-     - 0.10%, 0.12% (share 0.9%)
-     - lane routing and sign-off
+     - 1.03%, 1.03% (share 2.0%)
+     - top rebuild, sign-off
+   * - static IR drop of the lane from its M7 pins
+     - passes its 0.9% share
+     - lane rebuild, sign-off
    * - scan chain lengths, chains 0 to 5
-     - 2,289, 2,289, 2,288, 178, 9,401, 9,401 flip-flops
-     - top placement, lane placement
+     - 2,287, 2,287, 2,286, 178, 9,401, 9,401 flip-flops
+     - top rebuild, lane rebuild
    * - chains handing their bits out inverted, those of odd length
      - 0, 1, 4 and 5
-     - top placement, lane placement
+     - top rebuild, lane rebuild
 
 The minimum and maximum insertions are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views for a rising edge, and the

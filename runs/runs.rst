@@ -166,9 +166,31 @@ reports (macros included at the top).
      - 0
      - not read
      - not read
+   * - top rebuild, ECO
+     - ptm
+     - ECO stage
+     - 1a9ff46
+     - +6.3 (flow extraction)
+     - 0.0
+     - -5.1 (flow extraction)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top rebuild, swaps
+     - ptm
+     - swap stage, GDS, sign-off
+     - c081699
+     - +7.7 (sign-off +7.659)
+     - 0.0
+     - +3.0 (sign-off +3.036)
+     - 0
+     - 0 (sign-off's drc: 39 M6 width markers)
+     - 5,513 (sign-off's cell area)
+     - not read
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
-routing", "Lane rebuild", "Top clock tree trials", "Top rebuild" and "Power basis of the idle
-ratio".
+routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
+ratio" and "Release 1.0".

@@ -169,3 +169,55 @@ swap and before its final figures.
 The cause of the shared names is in the top's clock-stage hook, which is left
 as it is until the top's tree is built again. Renaming there changes the
 clock stage and would take the top through routing and its ECO again.
+
+Sign-off and project checks
+---------------------------
+
+The full sign-off of the top after the swap stage (12 threads, about
+25 minutes) read::
+
+    SIGNOFF FAIL ptm (not signed off): 26 passed; failed: record; open: rtl, drc, levels
+
+Slack (setup +7.7 ps at SS, hold +3.0 ps at FF), clocks, electrical,
+parasitics, macros, lvs, ir, power, gatesim, equiv, structure and crossings
+pass. The record failed on figures that had moved with the rebuild, and a run
+with ``--record`` renewed them. The open items are:
+
+- rtl: one register, ``u_telemetry.beat[0][60]``, whose next state reads the
+  constant bit 188 of ``summary_copy``. That register has no reset and only
+  ever loads a 1, so synthesis keeps none, and the comparison starts from a
+  state where the RTL's copy is 0 (33 registers in the earlier top).
+- drc: 39 M6 maximum-width markers over the event-log SRAM, 2.7 um apart like
+  the SRAM grid's M5 straps, probably the M6 landings of its M5-to-M8 via
+  stacks. The V6 spacing markers at the same place are gone.
+- levels: the lane's own verdict, open on its rtl item.
+
+The project's checks on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing at SS
+     - setup +4.6 ps, hold +8.3 ps, lane registers +6.9 ps from the top's
+   * - flat timing at FF
+     - hold +1.5 ps, lane registers -7.4 ps from the top's
+   * - clock tree, lane registers against the top's mean
+     - +5.6 ps at SS, -2.1 ps at TT, -6.8 ps at FF (bound 20 ps)
+   * - clock tree, ``clk_axil`` crossing registers against ``clk_core``'s mean
+     - up to +49.2 ps at SS (16 of 98 beyond 30 ps, fails), +29.0 ps at TT,
+       +15.1 ps at FF
+   * - idle over full load, both levels
+     - 5.35% (6.4 of 119.8 mW)
+   * - SLVT share
+     - 23.1% over both levels (lane 25.0%, top 15.0%)
+   * - scan shift
+     - 8 chains of the top and 2 of the lane pass
+   * - four-state reset check
+     - passes
+
+Against the earlier top ("Top routing"), the lane's registers moved from
+34.7 ps before the top's to within 7.4 ps at every corner, and the clock-pin
+slew, macros and V6 spacing items no longer fail. The ``clk_axil`` spread at
+SS grew from 39.1 to 49.2 ps.

@@ -39,7 +39,7 @@ in the release notes), made on the databases of the runs "Lane rebuild" and
 | clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
 | port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers +49.2 ps at SS (open) |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
-| cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top within its 54,000 limit (size passes) |
+| cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top 36,809 placed besides the lane (size passes, 54,000 planned) |
 | SLVT share | at most 35% | 23.1% over both levels (lane 25.0%, top 15.0%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
 | static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels |
@@ -115,7 +115,7 @@ in about 80 minutes and needs about 41 GB.
 
 | target | what it does |
 |---|---|
-| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
+| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, for the top `swap` (threshold swaps and net names after its ECO, no wire changed), and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
 | `make abstract_cts-ptm_lane` | early lane views from its clock-tree stage, for trials only: the top is built on the routed lane's views |
 | `make check-ptm_lane`, `make check-ptm` | floorplan and scan check of a placed level |
 | `make picture-ptm_lane`, `make picture-ptm` | layout picture of a routed level (`PICTURE_STAGE=5_place PICTURE_NAME=placed PICTURE_WIRES=0` for a placed one) |
@@ -129,7 +129,10 @@ gate's registers, each SRAM clock pin, the lane at its pin plus its own
 recorded insertion) by its mean arrival at SS, and delays the early ones with
 buffers where their tree starts, so that every branch meets the latest one
 within 15 ps. The ECO stage repairs the last setup and hold misses on the
-routed database.
+routed database. At the top, the swap stage then gives the port-side clock
+buffers' nets names of their own (the clock stage names net and buffer alike,
+which SPEF and Verilog can't tell apart), extracts again, and changes cells
+between threshold flavours for the misses that remain.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
