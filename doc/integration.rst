@@ -444,9 +444,9 @@ here as the hand-off of release 1.0.
    * - static IR drop of the top from its M9 pins, ``VDD`` and ``VSS``
      - 1.03%, 1.03% (share 2.0%)
      - top rebuild, sign-off
-   * - static IR drop of the lane from its M7 pins
-     - passes its 0.9% share
-     - lane rebuild, sign-off
+   * - static IR drop of the lane from its M7 pins, ``VDD`` and ``VSS``
+     - 0.11%, 0.12% (share 0.9%)
+     - release 1.0, sign-off of the lane
    * - scan chain lengths, chains 0 to 5
      - 2,287, 2,287, 2,286, 178, 9,401, 9,401 flip-flops
      - top rebuild, lane rebuild

@@ -121,13 +121,35 @@ The top's ``levels`` item follows the lane's open ``rtl`` item.
 What was run
 ------------
 
-The release run rebuilt every stage whose inputs had changed (none had, since
-the databases of both levels came from the same flow), then ran the full
-sign-off of both levels, the project's checks and ``signoff run --release`` at
-both levels. Its verdict lines are in the run record "Release 1.0".
+The release run was ``make signoff`` in a clean clone of commit b8b7d54. No
+stage ran again, since the content of every stage's inputs matched the cached
+databases, so the run went to the full sign-off of both levels and the
+project's checks:
 
-Not run for this release: capture at speed (no constraints), the standard-cell
-power at SS and FF, the block's drop with a chip grid in place of held supply
-pins, and the sign-off's DRC on the windows that its sampling left out (136
-of the top's 676 windows were checked). The SRAMs have a typical timing view
-only, and their layout is empty in the GDS.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - sign-off of ``ptm_lane``
+     - SIGNOFF OPEN, 26 passed, open: rtl
+   * - sign-off of ``ptm``
+     - SIGNOFF OPEN, 27 passed, open: rtl, drc, levels
+   * - ``signoff run --release``, ``ptm_lane``
+     - SIGNOFF FAIL, 26 passed, failed: rtl
+   * - ``signoff run --release``, ``ptm``
+     - SIGNOFF FAIL, 27 passed, failed: rtl, drc, levels
+   * - the project's checks
+     - all pass except the top's clock check at SS (``clk_axil``)
+   * - ``make handoff`` in the same clone
+     - all 29 views written
+   * - CI (``.ci/run``) on a clean clone of commit 85765ff
+     - passes
+
+Not run for this release: a rebuild of both levels from an empty cache,
+capture at speed (no constraints), the standard-cell power at SS and FF, the
+block's drop with a chip grid in place of held supply pins, and the
+sign-off's DRC on the windows that its sampling left out (136 of the top's
+676 windows were checked). The SRAMs have a typical timing view only, and
+their layout is empty in the GDS.

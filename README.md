@@ -10,8 +10,9 @@ speed, logs transients above a threshold, keeps histograms, and reports on a
 telemetry stream and an AXI4-Lite host port. The top level `ptm` holds six SRAM
 macros and the lane macro `ptm_lane`.
 
-![Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit](doc/images/ptm_routed.png)
+<img src="doc/images/ptm_routed.png" width="360" alt="Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit">
 
+Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
 The block is **not signed off**. Both levels are routed to GDS with their ECO
 stages, and every timing, clock, power, IR, LVS and electrical check of the
 sign-off passes at both levels. Four items stay open, each listed with its
@@ -25,16 +26,20 @@ cause in `signoff/pending`:
 - the project's clock check: `clk_axil`'s crossing registers up to 49.2 ps
   after `clk_core`'s mean at SS (bound 30 ps).
 
-The figures below come from the release run "Release 1.0" (see "Release 1.0"
-in the release notes), made on the databases of the runs "Lane rebuild" and
-"Top rebuild".
+Closed: timing at both levels and across them, the clock tree's slew and
+port registers, IR drop, power, LVS, the electrical checks, equivalence,
+gate-level simulation, coverage and mutants.
+
+The figures below come from the release run (record "Release 1.0", commit
+b8b7d54), made on the databases of the runs "Lane rebuild" and "Top
+rebuild". Setup and hold are sign-off's figures.
 
 ## Targets and measured results
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +4.6 ps lane (sign-off), +7.7 ps top (flow extraction); flat timing of both levels +4.6 ps |
-| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps, top +3.0 ps (flow extraction); flat timing of both levels +1.5 ps |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +4.6 ps, top +7.7 ps; flat timing of both levels +4.6 ps |
+| hold at FF, 8 ps uncertainty | no violation | lane +10.1 ps, top +3.0 ps; flat timing of both levels +1.5 ps |
 | lane registers against the top's clock | within about 20 ps | +6.9 ps at SS, -7.4 ps at FF (flat timing) |
 | clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
 | port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers +49.2 ps at SS (open) |
@@ -42,7 +47,7 @@ in the release notes), made on the databases of the runs "Lane rebuild" and
 | cells, hold repair included | about 50,000 | lane 157,991 placed (size passes, limit 300,000); top 36,809 placed besides the lane (size passes, 54,000 planned) |
 | SLVT share | at most 35% | 23.1% over both levels (lane 25.0%, top 15.0%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | sign-off's ir passes at both levels |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.12%, top 1.03% (sign-off's ir) |
 | idle power | at most 14% of full load | 5.35% (6.4 of 119.8 mW over both levels, basis in "Power basis of the idle ratio") |
 | DRC, LVS, antennas | clean | lane: drc, lvs pass; top: lvs passes, drc open on 39 M6 width markers |
 | sign-off | SIGNOFF PASS at every level | lane OPEN (rtl), top OPEN (rtl, drc, levels) |
@@ -55,9 +60,8 @@ decided something.
 Trial synthesis gives one lane 155,499 cells (18,800 flip-flops), seven times the
 plan's estimate, because the lane is 104 stages deep with one CORDIC iteration per
 stage. The block is built with `LANES = 1`, the value whose placed count is nearer
-the 50,000-cell estimate; a snapshot then completes every 512 cycles. The count is
-still far above the estimate. The specification's bound of 256 cycles per snapshot
-assumes two lanes and is listed as open.
+the 50,000-cell estimate, so a snapshot completes every 512 cycles, which is the
+specification's bound for one lane. The count is still far above the estimate.
 
 ## RTL freeze and outline
 
@@ -104,8 +108,8 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit f1b7786 with an empty `HOME` passed `.ci/run` in 14 min 43 s
-on the 15-core machine, beside a detailed route on 12 threads. The longest
+clone of commit 85765ff with an empty `HOME` passed `.ci/run` in 16 min 7 s
+on the 15-core machine, beside a sign-off run on 6 threads and the hand-off. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
 placement and its early sign-off.
 Clock tree, routing and the full sign-off are not in CI: the lane alone routes
