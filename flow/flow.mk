@@ -90,20 +90,20 @@ flow_run_cts = $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/cts.tcl,4_cts)
 # Global and detailed routing, fill, the final database and the GDS run the platform flow's own stages
 flow_run_grt = $(call orfs,$(1)) do-5_1_grt
 flow_run_route = $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+# Keep a stage's 6_final files under another name, once for each stamp of the stage that wrote them
+# $(1) level, $(2) name to keep them under, $(3) stage, $(4) file types
+flow_keep = if [ "$$(cat $(FLOW_OUT)/$(1)/$(2).source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/$(3).stamp)" ]; then \
+  $(foreach type,$(4),cp $(FLOW_OUT)/$(1)/6_final.$(type) $(FLOW_OUT)/$(1)/$(2).$(type) && )\
+  cp $(FLOW_OUT)/$(1)/$(3).stamp $(FLOW_OUT)/$(1)/$(2).source; fi
 # The ECO repairs the routed database that the route stage left, kept as 6_routed.* for the
 # route stamp it came from, and the platform's finishing steps then write the final database again;
 # a second session times that database on the final report's extraction and writes the ECO report
-flow_keep_routed = if [ "$$(cat $(FLOW_OUT)/$(1)/6_routed.source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/route.stamp)" ]; then \
-  cp $(FLOW_OUT)/$(1)/6_final.odb $(FLOW_OUT)/$(1)/6_routed.odb && cp $(FLOW_OUT)/$(1)/6_final.spef $(FLOW_OUT)/$(1)/6_routed.spef && \
-  cp $(FLOW_OUT)/$(1)/route.stamp $(FLOW_OUT)/$(1)/6_routed.source; fi
-flow_run_eco = $(flow_keep_routed) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
+flow_run_eco = $(call flow_keep,$(1),6_routed,route,odb spef) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
   cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish && \
   $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco_report) ECO_REPORT=1
 # The top's threshold swaps and net names, on the finished database without touching a wire; the
 # ECO's finished database is kept as 6_eco_final.odb for the ECO stamp it came from
-flow_keep_eco = if [ "$$(cat $(FLOW_OUT)/$(1)/6_eco_final.source 2> /dev/null)" != "$$(cat $(FLOW_OUT)/$(1)/eco.stamp)" ]; then \
-  cp $(FLOW_OUT)/$(1)/6_final.odb $(FLOW_OUT)/$(1)/6_eco_final.odb && cp $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_OUT)/$(1)/6_eco_final.source; fi
-flow_run_swap = $(flow_keep_eco) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/swap.tcl,6_swap_extract) SWAP_EXTRACT=1 && \
+flow_run_swap = $(call flow_keep,$(1),6_eco_final,eco,odb) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/swap.tcl,6_swap_extract) SWAP_EXTRACT=1 && \
   $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/swap.tcl,6_swap)
 flow_run_gds = $(call orfs,$(1)) do-gds
 # One corner a session, each view from the routed lane with its extracted parasitics
