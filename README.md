@@ -108,8 +108,8 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit 85765ff with an empty `HOME` passed `.ci/run` in 16 min 7 s
-on the 15-core machine, beside a sign-off run on 6 threads and the hand-off. The longest
+clone of commit c7e6bed with an empty `HOME` passed `.ci/run` in 13 min 32 s
+on the 15-core machine, with nothing else running. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
 placement and its early sign-off.
 Clock tree, routing and the full sign-off are not in CI: the lane alone routes
