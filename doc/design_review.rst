@@ -379,9 +379,12 @@ Crossing balance
 
 After release 1.0, clk_axil's branches were set to aim 20 ps ahead of the
 balancing target with a 22 ps balancing step (run record "Register pairing
-rebuild"). The change was read against the requirements alone. Its findings
-are not yet answered by a routed top, so each names the measurement that
-will decide it.
+rebuild"). The change was read against the requirements alone. Each finding
+names the measurement that decides it. The figures in the fix column come
+from the project's clock check on the routed top before its ECO stage (run
+record "Register pairing rebuild", section Top, detailed route); the ECO
+stage routes the top again, so each finding closes only on the final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -398,43 +401,52 @@ will decide it.
        22 ps step may correct the same error twice, or leave the crossing
        registers up to about +37 ps at SS if the spread is not in it.
      - serious
-     - Open. Measure each clock's routing shift and the balancing buffers'
-       routed stage delay on the routed top, and derive any lead again from
-       them. Calibrating the tree stage's RC for the double-spaced clock wires
-       would remove the cause.
+     - Partly answered. Routing moved clk_core's mean 22.3 ps earlier at SS
+       and clk_axil's 9.7 ps, a relative shift of 12.6 ps against the 20 ps
+       lead: the lead over-corrects by about 7 ps, and the crossing
+       registers read -4.4 to +14.2 ps, inside the bound. The balancing
+       buffers' routed stage delay was not measured. Calibrating the tree
+       stage's RC for the double-spaced clock wires would remove the cause
+       and stays open.
      - own clock check at SS on the routed top
    * - X2
      - At FF clk_axil now arrives early (-29.2 to -12.5 ps on the estimate),
        which moves the hold risk to paths from clk_axil to clk_core and to
        scan chain segments that change clock.
      - serious
-     - Open. Chains never mix clock domains (Modes in the specification), so no
-       chain segment crosses. Hold across the crossing in both directions is
-       judged by sign-off at FF in ``func`` and ``shift``, and the ECO stage's
-       hold-buffer count is recorded.
+     - Open. At FF the crossing registers read -23.7 to -8.7 ps routed. Chains
+       never mix clock domains (Modes in the specification), so no chain
+       segment crosses. Hold across the crossing in both directions is judged
+       by sign-off at FF in ``func`` and ``shift``, not yet run on this top,
+       and the ECO stage's hold-buffer count is recorded.
      - sign-off slack at FF, ECO stage report
    * - X3
      - A lead fixed in picoseconds at SS, made of a chain of about 24
        buffers, will not track clk_core's wire-dominated trunk from SS to FF.
      - serious
-     - Open. The own clock check judges every corner, and a balance at SS
-       and FF together is the remedy if FF leaves the bound.
+     - Partly answered. The routed shift was 12.6 ps at SS, 7.4 at TT and 5.1
+       at FF, so the fixed lead leaves the crossing earliest at FF (worst
+       -23.7 ps, 6.3 ps inside the bound). A balance at SS and FF together
+       stays the remedy if FF leaves the bound.
      - own clock check at FF and TT
    * - X4
      - A clk_axil branch read 20 ps late can become the latest branch and
        raise the target for every clk_core branch, and the 22 ps step can
        overshoot by up to 7 ps since chains are never shortened.
      - moderate
-     - Open. Compare clk_core's mean insertion and the balancing-buffer
-       count with release 1.0 (tree stage: 735 buffers against 825, mean
-       582.6 ps against 596.1 ps on the estimate).
+     - Answered for this build: the target was not raised. Tree stage: 735
+       balancing buffers against 825, clk_core mean 582.6 ps against 596.1 ps
+       on the estimate; routed, 560.3 ps against release 1.0's 566.1 ps at
+       SS.
      - tree-stage report
    * - X5
      - The lead rests on one release's floorplan and routing, and the bound
        applies to each register, not to a branch mean.
      - moderate
-     - Open. The own clock check reads every crossing register. A trim of
-       the clk_axil branches on the routed database is the fallback.
+     - Open. The own clock check reads every one of the 98 crossing
+       registers (worst +14.2 ps at SS, -23.7 ps at FF routed). The lead
+       still rests on two routed builds of one floorplan. A trim of the
+       clk_axil branches on the routed database is the fallback.
      - own clock check
    * - X6
      - Acceptance must be measured on the routed top at every corner, not
@@ -442,6 +454,8 @@ will decide it.
        from clk_core with an enable would remove the crossing's balance
        altogether, at the cost of a multicycle exception.
      - moderate
-     - Open until the top is routed. The interface change is not taken,
-       because it changes the RTL's clocking.
+     - Open until the final database is judged: the routed top passes at
+       every corner before its ECO stage, which routes it again. The
+       interface change is not taken, because it changes the RTL's
+       clocking.
      - own clock check, sign-off slack and clocks

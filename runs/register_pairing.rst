@@ -254,3 +254,50 @@ The lane's row of the sign-off table was then renewed from a run with
 ``--record --only size,power,routing,slack,exceptions,constrained,placement,clocks,ir``
 (12 figures written, cell area 22,104 -> 21,796 um2, synthesized cells
 155,499 -> 156,355).
+
+Top, detailed route
+-------------------
+
+``make gds-ptm`` (12 threads, flow of ed577e0) found every lane stage and
+the top's stages up to global routing unchanged, and routed the top from its
+global route.
+
+- Detailed route: 0 violations after 2 h 34 min (peak 24.5 GB), 341,411 um
+  of wire; as in release 1.0, the last hour went in iterations with a few
+  hundred to two violations, on one thread.
+- Timing with the flow's extraction, before the ECO stage: setup -11.7 ps at
+  SS (6 endpoints, worst ``u_regs/host_read_data[11]``), hold -21.1 ps at FF
+  (61 endpoints, worst ``u_buffer.u_sram2/u_ram/wd_in[5]``) and -6.1 ps at SS
+  (12 endpoints). In release 1.0 the same point read -63.5 ps on 251
+  endpoints and -22.4 ps on 353.
+
+The project's clock check on the routed database before the ECO stage
+(``6_routed.odb`` with its extraction) passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core registers (min / mean / max)
+     - clk_axil crossing registers from clk_core's mean
+     - lane registers from clk_core's mean
+   * - SS
+     - 522.2 / 560.3 / 591.9 ps
+     - -4.4 to +14.2 ps
+     - +9.7 ps
+   * - TT
+     - 405.3 / 439.9 / 464.7 ps
+     - -14.9 to +0.5 ps
+     - +0.9 ps
+   * - FF
+     - 341.7 / 376.1 / 401.7 ps
+     - -23.7 to -8.7 ps
+     - -4.5 ps
+
+Against the tree stage's estimate, routing moved clk_core's mean 22.3 ps
+earlier at SS (582.6 to 560.3 ps) and clk_axil's mean 9.7 ps earlier (579.3
+to 569.6 ps), so the crossing registers moved 12.6 ps later relative to
+clk_core; in release 1.0 the same shift was about 21 ps. At FF the shift was
+5.1 ps (clk_core 385.7 to 376.1 ps, clk_axil 368.2 to 363.7 ps) and at TT
+7.4 ps. The 20 ps lead therefore left the crossing registers 15.8 ps inside
+the 30 ps bound at SS and 6.3 ps inside it at FF.

@@ -201,13 +201,13 @@ reports (macros included at the top).
      - 157,541 placed
    * - register pairing rebuild, top
      - ptm
-     - global route
-     - 1a781c0
-     - -10.6 (tree), +0.8 (global route)
+     - detailed route (ECO stage stopped before its end)
+     - 1a781c0 (global route), ed577e0 (detailed route)
+     - -10.6 (tree), +0.8 (global route), -11.7 routed (flow's extraction)
      - -18.1 (tree)
-     - -2.7 (tree)
+     - -2.7 (tree), -21.1 routed (flow's extraction)
      - 0
-     - not run
+     - 0
      - 43,894 placed
      - 28,142 placed
 

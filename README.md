@@ -16,10 +16,15 @@ Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
 The block is **not signed off**. Since that release the lane has been rebuilt
 from synthesis and passes its own sign-off (SIGNOFF PASS ptm_lane, run record
 "Register pairing rebuild"). The top is rebuilt on the new lane's views
-through global routing, with a fix for each of its open items. Its detailed
-routing, ECO and swap stages, GDS and sign-off have not been run, so the
-top's routed figures below are still those of release 1.0, and the top in
-the build folder must be finished with `make gds-ptm` before its sign-off.
+with a fix for each of its open items and routed with no router violation
+(run record "Register pairing rebuild", section Top, detailed route). Its ECO
+stage has not finished: the router stopped on a pin without access point,
+the stage's fallback routes every signal net again, and that run had not
+converged (about 950 router markers from its fifth to its eighth pass) when
+it was stopped. The swap stage, the GDS and the top's sign-off have not
+been run, so the top's signed figures below are still those of release 1.0,
+and the top in the build folder must be finished with `make gds-ptm` before
+its sign-off.
 Four items stay open, each listed with its cause in `signoff/pending`:
 
 - `rtl` of the top: one telemetry register whose constant bit synthesis
@@ -28,8 +33,10 @@ Four items stay open, each listed with its cause in `signoff/pending`:
   SRAM grid's via stacks are now held to 8 rows of cuts).
 - `levels` of the top, until the top is signed off on the rebuilt lane.
 - the project's clock check: `clk_axil`'s crossing registers up to 49.2 ps
-  after `clk_core`'s mean at SS in release 1.0 (the clock stage now aims
-  them 20 ps ahead).
+  after `clk_core`'s mean at SS in release 1.0. The clock stage now aims
+  them 20 ps ahead, and the rebuilt top, routed but before its ECO stage,
+  passes at every corner (crossing -4.4 to +14.2 ps at SS, -23.7 to -8.7 ps
+  at FF); the check has not run on a final database.
 
 Closed: the lane's sign-off, and in release 1.0 timing at both levels and
 across them, the clock tree's slew and port registers, IR drop, power, LVS,
