@@ -301,3 +301,46 @@ clk_core; in release 1.0 the same shift was about 21 ps. At FF the shift was
 5.1 ps (clk_core 385.7 to 376.1 ps, clk_axil 368.2 to 363.7 ps) and at TT
 7.4 ps. The 20 ps lead therefore left the crossing registers 15.8 ps inside
 the 30 ps bound at SS and 6.3 ps inside it at FF.
+
+Top, ECO stage (stopped)
+------------------------
+
+The ECO stage (12 threads) read the routed database and repaired it on the
+flow's estimate: 3 cells resized for setup (-11.7 to +11.0 ps at SS), hold
+repaired to +10.0 ps at FF, 703 cells new, resized or moved, 1,406 nets to
+route again. Release 1.0's ECO stage rerouted 2,403 nets in one attempt.
+
+- The incremental detailed route left 1,834 and then 926 router markers
+  after its first two passes (21.5 minutes), then stopped with DRT-1231 (a
+  pin without access point) on ``u_telemetry/skid_data[1]$_DFF_P_/SE``, a
+  flop that the ECO neither moved nor resized and whose neighbours in its
+  row were all kept. A probe that repeats the stage's steps on the same
+  database stops at the same pin at the same point, so the failure repeats.
+- The stage's fallback then routed every signal net again from its guides.
+  Its passes left 14,859, 3,330, 2,696, 1,152, 977, 984, 955, 949 and 930
+  markers; from the fifth pass on it no longer converged, running on about
+  one thread, and it was stopped after 1 h 45 min. Its last markers were 312
+  M1 and 503 M2 metal spacing, 66 M2 shorts, 21 M2 end-of-line keep-outs and
+  a few on M3 to M5: the same classes, in nearly the same numbers, as the
+  incremental route's 926 markers before its error. The markers therefore do
+  not come from the wires that the incremental route kept; M1 carries no
+  routed wire, so the 312 M1 markers sit at cell pins.
+- None of the 703 cells that the ECO added, resized or moved lies within 1 um
+  of a macro.
+- A second probe stopped the same steps after the incremental route's second
+  pass and wrote its 926 markers: 825 metal spacing (592 on M2, 312 on M1),
+  72 shorts and 24 end-of-line keep-outs; 596 involve VDD or VSS, and 573 a
+  clock net, most of them the tracker's gated clock roots
+  (``clknet_0_u_tracker/...``). They lie on 538 nets, of which 454 have no
+  new or moved cell, and the densest 20 um tile (x 60 to 80 um, y 0 to
+  20 um) holds 238. So most markers sit on wires and cells that the ECO did
+  not change, on a database that the detailed route had left with none.
+  Cause not found. The next step is to let the router check the unchanged
+  routed database in a session of its own: markers there would put the
+  cause in how a new session reads the routed database (the clock nets'
+  non-default spacing against the rails, for example), none would put it in
+  the ECO's edits.
+
+No GDS, sign-off or own check ran on the rebuilt top. The cache holds the
+routed database (``6_routed.odb`` and its extraction); the ECO stage's stamp
+is not written, so the next ``make gds-ptm`` runs the ECO stage again.
