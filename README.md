@@ -20,7 +20,7 @@ with a fix for each of its open items and routed with no router violation
 (run record "Register pairing rebuild", section Top, detailed route). Its ECO
 stage has not finished: the router stopped on a pin without access point,
 the stage's fallback routes every signal net again, and that run had not
-converged (about 950 router markers from its fifth to its eighth pass) when
+converged (about 950 router markers from its fifth to its ninth pass) when
 it was stopped. The swap stage, the GDS and the top's sign-off have not
 been run, so the top's signed figures below are still those of release 1.0,
 and the top in the build folder must be finished with `make gds-ptm` before
