@@ -383,8 +383,8 @@ rebuild"). The change was read against the requirements alone. Each finding
 names the measurement that decides it. The figures in the fix column come
 from the project's clock check on the routed top before its ECO stage (run
 record "Register pairing rebuild", section Top, detailed route); the ECO
-stage routes the top again, so each finding closes only on the final
-database.
+stage reroutes the nets that it changes, and in its fallback every signal
+net, so each finding closes only on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ database.
        altogether, at the cost of a multicycle exception.
      - moderate
      - Open until the final database is judged: the routed top passes at
-       every corner before its ECO stage, which routes it again. The
+       every corner before its ECO stage, which reroutes nets. The
        interface change is not taken, because it changes the RTL's
        clocking.
      - own clock check, sign-off slack and clocks

@@ -324,7 +324,8 @@ route again. Release 1.0's ECO stage rerouted 2,403 nets in one attempt.
   a few on M3 to M5: the same classes, in nearly the same numbers, as the
   incremental route's 926 markers before its error. The markers therefore do
   not come from the wires that the incremental route kept; M1 carries no
-  routed wire, so the 312 M1 markers sit at cell pins.
+  routed wire, so the 312 M1 markers sit at cell pins or the vias onto
+  them.
 - None of the 703 cells that the ECO added, resized or moved lies within 1 um
   of a macro.
 - A second probe stopped the same steps after the incremental route's second
@@ -335,11 +336,13 @@ route again. Release 1.0's ECO stage rerouted 2,403 nets in one attempt.
   new or moved cell, and the densest 20 um tile (x 60 to 80 um, y 0 to
   20 um) holds 238. So most markers sit on wires and cells that the ECO did
   not change, on a database that the detailed route had left with none.
-  Cause not found. The next step is to let the router check the unchanged
+  Cause not found. The next step is to count the markers of the unchanged
   routed database in a session of its own: markers there would put the
   cause in how a new session reads the routed database (the clock nets'
   non-default spacing against the rails, for example), none would put it in
-  the ECO's edits.
+  the ECO's edits. This OpenROAD has no ``check_drc``, and a
+  ``detailed_route`` on the routed database began track assignment, that
+  is, routing again, so it was stopped; the count needs another way.
 
 No GDS, sign-off or own check ran on the rebuilt top. The cache holds the
 routed database (``6_routed.odb`` and its extraction); the ECO stage's stamp
