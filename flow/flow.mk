@@ -50,7 +50,8 @@ flow_inputs_cts = $(FLOW_OUT)/$(1)/place.stamp $(FLOW_ROOT)/flow/cts.tcl $(wildc
   $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_grt = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/global_route_layers.tcl
 flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
-flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/timing.tcl $(FLOW_ROOT)/flow/load.tcl \
+flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/eco.tcl) \
+  $(FLOW_ROOT)/flow/timing.tcl $(FLOW_ROOT)/flow/load.tcl \
   $(call flow_sdc,$(1))
 flow_inputs_swap = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/swap.tcl $(FLOW_ROOT)/flow/timing.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
@@ -99,10 +100,12 @@ flow_keep = if [ "$$(cat $(FLOW_OUT)/$(1)/$(2).source 2> /dev/null)" != "$$(cat 
   cp $(FLOW_OUT)/$(1)/$(3).stamp $(FLOW_OUT)/$(1)/$(2).source; fi
 # The ECO repairs the routed database that the route stage left, kept as 6_routed.* for the
 # route stamp it came from, and the platform's finishing steps then write the final database again;
-# a second session times that database on the final report's extraction and writes the ECO report
-flow_run_eco = $(call flow_keep,$(1),6_routed,route,odb spef) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco) && \
+# a second session times that database on the final report's extraction and writes the ECO report.
+# A level's own flow/<level>/eco.tcl, where there is one, wraps the shared script.
+flow_eco_script = $(firstword $(wildcard $(FLOW_ROOT)/flow/$(1)/eco.tcl) $(FLOW_ROOT)/flow/eco.tcl)
+flow_run_eco = $(call flow_keep,$(1),6_routed,route,odb spef) && $(call flow_run_tcl,$(1),$(call flow_eco_script,$(1)),6_eco) && \
   cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish && \
-  $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/eco.tcl,6_eco_report) ECO_REPORT=1
+  $(call flow_run_tcl,$(1),$(call flow_eco_script,$(1)),6_eco_report) ECO_REPORT=1
 # Threshold swaps on the finished database, without touching a wire; the ECO's finished database
 # is kept as 6_eco_final.odb for the ECO stamp it came from
 flow_run_swap = $(call flow_keep,$(1),6_eco_final,eco,odb) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/swap.tcl,6_swap)
