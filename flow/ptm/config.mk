@@ -97,7 +97,6 @@ export HOLD_SLACK_MARGIN = 10
 export GDS_ALLOW_EMPTY = fakeram.*
 # The routed lane's GDS, whichever views the top was built with
 export ADDITIONAL_GDS = $(FLOW_OUT)/ptm_lane/6_final.gds
-
 # ECO
 # Pins within this margin of the Liberty's slew limit are repaired, for the difference between the
 # estimate on the ECO's nets and the final extraction
