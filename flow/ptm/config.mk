@@ -103,3 +103,5 @@ export ADDITIONAL_GDS = $(FLOW_OUT)/ptm_lane/6_final.gds
 export ECO_SLEW_MARGIN_PS = 20
 # The buffer put halfway along a wire that its largest driver can't bring under the limit
 export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
+# Router runs again after a pin without access point, each with that pin's net routed again
+export ECO_ACCESS_RETRIES = 3

@@ -158,6 +158,11 @@ proc detailed_placement {args} {
   }
 }
 
+# A pin without access point (DRT-1231) stops the router where a repair pass takes up an untouched
+# net whose wire reaches its pin where this session's access points are not; on this top it was
+# u_telemetry/skid_data[1]$_DFF_P_/SE in four of the five runs that reached the third pass, on the flop's scan-enable net, which
+# the ECO did not change. The net of that pin is then routed again and the router run again, up
+# to ECO_ACCESS_RETRIES times, before the shared script's fallback routes every signal net again.
 rename detailed_route eco_detailed_route
 proc detailed_route {args} {
   set cleared 0
@@ -168,7 +173,24 @@ proc detailed_route {args} {
     }
   }
   puts "eco: non-default rule cleared on $cleared clock nets before routing"
-  eco_detailed_route {*}$args
+  for {set retry 0} {1} {incr retry} {
+    if {![catch {eco_detailed_route {*}$args} message]} {
+      return
+    }
+    if {$retry == $::env(ECO_ACCESS_RETRIES) || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not} $message -> name term]} {
+      error $message
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm $term] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::rerouted [$net getName]
+    puts "eco: $name/$term had no access point, so its net [$net getName] is routed again"
+  }
 }
 
 source [file join [file dirname [info script]] .. eco.tcl]
