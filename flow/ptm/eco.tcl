@@ -174,10 +174,12 @@ proc detailed_route {args} {
   }
   puts "eco: non-default rule cleared on $cleared clock nets before routing"
   for {set retry 0} {1} {incr retry} {
-    if {![catch {eco_detailed_route {*}$args} message]} {
+    # The error itself carries only its number, so the router's report names the pin
+    if {![catch {tee -variable report [list eco_detailed_route {*}$args]} message]} {
       return
     }
-    if {$retry == $::env(ECO_ACCESS_RETRIES) || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not} $message -> name term]} {
+    if {$retry == $::env(ECO_ACCESS_RETRIES)
+        || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $report -> name term]} {
       error $message
     }
     set inst [[ord::get_db_block] findInst $name]
