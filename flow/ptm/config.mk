@@ -97,11 +97,3 @@ export HOLD_SLACK_MARGIN = 10
 export GDS_ALLOW_EMPTY = fakeram.*
 # The routed lane's GDS, whichever views the top was built with
 export ADDITIONAL_GDS = $(FLOW_OUT)/ptm_lane/6_final.gds
-# ECO
-# Pins within this margin of the Liberty's slew limit are repaired, for the difference between the
-# estimate on the ECO's nets and the final extraction
-export ECO_SLEW_MARGIN_PS = 20
-# The buffer put halfway along a wire that its largest driver can't bring under the limit
-export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
-# Router runs again after a pin without access point, each with that pin's net routed again
-export ECO_ACCESS_RETRIES = 3
