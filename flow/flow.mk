@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 FLOW_OUT ?= $(FLOW_ROOT)/build
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_LEVELS := ptm_lane ptm
-FLOW_STAGES := synth floorplan pdn scan place cts grt route eco swap gds abstract
+FLOW_STAGES := synth floorplan pdn scan place cts grt route eco slew swap gds abstract
 # The lane views that the top is built with: the routed lane's, or those of a stage before it
 FLOW_LANE_VIEWS ?= $(FLOW_OUT)/ptm_lane
 
@@ -53,7 +53,9 @@ flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
 flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/eco.tcl) \
   $(FLOW_ROOT)/flow/timing.tcl $(FLOW_ROOT)/flow/load.tcl \
   $(call flow_sdc,$(1))
-flow_inputs_swap = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/swap.tcl $(FLOW_ROOT)/flow/timing.tcl \
+flow_inputs_slew = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/$(1)/slew.tcl $(FLOW_ROOT)/flow/timing.tcl \
+  $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+flow_inputs_swap = $(FLOW_OUT)/$(1)/$(flow_before_swap_$(1)).stamp $(FLOW_ROOT)/flow/swap.tcl $(FLOW_ROOT)/flow/timing.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_gds = $(FLOW_OUT)/$(1)/swap.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)
 flow_inputs_abstract = $(FLOW_OUT)/$(1)/swap.stamp $(FLOW_ROOT)/flow/abstract.tcl $(call flow_sdc,$(1))
@@ -69,6 +71,7 @@ flow_sections_cts = Placement Clock
 flow_sections_grt = Clock Global
 flow_sections_route = Global
 flow_sections_eco = Global ECO
+flow_sections_slew = Global ECO
 flow_sections_swap = Global ECO Swap
 flow_sections_gds = Global
 flow_sections_abstract = Routing Global
@@ -106,9 +109,15 @@ flow_eco_script = $(firstword $(wildcard $(FLOW_ROOT)/flow/$(1)/eco.tcl) $(FLOW_
 flow_run_eco = $(call flow_keep,$(1),6_routed,route,odb spef) && $(call flow_run_tcl,$(1),$(call flow_eco_script,$(1)),6_eco) && \
   cp $(FLOW_OUT)/$(1)/5_4_eco.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish && \
   $(call flow_run_tcl,$(1),$(call flow_eco_script,$(1)),6_eco_report) ECO_REPORT=1
-# Threshold swaps on the finished database, without touching a wire; the ECO's finished database
-# is kept as 6_eco_final.odb for the ECO stamp it came from
-flow_run_swap = $(call flow_keep,$(1),6_eco_final,eco,odb) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/swap.tcl,6_swap)
+# The top's slew repair on the ECO's finished database, kept as 6_eco_out.* for the ECO stamp it
+# came from; the platform's finishing steps then write the final database again
+flow_run_slew = $(call flow_keep,$(1),6_eco_out,eco,odb spef) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/$(1)/slew.tcl,6_slew) && \
+  cp $(FLOW_OUT)/$(1)/5_4_slew.odb $(FLOW_OUT)/$(1)/5_route.odb && $(call orfs,$(1)) do-finish
+# Threshold swaps on the finished database, without touching a wire; the database that the stage
+# before it finished is kept as 6_eco_final.odb for that stage's stamp
+flow_before_swap_ptm_lane = eco
+flow_before_swap_ptm = slew
+flow_run_swap = $(call flow_keep,$(1),6_eco_final,$(flow_before_swap_$(1)),odb) && $(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/swap.tcl,6_swap)
 flow_run_gds = $(call orfs,$(1)) do-gds
 # One corner a session, each view from the routed lane with its extracted parasitics
 flow_abstract = $(foreach corner,SS TT FF,$(call flow_run_tcl,$(1),$(FLOW_ROOT)/flow/abstract.tcl,$(3)_$(corner)) \
@@ -160,7 +169,8 @@ $(eval $(call flow_stage,ptm,cts,place))
 $(eval $(call flow_stage,ptm,grt,cts))
 $(eval $(call flow_stage,ptm,route,grt))
 $(eval $(call flow_stage,ptm,eco,route))
-$(eval $(call flow_stage,ptm,swap,eco))
+$(eval $(call flow_stage,ptm,slew,eco))
+$(eval $(call flow_stage,ptm,swap,slew))
 $(eval $(call flow_stage,ptm,gds,swap))
 
 # The top's GDS takes in the routed lane's

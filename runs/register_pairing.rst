@@ -302,8 +302,11 @@ clk_core; in release 1.0 the same shift was about 21 ps. At FF the shift was
 7.4 ps. The 20 ps lead therefore left the crossing registers 15.8 ps inside
 the 30 ps bound at SS and 6.3 ps inside it at FF.
 
-Top, ECO stage (stopped)
-------------------------
+Top, ECO stage
+--------------
+
+First run, flow of 7d44677 and before (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (12 threads) read the routed database and repaired it on the
 flow's estimate: 3 cells resized for setup (-11.7 to +11.0 ps at SS), hold
@@ -344,6 +347,104 @@ route again. Release 1.0's ECO stage rerouted 2,403 nets in one attempt.
   ``detailed_route`` on the routed database began track assignment, that
   is, routing again, so it was stopped; the count needs another way.
 
-No GDS, sign-off or own check ran on the rebuilt top. The cache holds the
-routed database (``6_routed.odb`` and its extraction); the ECO stage's stamp
-is not written, so the next ``make gds-ptm`` runs the ECO stage again.
+Cause of the markers
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage gives the root nets of each clock tree the tree
+builder's non-default rule: 306 nets at the top (the gated clocks and their
+first buffers' outputs, ``clk_core``, ``clk_axil`` and the lane's clock), with
+twice the default spacing on M1 to M9 (36 nm on M1 to M3). 812 of the 926
+markers named one of these nets, every M1 marker among them. The geometry is
+the route stage's own: on ``6_routed.odb``, the gate output ``_1922_`` of
+``_3763_`` (ICGx1) reaches its pin with a VIA12 at x 32.733, y 249.525 um,
+whose M1 enclosure ends 18 nm above the VSS rail, which is the default
+spacing but half the rule's. The route stage's router had left these wires
+with no violation; read back in the ECO's session, the same vias are marked.
+
+A probe repeated the ECO stage's steps with the rule cleared on those nets
+just before routing: 940 and 108 markers after the first two passes, against
+1,834 and 926 with the rule. The rule guides the router only: the wires that
+the route stage drew with it stay as drawn, the sign-off DRC judges the
+layout against the kit's own rules, and a clock net that the router rips up
+is routed again with the default spacing.
+
+The probe then stopped at its third pass with DRT-1231 on the same pin,
+``u_telemetry/skid_data[1]$_DFF_P_/SE``, the scan-enable pin of a flop that
+the ECO did not move and whose net it did not change. In the ECO's
+placement the flop's right-hand neighbour was a new hold buffer
+(``u_telemetry/hold8366``, abutting at x 66.096 um, where a decap filler had
+stood). The router chooses a cell's access points together with the cells
+that abut it in its row, so the ECO's stage now legalizes its new and resized
+cells one site clear of every other cell, and takes the gap off again before
+fill.
+
+ECO runs of this session
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run is ``make gds-ptm NUM_CORES=12``; every lane stage and the top's
+stages up to the route read "inputs unchanged" in each. The top's ECO stage
+runs its own script, ``flow/ptm/eco.tcl``, which wraps the shared one, so the
+lane's stamps did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - router markers after each pass
+     - result
+   * - d00f15e
+     - rule cleared, new cells one site clear
+     - 920, 90, 80, 1, 1, 0
+     - routed in 584 s of routing; swap, GDS; sign-off failed electrical only
+   * - 2c357db
+     - and 9 drivers sized up and one buffer added for slew before
+       legalization
+     - 1,054, 80, then DRT-1231 on the same scan-enable pin
+     - the shared fallback began to route every signal net again; stopped
+   * - 835f876
+     - and after DRT-1231 that pin's net routed again and the router run
+       again (0d23e95 had failed to read the pin's name)
+     - 1,054, 80, DRT-1231; 1,164, 171, DRT-1231 on
+       ``u_tracker/current_sop[1][12]$_DFFE_PP_/SE``; 1,281, 266, 263, 180,
+       then 179 through the 64th pass
+     - stopped; 179 markers, 120 of them M2 shorts, many on scan-enable nets
+   * - e74efd9
+     - back to the code of d00f15e
+     - 920, 90, 80, 1, 1, 0
+     - routed, the same as d00f15e; swap, GDS, sign-off below
+
+The router repeats itself: runs with the same inputs gave the same markers at
+every pass. The gap did not keep the router off the scan-enable pin once ten
+more cells changed, so it is not known to cure the cause; the scan-enable
+nets routed again did not converge either. The third run also ended in an
+error after it had routed: the stage's script was edited while it ran, and
+OpenROAD reads a script as it goes, so the edited file's later lines ran.
+
+The final ECO stage (e74efd9) read, in its report on the final extraction::
+
+                                 before      after
+    setup WNS slow (ps)               -11.7       11.9
+      failing endpoints                   6          0
+    setup WNS fast (ps)               204.3      190.2
+      failing endpoints                   0          0
+    hold WNS slow (ps)                 -6.1        9.8
+      failing endpoints                  12          0
+    hold WNS fast (ps)                -21.1       -2.8
+      failing endpoints                  61          1
+
+    setup margin 5 ps, hold margin 10 ps
+    cells added 700 (0 BUFx2_ASAP7_75t_L), removed 0, resized 3
+    nets routed again 1406, router attempts 1, router markers 0
+    antenna violations 0
+    ECO run time 584 s
+
+The swap stage then slowed three ``u_ingest/write_data`` flops (SDFHx1 L to
+R) for hold at the S1 SRAM's write data, FF hold -2.8 to +3.4 ps, and sped up
+four cells for slew, leaving two pins over the limit:
+``u_tracker/peak_sop[8]$_DFFE_PP_/D`` and ``wire1080/A``. Its slew step
+swaps the cell of the pin over the limit, which for an input pin is the load
+and not the driver; the step is in the shared ``flow/swap.tcl``, a lane
+input, and was left as it is.
+
+SIGNOFF_PLACEHOLDER

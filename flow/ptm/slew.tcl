@@ -1,0 +1,275 @@
+# Elbaite-PTM top slew repair on the ECO's finished database
+#
+# repair_timing leaves slews alone, and the route stage left six pins over the Liberty's 320 ps at
+# SS, two of them still over after the ECO and the threshold swaps (sign-off's electrical:
+# wire1080/A 339 ps, at the far end of a 150 um wire between two repair buffers, and
+# u_tracker/peak_sop[8]$_DFFE_PP_/D 328 ps, on a long net that an INVx1 drives). Each net with a
+# pin within the margin of the limit has its driver sized up within its threshold flavour, one
+# size at a time; where no size brings the pin under, a buffer goes on the wire, placed halfway
+# between the driver and the pin and legalized from there. The margin covers the difference
+# between the estimate on the changed nets and the final extraction; the pins are looked for and
+# judged against the limit less the margin, which this session alone sets as the design's limit.
+#
+# Done in the ECO stage before legalization, the same changes made the incremental route stop
+# with DRT-1231 on an untouched scan-enable pin (run record Register pairing rebuild, section Top,
+# ECO stage). Here, on the routed and finished database in a session of its own, only the
+# changed cells' nets are routed again. The router's thread count is fixed, so that the stage
+# repeats exactly.
+source [file join [file dirname [info script]] .. load.tcl]
+set slew_margin 20
+set slew_buffer BUFx12f_ASAP7_75t_R
+set slew_threads 6
+set slew_start [clock seconds]
+
+proc progress {message} {
+  puts "slew: $message ([expr {[clock seconds] - $::slew_start}] s)"
+}
+
+read_db $::env(RESULTS_DIR)/6_eco_out.odb
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_out.spef
+}
+source [file join [file dirname [info script]] .. timing.tcl]
+set timing_before [summary_text [timing_summary]]
+progress "timed: $timing_before"
+
+remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. global_route_layers.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Record each cell's master and place and each net's pins, as the ECO stage does
+# flow/eco.tcl holds the same two procedures; it is an input of the lane's stages, so it is not
+# split to share them.
+proc cell_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $record
+}
+proc net_record {} {
+  set record {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set record [$net getName] [lsort $pins]
+  }
+  return $record
+}
+set cells_before [cell_record]
+set nets_before [net_record]
+
+# A setup repair with nothing to do readies the resizer for the cell swaps below
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Every placed cell stays where it is unless the repair changes it
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+proc slew_pins {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc slew_over {pin} {
+  return [expr {[lsearch -exact [slew_pins] [get_full_name $pin]] >= 0}]
+}
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Larger cells of the same function and threshold flavour, smallest first
+proc larger_sizes {master} {
+  if {![regexp {_(SL|L|R)$} $master -> flavour]} {
+    return {}
+  }
+  set cell [lindex [get_lib_cells */$master] 0]
+  set area [get_property $cell area]
+  set sizes {}
+  foreach other [sta::find_equiv_cells $cell] {
+    set name [get_property $other name]
+    if {[string match *_$flavour $name] && ![dont_use $name] && [get_property $other area] > $area} {
+      lappend sizes [list [get_property $other area] $name]
+    }
+  }
+  set names {}
+  foreach size [lsort -real -index 0 $sizes] {
+    if {[lindex $size 1] ni $names} {
+      lappend names [lindex $size 1]
+    }
+  }
+  return $names
+}
+proc repair_slews {} {
+  with_output_to_variable worst {
+    report_check_types -max_slew
+  }
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $worst -> limit]} {
+    error "no slew limit in the timer's report"
+  }
+  set target [expr {$limit - $::slew_margin}]
+  set_max_transition $target [current_design]
+  set pins [slew_pins]
+  puts "slew: [llength $pins] pins over [format %.0f $target] ps of slew (limit [format %.0f $limit] ps): [join $pins {, }]"
+  set resized 0
+  set buffers 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {![slew_over $pin]} {
+      continue
+    }
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts "slew: $name is over its slew limit on a net that a port drives"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    foreach size [larger_sizes $master] {
+      replace_cell $cell $size
+      if {![slew_over $pin]} {
+        break
+      }
+    }
+    if {![slew_over $pin]} {
+      $inst setPlacementStatus PLACED
+      puts "slew: [$inst getName] $master -> [[$inst getMaster] getName] for slew at $name"
+      incr resized
+      continue
+    }
+    replace_cell $cell $master
+    if {[get_property $pin direction] ne "input"} {
+      puts "slew: $name is over its slew limit with its driver's largest size"
+      continue
+    }
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$inst getLocation] x0 y0
+    lassign [$load getLocation] x1 y1
+    set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name eco_slew_$buffers -net_name eco_slew_$buffers]
+    foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+      est::estimate_parasitic_net $net
+    }
+    puts "slew: $::slew_buffer on the wire to $name, legalized at\
+      [[sta::sta_to_db_inst $buffer] getLocation] (halfway is\
+      [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}])"
+    incr buffers
+  }
+  set left [slew_pins]
+  puts "slew: $resized drivers sized up, $buffers buffers added; [llength $left] pins left over\
+    [format %.0f $target] ps: [join $left {, }]"
+  return [list $pins $resized $buffers $left]
+}
+
+lassign [repair_slews] pins_before resized buffers pins_after
+
+# The changed cells are legalized one site clear of the others, as in the ECO stage
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
+  }
+}
+detailed_placement
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Unroute each net whose pins changed or moved, and route those again
+set cells_after [cell_record]
+set nets_after [net_record]
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set rerouted {}
+dict for {name pins} $nets_after {
+  set net [$block findNet $name]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+progress "[dict size $moved] cells changed, [llength $rerouted] nets to route again"
+set_thread_count $slew_threads
+file delete $::env(REPORTS_DIR)/5_4_slew_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets left after the slew repair"
+}
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_4_slew_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/5_4_slew_drc.rpt]
+  set markers [regexp -all {violation type:} [read $drc]]
+  close $drc
+}
+if {$markers} {
+  error "$markers router markers left after the slew repair"
+}
+progress "routed"
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_slew.odb
+
+set report [open $::env(REPORTS_DIR)/6_slew.rpt w]
+puts $report "timing before (final extraction): $timing_before"
+puts $report "pins within $slew_margin ps of the slew limit before: [llength $pins_before]: [join $pins_before {, }]"
+puts $report "drivers sized up $resized, buffers added $buffers"
+puts $report "pins within $slew_margin ps of the limit after, on the estimate: [llength $pins_after]: [join $pins_after {, }]"
+puts $report "cells changed [dict size $moved], nets routed again [llength $rerouted], router markers $markers"
+puts $report "run time [expr {[clock seconds] - $slew_start}] s"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/6_slew.rpt]
