@@ -5,8 +5,8 @@
 # wire1080/A 339 ps, at the far end of a 150 um wire between two repair buffers, and
 # u_tracker/peak_sop[8]$_DFFE_PP_/D 328 ps, on a long net that an INVx1 drives). Each net with a
 # pin within the margin of the limit has its driver sized up within its threshold flavour, one
-# size at a time; where no size brings the pin under, a buffer goes on the wire, placed halfway
-# between the driver and the pin and legalized from there. The margin covers the difference
+# size at a time, as long as timing gets no worse; where no size brings the pin under, a buffer
+# goes on the wire, placed halfway between the driver and the pin and legalized from there. The margin covers the difference
 # between the estimate on the changed nets and the final extraction; the pins are looked for and
 # judged against the limit less the margin, which this session alone sets as the design's limit.
 #
@@ -16,7 +16,7 @@
 # changed cells' nets are routed again. The router's thread count is fixed, so that the stage
 # repeats exactly.
 source [file join [file dirname [info script]] .. load.tcl]
-set slew_margin 20
+set slew_margin 10
 set slew_buffer BUFx12f_ASAP7_75t_R
 set slew_threads 6
 set slew_start [clock seconds]
@@ -124,6 +124,24 @@ proc larger_sizes {master} {
   }
   return $names
 }
+# A driver sized up speeds its paths, and on the top that took the S1 SRAM's write data 17 ps
+# further under hold at FF; a size is kept only if no check's worst slack, and no count of
+# failing endpoints, gets worse
+proc timing_guard {} {
+  sta::arrivals_invalid
+  return [timing_summary]
+}
+proc timing_kept {before} {
+  set after [timing_guard]
+  foreach {scene side} {slow max fast max slow min fast min} {
+    lassign [dict get $before $scene $side] worst_before failing_before
+    lassign [dict get $after $scene $side] worst_after failing_after
+    if {$worst_after < min($worst_before, 0.0) || $failing_after > $failing_before} {
+      return 0
+    }
+  }
+  return 1
+}
 proc repair_slews {} {
   with_output_to_variable worst {
     report_check_types -max_slew
@@ -155,6 +173,7 @@ proc repair_slews {} {
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
+    set guard [timing_guard]
     foreach size [larger_sizes $master] {
       replace_cell $cell $size
       if {![slew_over $pin]} {
@@ -162,9 +181,14 @@ proc repair_slews {} {
       }
     }
     if {![slew_over $pin]} {
-      $inst setPlacementStatus PLACED
-      puts "slew: [$inst getName] $master -> [[$inst getMaster] getName] for slew at $name"
-      incr resized
+      if {[timing_kept $guard]} {
+        $inst setPlacementStatus PLACED
+        puts "slew: [$inst getName] $master -> [[$inst getMaster] getName] for slew at $name"
+        incr resized
+        continue
+      }
+      replace_cell $cell $master
+      puts "slew: [$inst getName] not sized up for slew at $name: it would make timing worse"
       continue
     }
     replace_cell $cell $master
