@@ -381,10 +381,10 @@ After release 1.0, clk_axil's branches were set to aim 20 ps ahead of the
 balancing target with a 22 ps balancing step (run record "Register pairing
 rebuild"). The change was read against the requirements alone. Each finding
 names the measurement that decides it. The figures in the fix column come
-from the project's clock check on the routed top before its ECO stage (run
-record "Register pairing rebuild", section Top, detailed route); the ECO
-stage reroutes the nets that it changes, and in its fallback every signal
-net, so each finding closes only on the final database.
+from the project's clock check and sign-off on the final top (run record
+"Register pairing rebuild", section Top sign-off), with the routed database
+before the ECO stage (section Top, detailed route) where the shift is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -401,33 +401,35 @@ net, so each finding closes only on the final database.
        22 ps step may correct the same error twice, or leave the crossing
        registers up to about +37 ps at SS if the spread is not in it.
      - serious
-     - Partly answered. Routing moved clk_core's mean 22.3 ps earlier at SS
-       and clk_axil's 9.7 ps, a relative shift of 12.6 ps against the 20 ps
-       lead: the lead over-corrects by about 7 ps, and the crossing
-       registers read -4.4 to +14.2 ps, inside the bound. The balancing
-       buffers' routed stage delay was not measured. Calibrating the tree
-       stage's RC for the double-spaced clock wires would remove the cause
-       and stays open.
+     - Answered for this build. Routing moved clk_core's mean 22.3 ps
+       earlier at SS and clk_axil's 9.7 ps, a relative shift of 12.6 ps
+       against the 20 ps lead: the lead over-corrects by about 7 ps. On the
+       final database the crossing registers read -5.8 to +12.7 ps at SS,
+       inside the bound. The balancing buffers' routed stage delay was not
+       measured. Calibrating the tree stage's RC for the double-spaced clock
+       wires would remove the cause and is not done.
      - own clock check at SS on the routed top
    * - X2
      - At FF clk_axil now arrives early (-29.2 to -12.5 ps on the estimate),
        which moves the hold risk to paths from clk_axil to clk_core and to
        scan chain segments that change clock.
      - serious
-     - Open. At FF the crossing registers read -23.7 to -8.7 ps routed. Chains
-       never mix clock domains (Modes in the specification), so no chain
-       segment crosses. Hold across the crossing in both directions is judged
-       by sign-off at FF in ``func`` and ``shift``, not yet run on this top,
-       and the ECO stage's hold-buffer count is recorded.
+     - Answered. At FF the crossing registers read -24.7 to -9.6 ps on the
+       final database. Chains never mix clock domains (Modes in the
+       specification), so no chain segment crosses. Sign-off's slack passes
+       at FF in ``func`` and ``shift`` (hold +0.979 ps, at the S1 SRAM's
+       write data, not at the crossing), and the ECO stage added 700 cells
+       (its report).
      - sign-off slack at FF, ECO stage report
    * - X3
      - A lead fixed in picoseconds at SS, made of a chain of about 24
        buffers, will not track clk_core's wire-dominated trunk from SS to FF.
      - serious
-     - Partly answered. The routed shift was 12.6 ps at SS, 7.4 at TT and 5.1
-       at FF, so the fixed lead leaves the crossing earliest at FF (worst
-       -23.7 ps, 6.3 ps inside the bound). A balance at SS and FF together
-       stays the remedy if FF leaves the bound.
+     - Answered for this build. The routed shift was 12.6 ps at SS, 7.4 at
+       TT and 5.1 at FF, so the fixed lead leaves the crossing earliest at
+       FF: worst -24.7 ps on the final database, 5.3 ps inside the bound. A
+       balance at SS and FF together stays the remedy if FF leaves the
+       bound.
      - own clock check at FF and TT
    * - X4
      - A clk_axil branch read 20 ps late can become the latest branch and
@@ -443,9 +445,10 @@ net, so each finding closes only on the final database.
      - The lead rests on one release's floorplan and routing, and the bound
        applies to each register, not to a branch mean.
      - moderate
-     - Open. The own clock check reads every one of the 98 crossing
-       registers (worst +14.2 ps at SS, -23.7 ps at FF routed). The lead
-       still rests on two routed builds of one floorplan. A trim of the
+     - Answered for this floorplan. The own clock check reads every one of
+       the 98 crossing registers (worst +12.7 ps at SS, -24.7 ps at FF on the
+       final database). The lead rests on two routed builds of one
+       floorplan; another floorplan needs the check again. A trim of the
        clk_axil branches on the routed database is the fallback.
      - own clock check
    * - X6
@@ -454,8 +457,7 @@ net, so each finding closes only on the final database.
        from clk_core with an enable would remove the crossing's balance
        altogether, at the cost of a multicycle exception.
      - moderate
-     - Open until the final database is judged: the routed top passes at
-       every corner before its ECO stage, which reroutes nets. The
-       interface change is not taken, because it changes the RTL's
-       clocking.
+     - Answered: the final top passes the own clock check at SS, TT and FF,
+       and sign-off's slack and clocks pass. The interface change is not
+       taken, because it changes the RTL's clocking.
      - own clock check, sign-off slack and clocks

@@ -305,8 +305,8 @@ the 30 ps bound at SS and 6.3 ps inside it at FF.
 Top, ECO stage
 --------------
 
-First run, flow of 7d44677 and before (stopped)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+First run, flow of ed577e0 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (12 threads) read the routed database and repaired it on the
 flow's estimate: 3 cells resized for setup (-11.7 to +11.0 ps at SS), hold
@@ -351,8 +351,9 @@ Cause of the markers
 ~~~~~~~~~~~~~~~~~~~~
 
 The clock tree stage gives the root nets of each clock tree the tree
-builder's non-default rule: 306 nets at the top (the gated clocks and their
-first buffers' outputs, ``clk_core``, ``clk_axil`` and the lane's clock), with
+builder's non-default rule: 306 nets at the top (the gated clocks, their
+first buffers' outputs, and nets such as ``clk_core``, ``clk_axil`` and
+``fit_clk``), with
 twice the default spacing on M1 to M9 (36 nm on M1 to M3). 812 of the 926
 markers named one of these nets, every M1 marker among them. The geometry is
 the route stage's own: on ``6_routed.odb``, the gate output ``_1922_`` of
@@ -378,8 +379,8 @@ that abut it in its row, so the ECO's stage now legalizes its new and resized
 cells one site clear of every other cell, and takes the gap off again before
 fill.
 
-ECO runs of this session
-~~~~~~~~~~~~~~~~~~~~~~~~
+ECO runs with the fixes
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Each run is ``make gds-ptm NUM_CORES=12``; every lane stage and the top's
 stages up to the route read "inputs unchanged" in each. The top's ECO stage
@@ -396,7 +397,7 @@ lane's stamps did not change.
    * - d00f15e
      - rule cleared, new cells one site clear
      - 920, 90, 80, 1, 1, 0
-     - routed in 584 s of routing; swap, GDS; sign-off failed electrical only
+     - routed; ECO stage 639 s; swap, GDS; sign-off failed electrical only
    * - 2c357db
      - and 9 drivers sized up and one buffer added for slew before
        legalization
@@ -412,7 +413,8 @@ lane's stamps did not change.
    * - e74efd9
      - back to the code of d00f15e
      - 920, 90, 80, 1, 1, 0
-     - routed, the same as d00f15e; swap, GDS, sign-off below
+     - routed, the same as d00f15e (ECO stage 584 s); swap, GDS, sign-off
+       below
 
 The router repeats itself: runs with the same inputs gave the same markers at
 every pass. The gap did not keep the router off the scan-enable pin once ten
@@ -439,12 +441,108 @@ The final ECO stage (e74efd9) read, in its report on the final extraction::
     antenna violations 0
     ECO run time 584 s
 
-The swap stage then slowed three ``u_ingest/write_data`` flops (SDFHx1 L to
-R) for hold at the S1 SRAM's write data, FF hold -2.8 to +3.4 ps, and sped up
-four cells for slew, leaving two pins over the limit:
+On that database the swap stage slowed three ``u_ingest/write_data`` flops
+(SDFHx1 L to R) for hold at the S1 SRAM's write data, FF hold -2.8 to
++3.4 ps, and sped up four cells for slew, leaving two pins over the limit:
 ``u_tracker/peak_sop[8]$_DFFE_PP_/D`` and ``wire1080/A``. Its slew step
 swaps the cell of the pin over the limit, which for an input pin is the load
 and not the driver; the step is in the shared ``flow/swap.tcl``, a lane
 input, and was left as it is.
 
-SIGNOFF_PLACEHOLDER
+The top's sign-off of that database (8 threads, commit e74efd9's flow) read
+``SIGNOFF FAIL ptm``: 28 passed; failed electrical and record. rtl, drc and
+levels passed with nothing failing under their pending rows, which were
+removed. electrical failed on slew at every corner and mode:
+``wire1080/A`` 339 ps at SS (334 at TT and FF), at the far end of a 150 um
+wire (32 fF) between two BUFx16f repair buffers, and
+``u_tracker/peak_sop[8]$_DFFE_PP_/D`` 328 ps at SS, on a 20 fF net that an
+INVx1 drives; the limit is 320 ps. record failed only on
+``excepted_endpoints`` (2,464 against 2,474 recorded).
+
+Top, slew stage
+---------------
+
+A stage of the top's own (``flow/ptm/slew.tcl``) now runs between the ECO
+and the swaps, on the ECO's finished database and its final extraction. Each
+net with a pin within a margin of the slew limit has its driver sized up
+within its threshold flavour; where no size brings the pin under, a buffer
+goes on the wire, placed halfway between driver and pin and legalized from
+there. Only the changed cells' nets are routed again, with the router's
+thread count fixed at 6. A probe of the same steps on the same database
+(20 ps margin) routed its 20 nets from 164 markers to none in four passes.
+
+- First run (commit 2a6217f, 20 ps margin): 22 pins within the
+  margin; 9 drivers sized up (INVx1 to INVx2, one BUFx6f to BUFx10) and one
+  BUFx12f added on ``wire1080``'s wire (legalized at x 56.5 um, the halfway
+  point being x 90.6 um); 10 cells, 20 nets, 0 markers. But the sized-up
+  ``u_ingest`` inverters drive the S1 SRAM's write data, and hold at FF
+  went to -20.2 ps on 6 endpoints; the swap stage left -11.7 ps.
+- Second run (commit e4d2ae2): a size is kept only if no check's worst slack
+  or failing count gets worse, and the margin is 10 ps. 8 pins within the
+  margin; 2 drivers sized up (``u_tracker/_09187_`` and ``_09824_``, INVx1
+  to INVx2), ``u_ingest/_1215_`` kept as it was since a larger size made
+  timing worse, and the same BUFx12f on ``wire1080``'s wire; 3 cells, 6 nets,
+  0 markers after 4 passes, 18 minutes. On the new extraction the swap stage
+  read hold at FF -7.6 ps on 3 endpoints and slowed five cells, to +1.0 ps
+  with none failing (one endpoint, ``u_buffer.u_sram1/u_ram/wd_in[36]``,
+  under its 3 ps margin); setup +12.1 ps at SS; no pin over the slew limit.
+
+Top sign-off
+------------
+
+The full ``signoff run signoff/ptm.toml`` (8 threads) on the databases of
+the slew stage's second run (flow of e4d2ae2) read::
+
+    SIGNOFF PASS ptm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- slack: setup +12.095 ps at SS, hold +0.979 ps at FF. Hold has under 1 ps
+  to spare, at the S1 SRAM's write data.
+- electrical passes: no pin over the slew limit.
+- ir: 1.199% on VDD and 1.064% on VSS (share 2.0%), worst at the event-log
+  SRAM ``u_event_log.u_log_low``.
+- power 52.31 mW, with the lane counted at 18.26 mW of its own run.
+- rtl, drc and levels pass with no pending row under them.
+- The record was renewed with
+  ``--record --only size,power,routing,slack,exceptions,constrained,placement,clocks,ir``
+  (13 figures; cell area 5,513.37 -> 5,471.39 um2, excepted endpoints 2,474
+  -> 2,464, hold 3.036 -> 0.979 ps).
+
+The project's own checks (``make -k -j3 own-checks``) pass on the same
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock check, SS
+     - clk_core mean 561.7 ps; clk_axil crossing -5.8 to +12.7 ps; lane
+       registers +8.2 ps
+   * - clock check, TT
+     - clk_core mean 441.0 ps; crossing -16.1 to -0.5 ps; lane -0.2 ps
+   * - clock check, FF
+     - clk_core mean 377.1 ps; crossing -24.7 to -9.6 ps; lane -5.5 ps
+   * - flat timing, SS
+     - setup +2.4 ps, hold +13.4 ps; lane registers +9.6 ps from the top's
+   * - flat timing, FF
+     - hold +1.0 ps; lane registers -6.0 ps from the top's
+   * - power ratio
+     - 5.34% (6.373 of 119.434 mW over both levels)
+   * - SLVT share
+     - 23.0% (lane 24.7%, top 15.6%)
+   * - utilization, aspect
+     - 47.80%, 1.003
+   * - scan shift
+     - lane 2 chains, top 8 chains, all pass
+   * - four-state reset check
+     - passes
+
+Against the routed database before the ECO (section Top, detailed route),
+the crossing registers moved by at most 1.5 ps at SS and 1.0 ps at FF, so
+the ECO's reroute and the clock nets' cleared rule did not move the clock
+balance. The design review (Crossing balance) is answered from these
+figures.
+
+The top's layout picture (``doc/images/ptm_routed.png``) was drawn again
+from the final database. The slew stage's buffer on ``wire1080``'s wire was
+legalized 34 um west of the halfway point, which lies under the lane macro.

@@ -201,7 +201,7 @@ reports (macros included at the top).
      - 157,541 placed
    * - register pairing rebuild, top
      - ptm
-     - detailed route (ECO stage stopped before its end)
+     - detailed route
      - 1a781c0 (global route), ed577e0 (detailed route)
      - -10.6 (tree), +0.8 (global route), -11.7 routed (flow's extraction)
      - -18.1 (tree)
@@ -210,6 +210,28 @@ reports (macros included at the top).
      - 0
      - 43,894 placed
      - 28,142 placed
+   * - register pairing rebuild, top ECO
+     - ptm
+     - ECO, swap stage, GDS, full sign-off
+     - e74efd9 flow
+     - +11.9 (sign-off +11.918)
+     - 0.0
+     - +2.8 (sign-off +2.758)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 5,471 (sign-off's cell area)
+     - not read
+   * - register pairing rebuild, top slew
+     - ptm
+     - slew stage, swap stage, GDS, full sign-off
+     - e4d2ae2 flow
+     - +12.1 (sign-off +12.095)
+     - 0.0
+     - +1.0 (sign-off +0.979)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 5,471 (sign-off's cell area)
+     - not read
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",

@@ -5,19 +5,19 @@ ptm,bench_load_from_ns,330.291
 ptm,bench_load_to_ns,4568.56
 ptm,bench_lone_summary_cycles,785
 ptm,bench_snapshot_cycles,512
-ptm,cell_area_um2,5513.37
+ptm,cell_area_um2,5471.39
 ptm,core_area_um2,62563.8
 ptm,die_area_um2,64743.6
-ptm,excepted_endpoints,2474
+ptm,excepted_endpoints,2464
 ptm,exceptions,3
-ptm,hold_slack_ns,0.003036
+ptm,hold_slack_ns,0.000979
 ptm,max_delays_ns,10.941
 ptm,period_ns,0.941
-ptm,power_mw,52.429
-ptm,setup_slack_ns,0.007659
-ptm,synth_cells,26350
-ptm,timed_endpoints,30424
-ptm,wire_length_um,339536
+ptm,power_mw,52.3098
+ptm,setup_slack_ns,0.012095
+ptm,synth_cells,26739
+ptm,timed_endpoints,30396
+ptm,wire_length_um,342118
 ptm_lane,bench_idle_from_ns,1726.73
 ptm_lane,bench_idle_to_ns,5490.73
 ptm_lane,bench_load_from_ns,330.291

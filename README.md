@@ -13,59 +13,41 @@ macros and the lane macro `ptm_lane`.
 <img src="doc/images/ptm_routed.png" width="360" alt="Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit">
 
 Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
-The block is **not signed off**. Since that release the lane has been rebuilt
-from synthesis and passes its own sign-off (SIGNOFF PASS ptm_lane, run record
-"Register pairing rebuild"). The top is rebuilt on the new lane's views
-with a fix for each of its open items and routed with no router violation
-(run record "Register pairing rebuild", section Top, detailed route). Its ECO
-stage has not finished: the router stopped on a pin without access point,
-the stage's fallback routes every signal net again, and that run had not
-converged (about 950 router markers from its fifth to its ninth pass) when
-it was stopped. The swap stage, the GDS and the top's sign-off have not
-been run, so the top's signed figures below are still those of release 1.0,
-and the top in the build folder must be finished with `make gds-ptm` before
-its sign-off.
-Four items stay open, each listed with its cause in `signoff/pending`:
+Both levels now pass their own sign-off: SIGNOFF PASS ptm_lane (run record
+"Register pairing rebuild", section Lane sign-off) and SIGNOFF PASS ptm
+(same record, section Top sign-off, on the flow of commit e4d2ae2). The
+top was rebuilt on the new lane's views with a fix for each of its open
+items, routed with no router violation, repaired by its ECO stage (which
+at the top clears the clock tree's non-default rule before rerouting and
+keeps new cells one site clear of the others), by a slew stage of its own
+and by threshold swaps. The project's own checks pass on the final
+databases, among them the clock check, whose crossing registers of
+`clk_axil` read -5.8 to +12.7 ps from `clk_core`'s mean at SS and -24.7 to
+-9.6 ps at FF (bound 30 ps). `signoff/pending` lists no open item. Hold at FF
+is +0.98 ps at the top: met, with under 1 ps to spare.
 
-- `rtl` of the top: one telemetry register whose constant bit synthesis
-  dropped (the telemetry unit now stores only the summary's fields).
-- `drc` of the top: M6 maximum-width markers over the SRAMs' power grid (the
-  SRAM grid's via stacks are now held to 8 rows of cuts).
-- `levels` of the top, until the top is signed off on the rebuilt lane.
-- the project's clock check: `clk_axil`'s crossing registers up to 49.2 ps
-  after `clk_core`'s mean at SS in release 1.0. The clock stage now aims
-  them 20 ps ahead, and the rebuilt top, routed but before its ECO stage,
-  passes at every corner (crossing -4.4 to +14.2 ps at SS, -23.7 to -8.7 ps
-  at FF); the check has not run on a final database.
-
-Closed: the lane's sign-off, and in release 1.0 timing at both levels and
-across them, the clock tree's slew and port registers, IR drop, power, LVS,
-the electrical checks, equivalence, gate-level simulation, coverage and
-mutants at the top.
-
-The lane's figures below come from the lane's sign-off at commit f5369e8
-(record "Register pairing rebuild"). The top's and the flat figures come from
-the release run (record "Release 1.0", commit b8b7d54), made on the databases
-of the runs "Lane rebuild" and "Top rebuild". Setup and hold are sign-off's
-figures.
+The lane's figures below come from the lane's sign-off at commit f5369e8,
+the top's from its sign-off on the flow of e4d2ae2 (record "Register pairing
+rebuild"), and the flat figures from the own checks on the same databases.
+Setup and hold are sign-off's figures.
 
 ## Targets and measured results
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +2.4 ps, top +7.7 ps; flat timing of both levels +4.6 ps (release 1.0) |
-| hold at FF, 8 ps uncertainty | no violation | lane +10.6 ps, top +3.0 ps; flat timing of both levels +1.5 ps (release 1.0) |
-| lane registers against the top's clock | within about 20 ps | +6.9 ps at SS, -7.4 ps at FF (flat timing, release 1.0) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +2.4 ps, top +12.1 ps; flat timing of both levels +2.4 ps |
+| hold at FF, 8 ps uncertainty | no violation | lane +10.6 ps, top +0.98 ps; flat timing of both levels +1.0 ps |
+| lane registers against the top's clock | within about 20 ps | +9.6 ps at SS, -6.0 ps at FF (flat timing) |
 | clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
-| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers +49.2 ps at SS (open) |
+| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers -5.8 to +12.7 ps at SS, -24.7 to -9.6 ps at FF (own clock check) |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
-| cells, hold repair included | about 50,000 | lane 157,541 placed (size passes, limit 300,000); top 36,809 placed besides the lane (size passes, 54,000 planned) |
-| SLVT share | at most 35% | 23.1% over both levels (lane 25.0%, top 15.0%) in release 1.0 |
+| cells, hold repair included | about 50,000 | lane 157,541 placed (size passes, limit 300,000); top 24,799 besides the lane by sign-off's count, buffers and ties aside (size passes, 54,000 planned) |
+| SLVT share | at most 35% | 23.0% over both levels (lane 24.7%, top 15.6%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.13%, top 1.03% in release 1.0 (sign-off's ir) |
-| idle power | at most 14% of full load | 5.35% (6.4 of 119.8 mW over both levels, basis in "Power basis of the idle ratio") |
-| DRC, LVS, antennas | clean | lane: drc, lvs pass; top: lvs passes, drc open on 39 M6 width markers |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top OPEN (rtl, drc, levels) in release 1.0, not yet signed off since |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.13%; top 1.20% VDD, 1.06% VSS (sign-off's ir) |
+| idle power | at most 14% of full load | 5.34% (6.4 of 119.4 mW over both levels, basis in "Power basis of the idle ratio") |
+| DRC, LVS, antennas | clean | lane and top: drc and lvs pass (the kit has no antenna rules) |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top PASS |
 
 The runs and their figures are in `runs/`, with a record of each run that
 decided something.
@@ -123,8 +105,9 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit a14f8d9 with an empty `HOME` passed `.ci/run` in 12 min 37 s
-on the 15-core machine, with nothing else running. The longest
+clone of commit e4d2ae2 with an empty `HOME` passed `.ci/run` in 12 min 21 s
+on the 15-core machine, with the top's slew stage (6 threads) and then its sign-off (8 threads) running beside
+it; a14f8d9 took 12 min 37 s with nothing else running. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
 placement and its early sign-off.
 Clock tree, routing and the full sign-off are not in CI: the lane alone routes
@@ -134,7 +117,7 @@ in about 80 minutes and needs about 41 GB.
 
 | target | what it does |
 |---|---|
-| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, `swap` (threshold swaps after the ECO, no wire changed), `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
+| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, for the top `slew` (slew repair on the ECO's finished database), `swap` (threshold swaps, no wire changed), `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
 | `make abstract_cts-ptm_lane` | early lane views from its clock-tree stage, for trials only: the top is built on the routed lane's views |
 | `make check-ptm_lane`, `make check-ptm` | floorplan and scan check of a placed level |
 | `make picture-ptm_lane`, `make picture-ptm` | layout picture of a routed level (`PICTURE_STAGE=5_place PICTURE_NAME=placed PICTURE_WIRES=0` for a placed one) |
@@ -150,8 +133,14 @@ buffers where their tree starts, so that every branch meets the latest one
 within 15 ps. At the top, clk_axil's branches aim 20 ps ahead of the others,
 since their balancing buffers keep their delay once routed while clk_core's
 long wires get faster. The ECO stage repairs the last setup and hold misses on
-the routed database. The swap stage then changes cells between threshold
-flavours, without touching a wire, for the misses that rerouting left.
+the routed database; at the top its own script (`flow/ptm/eco.tcl`) wraps the
+shared one, legalizes new cells one site clear of the others and clears the
+clock tree's non-default rule before the router runs again (run record
+"Register pairing rebuild", section Top, ECO stage). The top's slew stage then
+sizes up the drivers of pins near the slew limit, or buffers a long wire, on
+the ECO's finished database and routes only those nets again. The swap stage
+then changes cells between threshold flavours, without touching a wire, for
+the misses that rerouting left.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
