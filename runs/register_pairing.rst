@@ -175,10 +175,8 @@ Top
 ---
 
 The top was rebuilt on the new lane's views through global routing, on 9
-threads. Detailed routing, the ECO and swap stages, the GDS and the top's
-sign-off were not run: they take longer than was left. Until they are, the
-routed top in the cache is still that of release 1.0, and it does not match
-the new top netlist, so the top's sign-off must not be run on it.
+threads. Detailed routing, the ECO, slew and swap stages, the GDS and the
+top's sign-off ran later, each in a section below.
 
 Three fixes of the top ride on this build:
 
