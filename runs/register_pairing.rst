@@ -541,6 +541,12 @@ the ECO's reroute and the clock nets' cleared rule did not move the clock
 balance. The design review (Crossing balance) is answered from these
 figures.
 
+The lane's full sign-off was run again on the same tree (commit 575729c,
+8 threads, 25 minutes), with every lane stage's inputs unchanged and the
+pending file empty: ``SIGNOFF PASS ptm_lane: 27 passed``. ``make handoff``
+wrote all 29 views from the final databases; the integration guide's
+measured figures are still those of release 1.0's hand-off.
+
 The top's layout picture (``doc/images/ptm_routed.png``) was drawn again
 from the final database. The slew stage's buffer on ``wire1080``'s wire was
 legalized 34 um west of the halfway point, which lies under the lane macro.

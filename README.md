@@ -14,8 +14,11 @@ macros and the lane macro `ptm_lane`.
 
 Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
 Both levels now pass their own sign-off: SIGNOFF PASS ptm_lane (run record
-"Register pairing rebuild", section Lane sign-off) and SIGNOFF PASS ptm
-(same record, section Top sign-off, on the flow of commit e4d2ae2). The
+"Register pairing rebuild", section Lane sign-off, and again on the tree of
+commit 575729c) and SIGNOFF PASS ptm (same record, section Top sign-off, on
+the flow of commit e4d2ae2). One `make signoff` from a clean checkout has not
+been run on this state; its parts were run one by one on the working tree
+with every stage's inputs unchanged. The
 top was rebuilt on the new lane's views with a fix for each of its open
 items, routed with no router violation, repaired by its ECO stage (which
 at the top clears the clock tree's non-default rule before rerouting and
