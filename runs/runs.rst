@@ -221,6 +221,17 @@ reports (macros included at the top).
      - 0 (router); sign-off's drc passes
      - 5,471 (sign-off's cell area)
      - not read
+   * - register pairing rebuild, top slew, first
+     - ptm
+     - slew stage (20 ps margin, no timing guard), swap stage, GDS
+     - 2a6217f flow
+     - +12.1 (swap stage, flow's extraction)
+     - 0.0
+     - -11.7 (swap stage, flow's extraction; 2 endpoints)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
    * - register pairing rebuild, top slew
      - ptm
      - slew stage, swap stage, GDS, full sign-off
