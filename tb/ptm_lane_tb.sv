@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module ptm_lane_tb;
 
-  localparam int CAPACITY = 8192;
+  localparam int CAPACITY = 16384;
   localparam int SNAPSHOT_CAPACITY = 64;
   localparam int LANE_LATENCY = 104;
   localparam int WATCHDOG_CYCLES = 40000;
