@@ -2222,6 +2222,26 @@ module ptm_tb;
     while (core && !anchor_valid) @(negedge clk_core);
   endtask
 
+  // A host-port reset alone drops the request toggle. When the last transfer had left it high, the core must
+  // match its acknowledge to it and not serve the held transfer again, which a core reset in between makes visible.
+  task automatic replay_probe();
+    note("host-port reset after a core reset, the last transfer a THRESHOLD write");
+    reset_pulse(1'b0, 1'b1);
+
+    // leave the toggle high after a write of THRESHOLD
+    write_register(ADDR_THRESHOLD, 32'h1357);
+    read_expect(ADDR_THRESHOLD, 32'h1357, OKAY, "THRESHOLD before the replay probe");
+    write_register(ADDR_THRESHOLD, 32'h2468);
+
+    // clear THRESHOLD with a core reset, then reset the host port alone
+    reset_pulse(1'b1, 1'b0);
+    while (!anchor_valid) @(negedge clk_core);
+    repeat (8) @(negedge clk_core);
+    reset_pulse(1'b0, 1'b1);
+    read_expect(ADDR_THRESHOLD, 32'hFFFF, OKAY, "THRESHOLD after a host-port reset that follows a core reset");
+    read_expect(ADDR_ID, ID_VALUE, OKAY, "ID after the replay probe");
+  endtask
+
   task automatic check_spare_counter();
     logic [31:0] data;
     if (spare_counter < 0) return;
@@ -2305,6 +2325,7 @@ module ptm_tb;
     if (test_name == "host") host_collisions();
     if (test_name == "host") stream_errors();
     if (core_run || axil_run) test_mode_reset(core_run, axil_run);
+    if (axil_run && !core_run) replay_probe();
     finish_run();
   end
 
