@@ -1236,8 +1236,18 @@ word and would corrupt every reused snapshot bank.
    * - events
      - 260 events opened and closed with ``tlm_tready`` low until the stream
        ends, so 3 records are lost, after an early and a missing ``fde_tlast``
+   * - extremes
+     - two snapshots at the edges of the lane and fit arithmetic. The first
+       places two slopes next to the fit's rounding edges and ends with a bin
+       whose half-angle vectoring is decided by its last iterations. The second
+       carries full-scale half turns about each axis, bins where the axis
+       clamp acts, most negative and mixed full-scale entries, and random
+       full-range entries in every fourth bin from 460 up
    * - reset_core, reset_axil, reset_both
-     - three snapshots, with the bench's resets before and during them
+     - three snapshots, with the bench's resets before and during them.
+       reset_axil then writes ``THRESHOLD`` as its last transfer, resets the
+       core and then the host port alone, and expects ``THRESHOLD`` at its
+       reset value, because the core must not serve the held transfer again
 
 .. list-table::
    :header-rows: 1
@@ -1277,3 +1287,82 @@ word and would corrupt every reused snapshot bank.
 Every file begins with a comment line saying that it is generated. The events
 run needs 524 snapshots, because an event lasts at least two snapshots and the
 log overruns only after 257 records. The other runs hold at most eight.
+
+Mutation survivors
+~~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check runs the top-level testbench on ``ptm`` and on the
+lane in place (``u_lane0``). The lane's sign-off also runs the lane's own
+testbench, which drives the lane's ports directly, as an extra bench that
+counts for the coverage and mutation checks but not at a release. The mutants
+in the following table survive the top-level testbench. None of them changes
+a port of ``ptm`` within a run of that testbench, so they are listed with
+their reasons. Lane mutants 90 and 97 are caught by the lane's own testbench.
+The numbers are those of the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Mutant
+     - Change
+     - Reason
+   * - lane 90
+     - a constant bit inverted where a moment saturates high, so that the
+       high limit of ``S1`` y is overwritten by the low one
+     - Saturation needs a sum of at least 2^39 in magnitude. Every snapshot
+       reaches the lane as exactly 512 bins from bin 0, ``|R|`` is at most
+       32,768 + 4 x 15 x 16,384 = 1,015,808 and the ``|f|`` of a snapshot add
+       up to 131,072, so ``|S1|`` stays below 1.34 x 10^11 (under 2^37) and
+       ``|S0|`` below 2^29 (see Ingest, slots and banks, and Unwrap terms,
+       unwrapped vector and moments). The lane's own testbench catches it,
+       because it sends 2,100 bins about a diagonal axis at ``f`` = 511 and
+       again at -511, which saturate all three ``S1`` sums both ways.
+   * - lane 97
+     - ``rv_last`` stuck at 0
+     - ``ptm`` leaves lane 0's ``rv_last`` unconnected, so no output depends
+       on it. The lane's own testbench checks ``rv_last`` on every bin and
+       catches it.
+   * - lane 108
+     - the lower saturation of ``r`` never taken
+     - After their clamps ``theta`` is at most 2^15 and every component of
+       ``n`` at least -2^14, so ``theta n`` is at least -2^29 and rounds to
+       -32,768 at the lowest. The condition is never true, and the value it
+       would select equals the rounded one (see Matrix logarithm). The
+       mutant is equivalent.
+   * - top 7
+     - bit 15 of a moment's high half read as 0 in the positive saturation
+       test
+     - The test changes only for a high half of 2^15 or more, which is a sum
+       of at least 2^39, so the bound given for lane 90 applies.
+   * - top 100
+     - the host-port reset ignored where an idle core decides to latch
+       ``TIME_HI``
+     - A held ``TIME_LO`` read served again during a host-port reset would
+       load the latch with bits 47 to 32 of the timestamp. The core reset
+       clears both, and those bits stay 0 for 2^32 cycles (4.04 s), so no
+       run of the testbench can see the difference. The same reset with a
+       held ``THRESHOLD`` write, which does show, is checked by reset_axil.
+   * - top 4
+     - the fit's read flag never falls after the first fit
+     - The lane and unwrap clocks keep running between snapshots.
+   * - top 101
+     - bit 6 of the drain count stuck at 1
+     - The drain count never reaches 0, so the lane and unwrap clocks keep
+       running between snapshots.
+   * - top 24
+     - the fit's clock gate held open by its test enable
+     - The fit's clock keeps running while it is idle.
+   * - top 104
+     - the tracker's busy flag set whenever ``record_valid`` is low
+     - The tracker's clock keeps running while it is idle.
+
+Mutants 4, 101, 24 and 104 only add clock edges while a unit is idle (see
+Clocking). No port shows a clock, and each unit starts every value that a
+result reads afresh. The lane pipeline has no feedback outside its moment sums,
+which restart at ``in_first``. The unwrap takes its bin 0 context and ``k`` only
+on a valid bin 0 and gives bin 0 the saved axis. The fit restarts its schedule
+and reads the moments again for every snapshot, and the tracker clears its sums
+at ``fit_valid`` and captures its free-running engines a fixed number of steps
+after their load. These four are believed equivalent but have not been proved,
+because the sign-off's proof did not finish within its time limit.

@@ -31,6 +31,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace plain ones and are stitched into two chains after placement"
 
+# the lane's own bench drives its ports directly, so it reaches the moment saturation that
+# 512-bin snapshots never do, and it checks rv_last, which the top leaves open
+[[extra_bench]]
+top = "ptm_lane_tb"
+files = ["tb/ptm_lane_tb.sv"]
+plusargs = ["+test=lane"]
+
 [power]
 workload = "test=sustained"
 
