@@ -11,9 +11,10 @@ needs nothing from you. This guide gives what you need to place the block,
 supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
-The block is not signed off: the open items are listed in the Elbaite-PTM
-1.0 release notes. Every figure that comes from a layout run is collected in
-section Measured figures, with the run that made it.
+Both levels of the block pass sign-off on their current layouts (run record
+"Register pairing rebuild", sections Lane sign-off and Top sign-off). Every
+figure that comes from a layout run is collected in section Measured figures,
+with the run that made it.
 
 Outline and pins
 ----------------
@@ -129,8 +130,9 @@ block's own tree starts at the pin, and its insertion delay is in the timing
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 clock pin. Balance your tree against the mean insertion at the block's
 registers, which is also where the port budgets are counted from. The lane's
-registers are balanced to the top's within 8 ps at every corner. The figures
-at SS, TT and FF are in section Measured figures.
+registers reach their clock within 10 ps of the top's mean at every corner
+(+8.2 ps at SS, -0.2 ps at TT and -5.5 ps at FF). The insertion figures at
+SS, TT and FF are in section Measured figures.
 
 Resets
 ------
@@ -437,16 +439,20 @@ here as the hand-off of release 1.0.
    * - idle over full load, both levels
      - 5.35% (6.4 of 119.8 mW)
      - hand-off of release 1.0
+   * - lane registers from the mean of the top's ``clk_core`` registers at
+       SS, TT and FF
+     - +8.2, -0.2, -5.5 ps
+     - register pairing rebuild, own clock check after the top's sign-off
    * - sign-off's power over the whole ``sustained`` run (TT)
-     - 52.4 mW at the top with the lane and the SRAMs, of which 6.5 mW the
-       top's standard cells and 18.3 mW the lane
-     - top rebuild and lane rebuild, sign-off
+     - 52.3 mW at the top with the lane and the SRAMs, the lane counted at
+       18.3 mW
+     - register pairing rebuild, sign-off of both levels
    * - static IR drop of the top from its M9 pins, ``VDD`` and ``VSS``
-     - 1.03%, 1.03% (share 2.0%)
-     - top rebuild, sign-off
+     - 1.20%, 1.06% (share 2.0%)
+     - register pairing rebuild, sign-off of the top
    * - static IR drop of the lane from its M7 pins, ``VDD`` and ``VSS``
-     - 0.11%, 0.12% (share 0.9%)
-     - release 1.0, sign-off of the lane
+     - 0.11%, 0.13% (share 0.9%)
+     - rebuild from an empty cache, sign-off of the lane
    * - scan chain lengths, chains 0 to 5
      - 2,287, 2,287, 2,286, 178, 9,401, 9,401 flip-flops
      - top rebuild, lane rebuild
