@@ -243,9 +243,32 @@ reports (macros included at the top).
      - 0 (router); sign-off's drc passes
      - 5,471 (sign-off's cell area)
      - not read
+   * - rebuild from an empty cache, lane
+     - ptm_lane
+     - every stage from synthesis, full sign-off
+     - bbfcd92 flow
+     - +0.7 (sign-off +0.697)
+     - 0.0
+     - +11.1 (sign-off)
+     - 0
+     - 0 (route stage); 64 after the ECO stage's full reroute; sign-off's drc passes
+     - 21,796 (sign-off's cell area)
+     - 157,541
+   * - rebuild from an empty cache, top
+     - ptm
+     - floorplan to global route
+     - bbfcd92 flow
+     - +3.4 (global route, after repair)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - 28,142
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
 routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
-ratio", "Release 1.0" and "Register pairing rebuild".
+ratio", "Release 1.0", "Register pairing rebuild" and "Rebuild from an
+empty cache".

@@ -1,0 +1,197 @@
+Rebuild from an empty cache
+===========================
+
+The stage cache began empty on a new machine, so every stage ran again from a
+clean clone of commit bbfcd92, the flow of the sign-off runs in "Register
+pairing rebuild". The lane ran as ``make gds-ptm_lane abstract-ptm_lane
+NUM_CORES=8``, the thread count of its recorded build, and took 4 h 16 min
+from synthesis to its views. The top's synthesis ran beside it on 4 threads
+(1 min 8 s), and the top's stages from the floorplan to global routing ran
+after the lane's views were written, as ``make grt-ptm NUM_CORES=9``.
+
+Lane
+----
+
+Every lane stage up to global routing gave the recorded figures exactly.
+Detailed routing of the same global route, on the same thread count, drew
+different wires, and every figure after it moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - "Register pairing rebuild"
+     - this rebuild
+   * - synthesis
+     - not recorded
+     - 8 min 18 s
+   * - placed cells, setup WNS at placement (SS)
+     - 157,541, -0.4 ps
+     - 157,541, -0.4 ps
+   * - clock tree: balance, setup SS / hold FF, hold repair cells
+     - 14.3 ps with 8 buffers, -7.9 / +11.0 ps, 2,329
+     - 14.3 ps with 8 buffers, -7.9 / +11.0 ps, 2,329
+   * - global route: setup after repair, hold buffers
+     - -8.4 ps, 267
+     - -8.4 ps, 267
+   * - detailed route (8 threads)
+     - 57 min, 0 violations, 553,638 um
+     - 1 h 09 min, 0 violations, 548,222 um
+   * - routed, flow extraction (setup SS / hold FF)
+     - +0.2 / +5.3 ps
+     - +0.8 / +4.9 ps
+   * - ECO stage
+     - 5 resized, 1 hold buffer, 12 nets routed again, 0 markers
+     - 8 resized, 1 hold buffer, 20 nets to route again; every signal net
+       routed again after DRT-1231, 64 markers
+   * - after the ECO stage (setup SS / hold FF)
+     - -0.6 / +10.6 ps
+     - +0.7 / +11.1 ps
+   * - after the swap stage
+     - +2.4 / +10.6 ps (one cell swapped)
+     - +0.7 / +11.1 ps (no cell swapped)
+   * - mean clk_core insertion at the lane registers, SS / TT / FF
+     - 239.7 / 192.2 / 168.1 ps
+     - 239.5 / 192.1 / 168.0 ps
+
+The ECO stage's incremental route stopped with DRT-1231 (a pin without
+access point) on ``u_moments/resolved_high[4][16]$_DFFE_PP_/SI`` after two
+passes with 158 and 71 markers, the same failure that the top's ECO stage met
+in "Register pairing rebuild". The shared script then routed every signal net
+again from its guides: 40,346, 4,224, 2,610 and 104 markers after the first
+four passes, then 64 through the 64th pass, 1 h 47 min in all at a peak of
+about 44.6 GB. The 64 markers are 63 metal spacing markers (14 on M1, 49 on
+M2) and one short on M4 between VSS and ``net1219``. Each names VDD or VSS,
+and nearly all of them a net of the clock tree: the gated clocks of the
+moment unit (``u_moments/_06089_`` to ``_06097_``) and their first buffers'
+nets (``clknet_0_u_moments/...``), branch and balancing nets of ``clk_core``'s
+tree (``clknet_1_1_0_clk_core_regs``, ``delaynet_3_clk_core``), and three
+nets named ``net1219`` to ``net1221``. The root nets of each tree carry the
+clock tree's non-default rule with twice the default spacing, which the
+router marks where the kit's rules may not (record "Register pairing
+rebuild", section Cause of the markers). The top's own ECO script clears the
+rule before its router runs and keeps new cells one site clear of the
+others, while the lane's ECO stage runs the shared script, which does
+neither. Whether the markers break the kit's rules is judged by sign-off's
+``drc`` below.
+
+Lane sign-off
+-------------
+
+The full ``signoff run signoff/ptm_lane.toml -j 6`` on the rebuilt lane (clean
+clone of commit a1a5e4e, whose flow is that of bbfcd92, 31 minutes) read::
+
+    PASS  drc          3 of 3 items passed, 1805 s
+    PASS  mutants      2 of 2 items passed, 1833 s
+            note: survivor 108 (control): rtl/ptm_lane_log.sv:302: 'rounded < -21'sd32768' stuck at 0, in the logic of u_log.rotation
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ptm_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The kit's deck found no violation, so the ECO stage's 64 router markers are
+not violations of the kit's rules. Since commit a1a5e4e the lane's sign-off
+also runs the lane's own testbench as an extra bench. It passes in gatesim
+(24 of 24 items) and catches mutants 90 and 97, so only the equivalent mutant
+108 survives at the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - "Register pairing rebuild"
+     - this rebuild
+   * - setup slack at SS
+     - +2.351 ps
+     - +0.697 ps
+   * - hold slack at FF
+     - +10.63 ps
+     - +11.1 ps
+   * - power (sustained workload)
+     - 18.26 mW
+     - 18.26 mW
+   * - static IR drop, worst rail
+     - 0.13%
+     - 0.130% (VSS; VDD 0.113%)
+   * - wire length
+     - 548,299 um
+     - 548,260 um
+
+The worst setup path is the one that the swap stage sped up in the recorded
+build, ``neighbour_n[8]`` to ``u_terms/direction_high[0][20]``; here the swap
+stage found no endpoint below 0 ps on the flow's extraction (+0.7 ps) and
+swapped nothing, so the lane keeps 0.7 ps of setup margin. The record passes
+with the rebuilt figures, so the sign-off table was left as it is.
+
+The lane's own checks on the rebuilt lane pass: the scan shift through both
+chains (9,396 flip-flops each) and the clock check at every corner (mean
+insertion 256.3 ps at SS with the port's driving cell, skew 33.5 ps; 202.2 ps
+and 26.7 ps at TT; 174.7 ps and 23.1 ps at FF).
+
+Top
+---
+
+The top's stages from the floorplan to global routing took 13 min 46 s on 9
+threads. Placement gave the recorded figures exactly. The lane's views moved
+by 0.1 to 0.2 ps, and from the clock tree stage on the top's figures moved a
+little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - "Register pairing rebuild"
+     - this rebuild
+   * - placed cells, setup / hold WNS at placement
+     - 28,142, +11.1 / -11.8 ps
+     - 28,142, +11.1 / -11.8 ps
+   * - balancing target reached within
+     - 14.9 ps, 735 buffers
+     - 14.9 ps, 735 buffers
+   * - setup WNS (SS) / hold WNS (FF) after the tree
+     - -10.6 / -2.7 ps
+     - -10.6 / -2.7 ps
+   * - hold repair cells after the tree
+     - 5,351
+     - 5,353
+   * - global route: overflow, wire
+     - 0, 400,052 um
+     - 0, 400,094 um
+   * - setup WNS after global-route repair
+     - +0.8 ps
+     - +3.4 ps
+   * - hold buffers at global route
+     - 503
+     - 625
+
+Detailed routing of the top took 2 h 34 min in the recorded build, and with
+the ECO, slew, swap and GDS stages, the top's sign-off and the own checks it
+did not fit in this run. These stages and the top's sign-off have not run on
+the rebuilt lane. So one ``make signoff`` from a clean checkout has still not
+given a verdict at both levels. Its next run starts from the top's global
+route, whose stamp is in the cache.
+
+CI
+--
+
+A clean clone of commit a1a5e4e with an empty ``HOME`` passed ``.ci/run`` in
+13 min 50 s, beside the lane's swap, GDS and view stages on 8 threads. A
+clean clone of bbfcd92 had passed in 17 min 36 s beside the lane's placement
+and clock tree stages and two function sign-off runs.
+
+Not done, and weaknesses
+------------------------
+
+- The top's detailed route, ECO, slew, swap and GDS stages, its sign-off and
+  the own checks that need the top (flat timing, the top's clock check and
+  scan shift, power ratio, utilization, SLVT share) were not run on this
+  rebuild.
+- Detailed routing does not repeat: the same global route on the same thread
+  count gave another layout, so figures after routing can move by about 1 ps
+  from one rebuild to the next. The top held only 0.98 ps of hold margin at
+  FF in its recorded sign-off.
+- The lane's ECO stage met DRT-1231 and fell back to routing every signal net
+  again, which takes 1 h 47 min and about 44.6 GB. The top's remedies
+  (rule cleared, new cells one site clear) are not in the shared script.
+  Moving them there changes a lane stage's inputs and rebuilds the lane's
+  ECO stage and everything after it, including the whole top.
+- The lane's layout picture was drawn from the recorded build's database,
+  not from this rebuild's.
