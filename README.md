@@ -17,9 +17,15 @@ Both levels now pass their own sign-off: SIGNOFF PASS ptm_lane (run record
 "Register pairing rebuild", section Lane sign-off, and again on the tree of
 commit 575729c) and SIGNOFF PASS ptm (same record, section Top sign-off, on
 the flow of commit e4d2ae2). One `make signoff` from a clean checkout has not
-been run on this state; its parts were run one by one on the working tree
-with every stage's inputs unchanged. The
-top was rebuilt on the new lane's views with a fix for each of its open
+given a verdict at both levels yet. Its parts were run one by one on the
+working tree with every stage's inputs unchanged, and then the stage cache
+was lost with a change of machine. From an empty cache the lane was rebuilt
+to its views and signed off again (SIGNOFF PASS ptm_lane, setup +0.7 ps,
+hold +11.1 ps), and the top through global routing, but the top's detailed
+routing, later stages and sign-off have not run on the rebuilt lane (run
+record "Rebuild from an empty cache"). Detailed routing does not repeat
+exactly, so figures after routing can move by about 1 ps between rebuilds.
+The top was rebuilt on the new lane's views with a fix for each of its open
 items, routed with no router violation, repaired by its ECO stage (which
 at the top clears the clock tree's non-default rule before rerouting and
 keeps new cells one site clear of the others), by a slew stage of its own
@@ -108,9 +114,9 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit e4d2ae2 with an empty `HOME` passed `.ci/run` in 12 min 21 s
-on the 15-core machine, with the top's slew stage (6 threads) and then its sign-off (8 threads) running beside
-it; a14f8d9 took 12 min 37 s with nothing else running. The longest
+clone of commit a1a5e4e with an empty `HOME` passed `.ci/run` in 13 min 50 s
+on the 15-core machine, with the lane's swap, GDS and view stages (8 threads)
+running beside it; a14f8d9 took 12 min 37 s with nothing else running. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
 placement and its early sign-off.
 Clock tree, routing and the full sign-off are not in CI: the lane alone routes
