@@ -121,6 +121,9 @@ stage found no endpoint below 0 ps on the flow's extraction (+0.7 ps) and
 swapped nothing, so the lane keeps 0.7 ps of setup margin. The record passes
 with the rebuilt figures, so the sign-off table was left as it is.
 
+The lane's layout picture (``doc/images/ptm_lane_routed.png``) was drawn
+again from the rebuilt lane's final database with ``make picture-ptm_lane``.
+
 The lane's own checks on the rebuilt lane pass: the scan shift through both
 chains (9,396 flip-flops each) and the clock check at every corner (mean
 insertion 256.3 ps at SS with the port's driving cell, skew 33.5 ps; 202.2 ps
@@ -193,5 +196,3 @@ Not done, and weaknesses
   (rule cleared, new cells one site clear) are not in the shared script.
   Moving them there changes a lane stage's inputs and rebuilds the lane's
   ECO stage and everything after it, including the whole top.
-- The lane's layout picture was drawn from the recorded build's database,
-  not from this rebuild's.
