@@ -11,8 +11,10 @@ needs nothing from you. This guide gives what you need to place the block,
 supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
-Both levels of the block pass sign-off on their current layouts (run record
-"Register pairing rebuild", sections Lane sign-off and Top sign-off). Every
+Both levels of the block passed sign-off (run record "Register pairing
+rebuild", sections Lane sign-off and Top sign-off). The lane has since been
+rebuilt and signed off again (run record "Rebuild from an empty cache"), and
+the top has not yet been routed and signed off on the rebuilt lane. Every
 figure that comes from a layout run is collected in section Measured figures,
 with the run that made it.
 
@@ -453,12 +455,15 @@ here as the hand-off of release 1.0.
    * - static IR drop of the lane from its M7 pins, ``VDD`` and ``VSS``
      - 0.11%, 0.13% (share 0.9%)
      - rebuild from an empty cache, sign-off of the lane
-   * - scan chain lengths, chains 0 to 5
-     - 2,287, 2,287, 2,286, 178, 9,401, 9,401 flip-flops
-     - top rebuild, lane rebuild
+   * - scan chain lengths of the top, chains 0 to 3
+     - 2,287, 2,287, 2,286, 178 flip-flops
+     - top rebuild
+   * - scan chain lengths of the lane, chains 4 and 5
+     - 9,396, 9,396 flip-flops
+     - rebuild from an empty cache, own scan shift check
    * - chains handing their bits out inverted, those of odd length
-     - 0, 1, 4 and 5
-     - top rebuild, lane rebuild
+     - 0 and 1 (the lane's chains 4 and 5 are even and not inverting)
+     - top rebuild; rebuild from an empty cache, own scan shift check
 
 The minimum and maximum insertions are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views for a rising edge, and the

@@ -87,8 +87,10 @@ clone of commit a1a5e4e, whose flow is that of bbfcd92, 31 minutes) read::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS ptm_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The kit's deck found no violation, so the ECO stage's 64 router markers are
-not violations of the kit's rules. Since commit a1a5e4e the lane's sign-off
+Sign-off's drc found no violation, but its deck ran on 69 of the die's 342
+windows and does not judge 15 rules that stock blocks break too, so it does
+not show that every one of the ECO stage's 64 router markers is clean under
+the kit's rules. Since commit a1a5e4e the lane's sign-off
 also runs the lane's own testbench as an extra bench. It passes in gatesim
 (24 of 24 items) and catches mutants 90 and 97, so only the equivalent mutant
 108 survives at the lane.
