@@ -171,28 +171,27 @@ def pack_vector(values, width: int) -> int:
 
 def build(seed: int) -> dict[str, list[str]]:
     rng = random.Random(seed)
+    # each case: name, snapshot maker, gap style, and a fixed frequency for the long runs
+    # (None: the frequency steps by 2 per bin from -511)
     plan = [
-        ("smooth line", lambda: line_snapshot(rng, 1.5, 0.0, 1500, 1500), "dense"),
-        ("steep line, phase wrap", lambda: line_snapshot(rng, 4.0, 0.013, 100, 2047), "pairs"),
-        ("clamped line", lambda: line_snapshot(rng, 19.0, -0.004, 2047, 800), "random"),
-        ("specials", lambda: (special_snapshot(rng), None), "random"),
-        ("small amplitude", lambda: line_snapshot(rng, 2.5, 0.02, 12, 60), "dense"),
-        ("half-turn drift", lambda: line_snapshot(rng, 0.3, 0.0, 2000, 2000), "pairs"),
-        ("S1 saturating high", lambda: (long_snapshot(rng, 1300), None), "dense"),
-        ("S1 saturating low", lambda: (long_snapshot(rng, 1300), None), "dense"),
-        ("S1 saturating high, diagonal", lambda: (long_snapshot(rng, 2100, DIAGONAL), None), "dense"),
-        ("S1 saturating low, diagonal", lambda: (long_snapshot(rng, 2100, DIAGONAL), None), "dense"),
+        ("smooth line", lambda: line_snapshot(rng, 1.5, 0.0, 1500, 1500), "dense", None),
+        ("steep line, phase wrap", lambda: line_snapshot(rng, 4.0, 0.013, 100, 2047), "pairs", None),
+        ("clamped line", lambda: line_snapshot(rng, 19.0, -0.004, 2047, 800), "random", None),
+        ("specials", lambda: (special_snapshot(rng), None), "random", None),
+        ("small amplitude", lambda: line_snapshot(rng, 2.5, 0.02, 12, 60), "dense", None),
+        ("half-turn drift", lambda: line_snapshot(rng, 0.3, 0.0, 2000, 2000), "pairs", None),
+        ("S1 saturating high", lambda: (long_snapshot(rng, 1300), None), "dense", 511),
+        ("S1 saturating low", lambda: (long_snapshot(rng, 1300), None), "dense", -511),
+        ("S1 saturating high, diagonal", lambda: (long_snapshot(rng, 2100, DIAGONAL), None), "dense", 511),
+        ("S1 saturating low, diagonal", lambda: (long_snapshot(rng, 2100, DIAGONAL), None), "dense", -511),
     ]
-    # fixed frequency on the long runs
-    frequency = {"S1 saturating high": 511, "S1 saturating low": -511,
-                 "S1 saturating high, diagonal": 511, "S1 saturating low, diagonal": -511}
     centre = Centre()
     files = {name: [HEADER] for name in ("bins", "principal", "terms", "moments", "meta")}
     total = 0
-    for name, make, style in plan:
+    for name, make, style, fixed in plan:
         bins, truth = make()
-        if name in frequency:
-            freqs = [frequency[name]] * len(bins)
+        if fixed is not None:
+            freqs = [fixed] * len(bins)
         else:
             freqs = [2 * index - 511 for index in range(len(bins))]
         principal_rows, terms_rows, unwrapped_rows, moments = centre.snapshot(bins, freqs)
