@@ -167,12 +167,114 @@ little.
      - 503
      - 625
 
-Detailed routing of the top took 2 h 34 min in the recorded build, and with
-the ECO, slew, swap and GDS stages, the top's sign-off and the own checks it
-did not fit in this run. These stages and the top's sign-off have not run on
-the rebuilt lane. So one ``make signoff`` from a clean checkout has still not
-given a verdict at both levels. Its next run starts from the top's global
-route, whose stamp is in the cache.
+The top's later stages ran in a second session, from a clean clone of commit
+be8fe29 with the same cache, as ``make gds-ptm NUM_CORES=12``: every lane
+stage and the top's stages up to global routing read "inputs unchanged", and
+the top ran from detailed routing to its GDS in 2 h 46 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - "Register pairing rebuild"
+     - this rebuild
+   * - detailed route (12 threads): time, violations, wire
+     - 2 h 34 min, 0, 341,411 um
+     - 1 h 58 min (peak 25.2 GB), 0, 341,616 um
+   * - routed, flow extraction: setup SS, hold SS, hold FF
+     - -11.7 ps (6), -6.1 ps (12), -21.1 ps (61)
+     - +5.9 ps (0), -4.1 ps (4), -16.7 ps (57)
+   * - ECO stage: cells added, nets routed again, router markers, time
+     - 700 and 3 resized, 1,406, 0, 584 s
+     - 560, 1,120, 0, 815 s
+   * - after the ECO stage: setup SS, hold SS, hold FF
+     - +11.9, +9.8, -2.8 ps (1)
+     - +7.6, +10.5, -2.2 ps (1)
+   * - slew stage: pins within 10 ps of the limit, drivers sized up, buffers
+     - 8, 2, 1; 6 nets routed again, 0 markers, 18 min
+     - 5, 2, 0; 4 nets routed again, 0 markers, 19 min 42 s
+   * - swap stage: hold FF before and after, cells slowed / sped up for slew
+     - -7.6 to +1.0 ps, 5 / 0
+     - -2.2 to +3.4 ps, 4 / 1
+
+The routed worst hold endpoint at FF is again the S2 SRAM's write data
+(``u_buffer.u_sram2/u_ram/wd_in[5]``). The ECO stage inserted 337 hold
+buffers on the estimate (hold to +10.0 ps), and after its reroute one
+endpoint stayed at -2.2 ps at FF; the swap stage slowed four
+``u_ingest/write_data`` flip-flops (SDFHx1 L to R) feeding the S0 and S1
+SRAMs' write data and left hold at FF at +3.4 ps with the flow's extraction.
+The slew stage's one remaining pin within its 10 ps margin,
+``u_ingest/_1213_/Y``, was sped up by the swap stage (INVx1 R to L).
+
+One make signoff from a clean checkout
+--------------------------------------
+
+A clean clone of commit 6cd33ba, whose ``build`` links to the same cache, ran
+``make signoff NUM_CORES=8``. All 24 stages of both levels read "inputs
+unchanged", so the run judged the databases built above. It took 84 min 51 s
+and ended with an error, because one own check failed.
+
+- ``SIGNOFF PASS ptm_lane: 27 passed``, 26 min 25 s: setup +0.697 ps, hold
+  +11.1 ps, power 18.257 mW, wire 548,260 um, IR 0.113% VDD and 0.130% VSS;
+  record passes. drc ran on 69 of the lane's 342 windows.
+- ``SIGNOFF PASS ptm: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults``, 34 min: setup +7.757 ps at SS, hold +3.141 ps at FF (worst at
+  ``u_telemetry/summary_copy[92]`` from ``scan_in[1]``), power 52.306 mW with
+  the lane counted at 18.26 mW, IR 1.199% VDD and 1.064% VSS at the event-log
+  SRAM ``u_event_log.u_log_low`` (share 2.0%), wire 342,110 um; record
+  passes. drc ran on 136 of the top's 676 windows.
+- Own checks (``make -k own-checks``): every one passes but the flat timing at
+  FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - four-state reset check
+     - passes
+   * - scan shift
+     - lane 2 chains of 9,396; top 8 chains (2,285, 2,285, 2,284 and 177
+       flip-flops on chains 0 to 3, the lane's two, 6 and 7 held at 0), all
+       pass
+   * - utilization, aspect
+     - 47.80% at the floorplan, 1.003
+   * - SLVT share
+     - 23.0% (lane 24.7%, top 15.6%)
+   * - lane clock tree, SS / TT / FF
+     - mean 256.3 / 202.2 / 174.7 ps, skew 33.5 / 26.7 / 23.1 ps
+   * - top clock check, SS
+     - clk_core 524.7 / 566.9 / 593.7 ps (min / mean / max), skew 69.1 ps;
+       lane registers +3.1 ps; clk_axil crossing -10.1 to +8.0 ps
+   * - top clock check, TT
+     - clk_core mean 446.1 ps; lane -5.1 ps; crossing -20.6 to -5.1 ps
+   * - top clock check, FF
+     - clk_core mean 382.2 ps; lane -10.4 ps; crossing -29.4 to -14.2 ps
+       (bound 30 ps)
+   * - flat timing, SS
+     - setup +0.7 ps, hold +14.7 ps; lane registers +4.6 ps from the top's
+   * - flat timing, FF
+     - **fails**: hold -2.7 ps on one endpoint; lane registers -10.8 ps
+   * - power ratio
+     - 5.34% (6.372 of 119.418 mW over both levels)
+
+The flat timing's one failing endpoint is the same path that sets sign-off's
+worst hold at the top: ``scan_in[1]`` through three hold buffers (all
+BUFx2 of the slowest threshold, R) to ``u_telemetry/summary_copy[92]/SI``,
+captured at 415.8 ps on the telemetry unit's gated branch. An input port is
+timed from the register clock pin that the constraints pick nearest the mean
+arrival. Timed alone with the lane's views, the top's mean counts only its
+own 6,854 registers, and the reference pin arrives at 356.0 ps (early, FF);
+flat, the mean also counts the lane's 18,792 registers, which sit 10.8 ps
+ahead of the top's at FF, and the reference pin arrives at 350.2 ps. The
+launch moves 5.9 ps earlier, which takes the path from +3.1 ps to -2.7 ps.
+The ECO stage repairs hold to a 10 ps margin on the estimate with the top
+timed alone; after its reroute this path stood at +3.1 ps there, above the
+swap stage's 3 ps margin, and the swap stage could not have slowed it in any
+case, because its cells are all of the slowest threshold already. In the recorded build ("Register pairing rebuild") the flat
+timing at FF read +1.0 ps. Not done: a hold repair of the top's input-port
+paths against the flat reference, or a margin on those paths of the size of
+the lane's lead, in the top's own ECO script.
 
 CI
 --
@@ -185,16 +287,22 @@ and clock tree stages and two function sign-off runs.
 Not done, and weaknesses
 ------------------------
 
-- The top's detailed route, ECO, slew, swap and GDS stages, its sign-off and
-  the own checks that need the top (flat timing, the top's clock check and
-  scan shift, power ratio, utilization, SLVT share) were not run on this
-  rebuild.
+- One ``make signoff`` from a clean checkout gave SIGNOFF PASS at both
+  levels, but the own flat timing at FF fails (hold -2.7 ps on the
+  ``scan_in[1]`` path above), so the target ended with an error. The repair
+  of the top's input-port hold paths against the flat reference has not
+  been written or run.
+- clk_axil's crossing registers reach -29.4 ps from clk_core's mean at FF,
+  0.6 ps inside the 30 ps bound (-24.7 ps in the recorded build).
 - Detailed routing does not repeat: the same global route on the same thread
-  count gave another layout, so figures after routing can move by about 1 ps
-  from one rebuild to the next. The top held only 0.98 ps of hold margin at
-  FF in its recorded sign-off.
+  count gave another layout at both levels, so figures after routing move
+  from one rebuild to the next (top setup +12.1 -> +7.8 ps, hold +1.0 ->
+  +3.1 ps at sign-off).
 - The lane's ECO stage met DRT-1231 and fell back to routing every signal net
   again, which takes 1 h 47 min and about 44.6 GB. The top's remedies
   (rule cleared, new cells one site clear) are not in the shared script.
   Moving them there changes a lane stage's inputs and rebuilds the lane's
   ECO stage and everything after it, including the whole top.
+- Sign-off's drc judges a drawn sample of windows (69 of 342 at the lane,
+  136 of 676 at the top), so it does not show every one of the lane ECO's 64
+  router marker locations clean.

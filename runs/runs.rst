@@ -265,6 +265,17 @@ reports (macros included at the top).
      - not run
      - not read
      - 28,142
+   * - rebuild from an empty cache, top routed
+     - ptm
+     - detailed route to GDS, then one make signoff from a clean checkout
+     - be8fe29 flow (signoff at 6cd33ba)
+     - +7.8 (sign-off +7.757)
+     - 0.0
+     - +3.1 (sign-off +3.141); flat timing -2.7, fails
+     - 0
+     - 0 (route, ECO and slew stages); sign-off's drc passes
+     - 5,470 (sign-off's cell area)
+     - 28,142
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
