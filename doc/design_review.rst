@@ -301,7 +301,11 @@ requirements alone, and the findings below were taken into the plan or answered.
      - Port budgets are taken at the registers' mean clock arrival, so the
        insertion does not eat the block's budgets. The insertion at SS and FF
        that the chip must balance against is measured after routing and given
-       to the integrator with the block's timing views.
+       to the integrator with the block's timing views. Open: the
+       top's hold repair takes the mean over the top's registers alone,
+       while flat timing counts the lane's registers too, which sit 10.8 ps
+       ahead at FF; rebuilt from an empty cache, the flat timing at FF fails
+       by 2.7 ps from ``scan_in[1]`` (run record of that name).
      - clock-tree stage report, sign-off clocks and slack
    * - C2
      - Paths between the lane and the top share only the clock port, so 5%
@@ -407,7 +411,9 @@ named.
        final database the crossing registers read -5.8 to +12.7 ps at SS,
        inside the bound. The balancing buffers' routed stage delay was not
        measured. Calibrating the tree stage's RC for the double-spaced clock
-       wires would remove the cause and is not done.
+       wires would remove the cause and is not done. Rebuilt from an empty
+       cache (run record of that name), the crossing registers read -10.1 to
+       +8.0 ps at SS.
      - own clock check at SS on the routed top
    * - X2
      - At FF clk_axil now arrives early (-29.2 to -12.5 ps on the estimate),
@@ -419,7 +425,9 @@ named.
        specification), so no chain segment crosses. Sign-off's slack passes
        at FF in ``func`` and ``shift`` (hold +0.979 ps, at the S1 SRAM's
        write data, not at the crossing), and the ECO stage added 700 cells
-       (its report).
+       (its report). Rebuilt from an empty cache: -29.4 to -14.2 ps at FF,
+       sign-off's hold +3.141 ps at ``u_telemetry/summary_copy[92]`` from
+       ``scan_in[1]``, not at the crossing.
      - sign-off slack at FF, ECO stage report
    * - X3
      - A lead fixed in picoseconds at SS, made of a chain of about 24
@@ -429,7 +437,8 @@ named.
        TT and 5.1 at FF, so the fixed lead leaves the crossing earliest at
        FF: worst -24.7 ps on the final database, 5.3 ps inside the bound. A
        balance at SS and FF together stays the remedy if FF leaves the
-       bound.
+       bound. Rebuilt from an empty cache, with another detailed route, the
+       worst reads -29.4 ps at FF, 0.6 ps inside the bound.
      - own clock check at FF and TT
    * - X4
      - A clk_axil branch read 20 ps late can become the latest branch and

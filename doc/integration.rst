@@ -11,12 +11,14 @@ needs nothing from you. This guide gives what you need to place the block,
 supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
-Both levels of the block passed sign-off (run record "Register pairing
-rebuild", sections Lane sign-off and Top sign-off). The lane has since been
-rebuilt and signed off again (run record "Rebuild from an empty cache"), and
-the top has not yet been routed and signed off on the rebuilt lane. Every
-figure that comes from a layout run is collected in section Measured figures,
-with the run that made it.
+Both levels of the block, rebuilt from an empty stage cache, passed sign-off
+in one ``make signoff`` from a clean checkout (run record "Rebuild from an
+empty cache"). One of the project's own checks fails on the same databases:
+timed flat, with the lane's registers in the mean clock arrival that the
+port budgets count from, the path from ``scan_in[1]`` to
+``u_telemetry/summary_copy[92]`` misses hold at FF by 2.7 ps (see section
+Clocks). Every figure that comes from a layout run is collected in section
+Measured figures, with the run that made it.
 
 Outline and pins
 ----------------
@@ -132,8 +134,14 @@ block's own tree starts at the pin, and its insertion delay is in the timing
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
 clock pin. Balance your tree against the mean insertion at the block's
 registers, which is also where the port budgets are counted from. The lane's
-registers reach their clock within 10 ps of the top's mean at every corner
-(+8.2 ps at SS, -0.2 ps at TT and -5.5 ps at FF). The insertion figures at
+registers reach their clock within 11 ps of the top's mean at every corner
+(+3.1 ps at SS, -5.1 ps at TT and -10.4 ps at FF). The timing views take the
+mean over the top's registers alone. If you time the block flat, the mean
+also counts the lane's registers and moves earlier at FF, and the input
+ports' hold budgets with it: ``scan_in[1]`` then misses hold by 2.7 ps at
+FF, where the views give +3.1 ps. Until the block's own hold repair counts
+the lane's registers, ``scan_in[1]`` needs 3 ps more hold at FF than its
+budget of 0 ps after the flat mean arrival. The insertion figures at
 SS, TT and FF are in section Measured figures.
 
 Resets
@@ -400,9 +408,10 @@ and the timing of capture at speed.
 Measured figures
 ----------------
 
-Each figure names the run that made it. The hand-off views were built from the
-final databases of the runs "Lane rebuild" and "Top rebuild", and are named
-here as the hand-off of release 1.0.
+Each figure names the run that made it. The hand-off views were built by
+``make handoff`` from the final databases of the run "Rebuild from an empty
+cache", the same databases that its ``make signoff`` judged, and are named
+here as the hand-off of the rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -413,57 +422,58 @@ here as the hand-off of release 1.0.
      - Run
    * - signal pins of the block, west, north and south
      - 387, 186, 18
-     - hand-off of release 1.0
+     - hand-off of the rebuild
    * - ``clk_core`` insertion at SS, min, mean of the registers, max
-     - 499.2, 539.5, 585.7 ps
-     - hand-off of release 1.0
+     - 490.8, 540.4, 577.4 ps
+     - hand-off of the rebuild
    * - ``clk_core`` insertion at TT
-     - 397.2, 428.4, 464.7 ps
-     - hand-off of release 1.0
+     - 386.1, 430.0, 465.6 ps
+     - hand-off of the rebuild
    * - ``clk_core`` insertion at FF
-     - 334.6, 369.3, 399.1 ps
-     - hand-off of release 1.0
+     - 328.8, 371.6, 406.7 ps
+     - hand-off of the rebuild
    * - ``clk_axil`` insertion at SS
-     - 565.4, 584.3, 603.6 ps
-     - hand-off of release 1.0
+     - 527.9, 548.2, 559.5 ps
+     - hand-off of the rebuild
    * - ``clk_axil`` insertion at TT
-     - 435.7, 451.2, 467.8 ps
-     - hand-off of release 1.0
+     - 407.0, 423.5, 432.5 ps
+     - hand-off of the rebuild
    * - ``clk_axil`` insertion at FF
-     - 363.3, 377.3, 392.7 ps
-     - hand-off of release 1.0
+     - 339.6, 354.3, 363.1 ps
+     - hand-off of the rebuild
    * - standard-cell power of the top, idle and full load (TT)
-     - 5.67 mW, 9.57 mW
-     - hand-off of release 1.0
+     - 5.64 mW, 9.44 mW
+     - hand-off of the rebuild
    * - standard-cell power of the lane, idle and full load (TT)
-     - 0.75 mW, 110.26 mW
-     - hand-off of release 1.0
+     - 0.74 mW, 109.98 mW
+     - hand-off of the rebuild
    * - idle over full load, both levels
-     - 5.35% (6.4 of 119.8 mW)
-     - hand-off of release 1.0
+     - 5.34% (6.4 of 119.4 mW)
+     - hand-off of the rebuild
    * - lane registers from the mean of the top's ``clk_core`` registers at
        SS, TT and FF
-     - +8.2, -0.2, -5.5 ps
-     - register pairing rebuild, own clock check after the top's sign-off
+     - +3.1, -5.1, -10.4 ps
+     - rebuild from an empty cache, own clock check in ``make signoff``
    * - sign-off's power over the whole ``sustained`` run (TT)
      - 52.3 mW at the top with the lane and the SRAMs, the lane counted at
        18.3 mW
-     - register pairing rebuild, sign-off of both levels
+     - rebuild from an empty cache, sign-off of both levels in ``make signoff``
    * - static IR drop of the top from its M9 pins, ``VDD`` and ``VSS``
      - 1.20%, 1.06% (share 2.0%)
-     - register pairing rebuild, sign-off of the top
+     - rebuild from an empty cache, sign-off of the top in ``make signoff``
    * - static IR drop of the lane from its M7 pins, ``VDD`` and ``VSS``
      - 0.11%, 0.13% (share 0.9%)
      - rebuild from an empty cache, sign-off of the lane
    * - scan chain lengths of the top, chains 0 to 3
-     - 2,287, 2,287, 2,286, 178 flip-flops
-     - top rebuild
+     - 2,285, 2,285, 2,284, 177 flip-flops
+     - rebuild from an empty cache, own scan shift check
    * - scan chain lengths of the lane, chains 4 and 5
      - 9,396, 9,396 flip-flops
      - rebuild from an empty cache, own scan shift check
    * - chains handing their bits out inverted, those of odd length
-     - 0 and 1 (the lane's chains 4 and 5 are even and not inverting)
-     - top rebuild; rebuild from an empty cache, own scan shift check
+     - 0, 1 and 3 (chain 2 and the lane's chains 4 and 5 are even and not
+       inverting)
+     - rebuild from an empty cache, own scan shift check
 
 The minimum and maximum insertions are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views for a rising edge, and the

@@ -13,47 +13,38 @@ macros and the lane macro `ptm_lane`.
 <img src="doc/images/ptm_routed.png" width="360" alt="Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit">
 
 Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
-Both levels now pass their own sign-off: SIGNOFF PASS ptm_lane (run record
-"Register pairing rebuild", section Lane sign-off, and again on the tree of
-commit 575729c) and SIGNOFF PASS ptm (same record, section Top sign-off, on
-the flow of commit e4d2ae2). One `make signoff` from a clean checkout has not
-given a verdict at both levels yet. Its parts were run one by one on the
-working tree with every stage's inputs unchanged, and then the stage cache
-was lost with a change of machine. From an empty cache the lane was rebuilt
-to its views and signed off again (SIGNOFF PASS ptm_lane, setup +0.7 ps,
-hold +11.1 ps), and the top through global routing, but the top's detailed
-routing, later stages and sign-off have not run on the rebuilt lane (run
-record "Rebuild from an empty cache"). Detailed routing does not repeat
-exactly, so figures after routing can move by about 1 ps between rebuilds.
-The top was rebuilt on the new lane's views with a fix for each of its open
-items, routed with no router violation, repaired by its ECO stage (which
-at the top clears the clock tree's non-default rule before rerouting and
-keeps new cells one site clear of the others), by a slew stage of its own
-and by threshold swaps. The project's own checks pass on the final
-databases, among them the clock check, whose crossing registers of
-`clk_axil` read -5.8 to +12.7 ps from `clk_core`'s mean at SS and -24.7 to
--9.6 ps at FF (bound 30 ps). `signoff/pending` lists no open item. Hold at FF
-is +0.98 ps at the top: met, with under 1 ps to spare.
+Both levels were rebuilt from an empty stage cache, and one `make signoff`
+from a clean checkout of 6cd33ba, with every stage's inputs unchanged, gave
+SIGNOFF PASS ptm_lane (27 passed) and SIGNOFF PASS ptm (30 passed) (run
+record "Rebuild from an empty cache"). The target still ended with an
+error: of the project's own checks, every one passes except the flat timing
+of both levels at FF, which reads hold -2.7 ps on one path, from `scan_in[1]`
+to `u_telemetry/summary_copy[92]`. Timed alone the same path is sign-off's
+worst hold at the top, +3.1 ps; flat, the constraints' mean clock arrival
+also counts the lane's registers, 10.8 ps ahead of the top's at FF, so the
+input port launches 5.9 ps earlier. The repair of the top's input-port hold
+paths against that reference is not done yet. `signoff/pending` lists no
+open item. Detailed routing does not repeat exactly, so figures after
+routing move between rebuilds (top setup +12.1 -> +7.8 ps at sign-off).
 
-The lane's figures below come from the lane's sign-off at commit f5369e8,
-the top's from its sign-off on the flow of e4d2ae2 (record "Register pairing
-rebuild"), and the flat figures from the own checks on the same databases.
-Setup and hold are sign-off's figures.
+The figures below come from that `make signoff` run (sign-off of both
+levels and the own checks on the same databases). Setup and hold are
+sign-off's figures.
 
 ## Targets and measured results
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +2.4 ps, top +12.1 ps; flat timing of both levels +2.4 ps |
-| hold at FF, 8 ps uncertainty | no violation | lane +10.6 ps, top +0.98 ps; flat timing of both levels +1.0 ps |
-| lane registers against the top's clock | within about 20 ps | +9.6 ps at SS, -6.0 ps at FF (flat timing) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +0.7 ps, top +7.8 ps; flat timing of both levels +0.7 ps |
+| hold at FF, 8 ps uncertainty | no violation | lane +11.1 ps, top +3.1 ps; **flat timing of both levels -2.7 ps on one path (fails)** |
+| lane registers against the top's clock | within about 20 ps | +4.6 ps at SS, -10.8 ps at FF (flat timing) |
 | clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
-| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers -5.8 to +12.7 ps at SS, -24.7 to -9.6 ps at FF (own clock check) |
+| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers -10.1 to +8.0 ps at SS, -29.4 to -14.2 ps at FF (own clock check) |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
 | cells, hold repair included | about 50,000 | lane 157,541 placed (size passes, limit 300,000); top 24,799 besides the lane by sign-off's count, buffers and ties aside (size passes, 54,000 planned) |
 | SLVT share | at most 35% | 23.0% over both levels (lane 24.7%, top 15.6%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.13%; top 1.20% VDD, 1.06% VSS (sign-off's ir) |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.11% VDD, 0.13% VSS; top 1.20% VDD, 1.06% VSS (sign-off's ir) |
 | idle power | at most 14% of full load | 5.34% (6.4 of 119.4 mW over both levels, basis in "Power basis of the idle ratio") |
 | DRC, LVS, antennas | clean | lane and top: drc and lvs pass (the kit has no antenna rules) |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top PASS |
