@@ -283,6 +283,10 @@ A clean clone of commit a1a5e4e with an empty ``HOME`` passed ``.ci/run`` in
 13 min 50 s, beside the lane's swap, GDS and view stages on 8 threads. A
 clean clone of bbfcd92 had passed in 17 min 36 s beside the lane's placement
 and clock tree stages and two function sign-off runs.
+In the second session a clean clone of be8fe29 passed in 22 min 31 s at the
+lowest scheduling priority beside the top's detailed route on 12 threads, and
+a clean clone of 1e92b37 passed in 18 min 13 s beside ``make handoff`` on 3
+threads.
 
 Not done, and weaknesses
 ------------------------
