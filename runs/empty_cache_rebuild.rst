@@ -276,6 +276,55 @@ timing at FF read +1.0 ps. Not done: a hold repair of the top's input-port
 paths against the flat reference, or a margin on those paths of the size of
 the lane's lead, in the top's own ECO script.
 
+Probe: input-port hold against the flat reference
+--------------------------------------------------
+
+The top's ECO script was changed so that its hold repair times the clk_core
+input ports (394 ports: ``fde_*`` inputs, ``tlm_tready`` and the clk_core
+``scan_in`` pins) from a reference 8 ps earlier than the constraints pick,
+and puts the reference back after the repair. The 8 ps is the lane's lead at
+FF weighted by its share of the registers (0.73 x 10.8 ps = 7.9 ps); the
+chosen reference pin moved 5.9 ps. clk_axil reaches no lane register, so its
+ports keep their reference.
+
+The changed script ran on a copy of the routed top (``6_routed.odb`` of the
+run above) in a folder of its own, 12 threads, followed by the slew and swap
+stages' scripts unchanged, and the flat timing check on the result. The
+stage cache was not touched, so the databases that ``make signoff`` judged
+stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``make signoff`` databases
+     - probe
+   * - ECO: hold endpoints found, hold buffers, nets routed again, markers
+     - 519, 337, 1,120, 0 (815 s)
+     - 683, 438, 1,456, 0 (896 s)
+   * - slew stage: drivers sized up, nets routed again, markers
+     - 2, 4, 0
+     - 2, 4, 0
+   * - swap stage: cells slowed for hold, hold FF after (flow timing)
+     - 4, +3.4 ps
+     - 4, +3.4 ps
+   * - flat timing at FF after the ECO stage alone
+     - not run
+     - hold -2.2 ps at ``u_buffer.u_sram1/u_ram/wd_in[47]``, which the swap
+       stage then repairs; the ``scan_in[1]`` path is no longer among the
+       five worst
+   * - flat timing at FF after the swap stage
+     - hold -2.7 ps (1 endpoint), fails
+     - hold +3.4 ps, passes; setup +180.8 ps
+   * - flat timing at SS after the swap stage
+     - setup +0.7 ps, hold +14.7 ps
+     - setup +0.7 ps, hold +14.7 ps
+
+The change is in the top's ECO script from the commit that follows this
+record. The GDS stage, sign-off and the other own checks have not run on
+the probe's databases, so the next ``make signoff`` reruns the top's ECO,
+slew, swap and GDS stages and judges them.
+
 CI
 --
 
@@ -293,9 +342,10 @@ Not done, and weaknesses
 
 - One ``make signoff`` from a clean checkout gave SIGNOFF PASS at both
   levels, but the own flat timing at FF fails (hold -2.7 ps on the
-  ``scan_in[1]`` path above), so the target ended with an error. The repair
-  of the top's input-port hold paths against the flat reference has not
-  been written or run.
+  ``scan_in[1]`` path above), so the target ended with an error. The ECO
+  script's repair of the input-port hold paths against the flat reference
+  passed the flat timing in a probe, but has not been through ``make
+  signoff``.
 - clk_axil's crossing registers reach -29.4 ps from clk_core's mean at FF,
   0.6 ps inside the 30 ps bound (-24.7 ps in the recorded build).
 - Detailed routing does not repeat: the same global route on the same thread
