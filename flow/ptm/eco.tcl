@@ -1,5 +1,5 @@
 # Elbaite-PTM top timing ECO: the shared ECO stage with the clock nets' non-default rule cleared
-# before the router runs
+# before the router runs, and the input ports' hold repaired against the flat mean clock arrival
 #
 # The clock tree stage gives the root nets of each clock tree (306 nets at the top: the gated
 # clocks and their first buffers' outputs) the tree builder's non-default rule, twice the default
@@ -48,6 +48,36 @@ proc detailed_route {args} {
   }
   puts "eco: non-default rule cleared on $cleared clock nets before routing"
   eco_detailed_route {*}$args
+}
+
+# Hold at the clk_core input ports is repaired against a reference 8 ps earlier than the one that
+# this session's constraints pick. An input port is timed from the register clock pin nearest the
+# mean clock arrival. Timed alone, with the lane's views, that mean counts the top's 6,854
+# registers; timed flat it also counts the lane's 18,792, which reach their clock 10.8 ps ahead
+# of the top's at FF, so the mean moves about 0.73 x 10.8 = 7.9 ps earlier (the chosen pin moved
+# 5.9 ps). Repaired alone to the ECO's margin, scan_in[1] to u_telemetry/summary_copy[92] read
+# +3.1 ps at FF and -2.7 ps flat (run record Rebuild from an empty cache). clk_axil reaches no
+# lane register, so its ports keep their reference.
+set port_hold_lead 8
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+  if {[lsearch -exact $args -hold] < 0} {
+    return [eco_repair_timing {*}$args]
+  }
+  set finder [namespace which at_mean_arrival]
+  if {$finder eq ""} {
+    set finder [namespace which ::sta::at_mean_arrival]
+  }
+  if {$finder eq ""} {
+    error "eco: no at_mean_arrival in this session"
+  }
+  set edge [$finder clk_core]
+  set ports [get_ports {fde_tdata* fde_tvalid fde_tlast tlm_tready scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  puts "eco: min input delay -$::port_hold_lead ps on [llength $ports] clk_core ports for hold repair"
+  set_input_delay {*}$edge -min [expr {-$::port_hold_lead}] $ports
+  set result [eco_repair_timing {*}$args]
+  set_input_delay {*}$edge -min 0 $ports
+  return $result
 }
 
 source [file join [file dirname [info script]] .. eco.tcl]

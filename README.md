@@ -22,12 +22,15 @@ of both levels at FF, which reads hold -2.7 ps on one path, from `scan_in[1]`
 to `u_telemetry/summary_copy[92]`. Timed alone the same path is sign-off's
 worst hold at the top, +3.1 ps; flat, the constraints' mean clock arrival
 also counts the lane's registers, 10.8 ps ahead of the top's at FF, so the
-input port launches 5.9 ps earlier. The repair of the top's input-port hold
-paths against that reference is not done yet. `signoff/pending` lists no
+input port launches 5.9 ps earlier. The top's ECO script now repairs the
+clk_core input ports' hold against a reference 8 ps earlier; in a probe on a
+copy of the routed top it took the flat timing at FF to +3.4 ps, but it has
+not been through `make signoff`, which reruns the top's ECO, slew, swap and
+GDS stages on it. `signoff/pending` lists no
 open item. Detailed routing does not repeat exactly, so figures after
 routing move between rebuilds (top setup +12.1 -> +7.8 ps at sign-off).
 
-The figures below come from that `make signoff` run (sign-off of both
+The figures below come from that `make signoff` run at 6cd33ba (sign-off of both
 levels and the own checks on the same databases). Setup and hold are
 sign-off's figures.
 
