@@ -50,33 +50,62 @@ proc detailed_route {args} {
   eco_detailed_route {*}$args
 }
 
-# Hold at the clk_core input ports is repaired against a reference 8 ps earlier than the one that
-# this session's constraints pick. An input port is timed from the register clock pin nearest the
-# mean clock arrival. Timed alone, with the lane's views, that mean counts the top's 6,854
-# registers; timed flat it also counts the lane's 18,792, which reach their clock 10.8 ps ahead
-# of the top's at FF, so the mean moves about 0.73 x 10.8 = 7.9 ps earlier (the chosen pin moved
-# 5.9 ps). Repaired alone to the ECO's margin, scan_in[1] to u_telemetry/summary_copy[92] read
-# +3.1 ps at FF and -2.7 ps flat (run record Rebuild from an empty cache). clk_axil reaches no
-# lane register, so its ports keep their reference.
+# Hold at the clk_core input ports is repaired against a reference clock arrival earlier than the
+# one that the constraints pick, and the constraints' own input delays are put back afterwards.
+# An input port is timed from the register clock pin nearest the mean clock arrival. Timed alone,
+# with the lane's views, that mean counts only the top's registers; timed flat it also counts the
+# lane's, which outnumber them and reach their clock ahead of the top's at FF, so the flat
+# reference arrives earlier and the ports' hold paths lose that much. The lead below is the lane
+# registers' share of all registers times the lane's lead at FF, rounded up; the run record
+# Rebuild from an empty cache (section Probe) gives the figures it comes from and the flat timing
+# that it mended. It holds only while the lane's lead at FF stays near that figure, which the top
+# clock check reports on every build. clk_axil reaches no lane register, so its ports keep their
+# reference.
 set port_hold_lead 8
+
+# The clk_core min input delays as the constraints set them, one command a port, written by
+# write_sdc in this session. Every such line must have the form below, or the stage stops.
+proc clk_core_min_input_delays {} {
+  set file [file join $::env(OBJECTS_DIR) eco_input_delays.sdc]
+  write_sdc -digits 6 -no_timestamp $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set delays {}
+  foreach line $lines {
+    if {![string match "set_input_delay *" $line] || ![string match "*\{clk_core\}*" $line]
+        || ![string match "* -min *" $line]} {
+      continue
+    }
+    if {![regexp {^set_input_delay (-?[0-9.]+) (-clock \[get_clocks \{clk_core\}\] .*)$} $line -> value rest]} {
+      error "eco: unparsed input delay line: $line"
+    }
+    # Without -add_delay the value replaces the one set before; with it a min delay only merges
+    # to the lesser of the two, so the constraints' value could not be put back.
+    regsub { -add_delay} $rest {} rest
+    lappend delays $value $rest
+  }
+  if {![llength $delays]} {
+    error "eco: no clk_core min input delay in this session's constraints"
+  }
+  return $delays
+}
+
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {[lsearch -exact $args -hold] < 0} {
     return [eco_repair_timing {*}$args]
   }
-  set finder [namespace which at_mean_arrival]
-  if {$finder eq ""} {
-    set finder [namespace which ::sta::at_mean_arrival]
+  set delays [clk_core_min_input_delays]
+  puts "eco: min input delay $::port_hold_lead ps earlier on [expr {[llength $delays] / 2}] clk_core ports for hold repair"
+  foreach {value rest} $delays {
+    eval [list set_input_delay [expr {$value - $::port_hold_lead}]] $rest
   }
-  if {$finder eq ""} {
-    error "eco: no at_mean_arrival in this session"
-  }
-  set edge [$finder clk_core]
-  set ports [get_ports {fde_tdata* fde_tvalid fde_tlast tlm_tready scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-  puts "eco: min input delay -$::port_hold_lead ps on [llength $ports] clk_core ports for hold repair"
-  set_input_delay {*}$edge -min [expr {-$::port_hold_lead}] $ports
   set result [eco_repair_timing {*}$args]
-  set_input_delay {*}$edge -min 0 $ports
+  foreach {value rest} $delays {
+    eval [list set_input_delay $value] $rest
+  }
+  puts "eco: constraints' min input delays put back on [expr {[llength $delays] / 2}] clk_core ports"
   return $result
 }
 
