@@ -301,11 +301,15 @@ requirements alone, and the findings below were taken into the plan or answered.
      - Port budgets are taken at the registers' mean clock arrival, so the
        insertion does not eat the block's budgets. The insertion at SS and FF
        that the chip must balance against is measured after routing and given
-       to the integrator with the block's timing views. Open: the
-       top's hold repair takes the mean over the top's registers alone,
-       while flat timing counts the lane's registers too, which sit 10.8 ps
-       ahead at FF; rebuilt from an empty cache, the flat timing at FF fails
-       by 2.7 ps from ``scan_in[1]`` (run record of that name).
+       to the integrator with the block's timing views. The top's hold repair
+       takes the mean over the top's registers alone, while flat timing counts
+       the lane's registers too, which sit 10.8 ps ahead at FF; rebuilt from
+       an empty cache, the flat timing at FF failed by 2.7 ps from
+       ``scan_in[1]``. The top's ECO now repairs the clk_core input ports'
+       hold against a reference 8 ps earlier, and the flat timing at FF
+       passed (+3.4 ps) in the next ``make signoff`` (run record Rebuild from
+       an empty cache). The 8 ps is fixed and holds while the lane's lead
+       stays near that figure.
      - clock-tree stage report, sign-off clocks and slack
    * - C2
      - Paths between the lane and the top share only the clock port, so 5%

@@ -12,11 +12,10 @@ supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
 Both levels of the block, rebuilt from an empty stage cache, passed sign-off
-in one ``make signoff`` from a clean checkout (run record "Rebuild from an
-empty cache"). One of the project's own checks fails on the same databases:
-timed flat, with the lane's registers in the mean clock arrival that the
-port budgets count from, the path from ``scan_in[1]`` to
-``u_telemetry/summary_copy[92]`` misses hold at FF by 2.7 ps (see section
+in one ``make signoff`` from a clean checkout, and so did every one of the
+project's own checks, flat timing of both levels included (run record
+"Rebuild from an empty cache", section Top ECO with the input-port repair,
+and make signoff; see section
 Clocks). Every figure that comes from a layout run is collected in section
 Measured figures, with the run that made it.
 
@@ -137,11 +136,12 @@ registers, which is also where the port budgets are counted from. The lane's
 registers reach their clock within 11 ps of the top's mean at every corner
 (+3.1 ps at SS, -5.1 ps at TT and -10.4 ps at FF). The timing views take the
 mean over the top's registers alone. If you time the block flat, the mean
-also counts the lane's registers and moves earlier at FF, and the input
-ports' hold budgets with it: ``scan_in[1]`` then misses hold by 2.7 ps at
-FF, where the views give +3.1 ps. Until the block's own hold repair counts
-the lane's registers, ``scan_in[1]`` needs 3 ps more hold at FF than its
-budget of 0 ps after the flat mean arrival. The insertion figures at
+also counts the lane's registers and moves earlier at FF (by the lane
+registers' share of the 10.8 ps that they lead the top's), and the input
+ports' hold budgets with it. The block's hold repair allowed for that: it
+repaired the clk_core input ports' hold against a reference 8 ps earlier
+than the views' mean, and timed flat the block's worst hold at FF is
++3.4 ps, on an internal path. The insertion figures at
 SS, TT and FF are in section Measured figures.
 
 Resets
@@ -410,8 +410,9 @@ Measured figures
 
 Each figure names the run that made it. The hand-off views were built by
 ``make handoff`` from the final databases of the run "Rebuild from an empty
-cache", the same databases that its ``make signoff`` judged, and are named
-here as the hand-off of the rebuild.
+cache" (section Top ECO with the input-port repair, and make signoff), the
+same databases that its second ``make signoff`` judged, and are named here
+as the hand-off of the rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,7 @@ here as the hand-off of the rebuild.
      - 490.8, 540.4, 577.4 ps
      - hand-off of the rebuild
    * - ``clk_core`` insertion at TT
-     - 386.1, 430.0, 465.6 ps
+     - 386.1, 429.9, 465.6 ps
      - hand-off of the rebuild
    * - ``clk_core`` insertion at FF
      - 328.8, 371.6, 406.7 ps
@@ -442,13 +443,13 @@ here as the hand-off of the rebuild.
      - 339.6, 354.3, 363.1 ps
      - hand-off of the rebuild
    * - standard-cell power of the top, idle and full load (TT)
-     - 5.64 mW, 9.44 mW
+     - 5.64 mW, 9.48 mW
      - hand-off of the rebuild
    * - standard-cell power of the lane, idle and full load (TT)
      - 0.74 mW, 109.98 mW
      - hand-off of the rebuild
    * - idle over full load, both levels
-     - 5.34% (6.4 of 119.4 mW)
+     - 5.33% (6.4 of 119.5 mW)
      - hand-off of the rebuild
    * - lane registers from the mean of the top's ``clk_core`` registers at
        SS, TT and FF

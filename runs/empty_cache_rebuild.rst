@@ -320,10 +320,106 @@ stay as they were.
      - setup +0.7 ps, hold +14.7 ps
      - setup +0.7 ps, hold +14.7 ps
 
-The change is in the top's ECO script from the commit that follows this
-record. The GDS stage, sign-off and the other own checks have not run on
-the probe's databases, so the next ``make signoff`` reruns the top's ECO,
-slew, swap and GDS stages and judges them.
+The change went into the top's ECO script at commit fffee52, and was
+written again at 00523ca: the script now takes the clk_core input ports and
+their min input delays from the session's own constraints (``write_sdc`` in
+the ECO session) instead of a copied port list, and puts the constraints'
+values and reference pin back exactly after the repair. A test session on
+the routed top showed that a delay set with ``-add_delay`` only merges a min
+delay to the lesser of the two values, so the constraints' 0 ps could not be
+put back that way; the script sets the delays without it. In the same test
+the hold repair saw the ports 8 ps earlier (``scan_in[1]`` to
+``u_telemetry/summary_copy[92]`` from -31.2 to -39.2 ps before repair, its
+setup slack unchanged) and the constraints' figures after it. A line of
+another form than the one that the script parses is rejected, and the stage
+then stops.
+
+Top ECO with the input-port repair, and make signoff
+----------------------------------------------------
+
+A clean clone of commit 00523ca, whose ``build`` links to the same cache, ran
+``make gds-ptm NUM_CORES=12`` and then ``make signoff NUM_CORES=8``. Every
+lane stage and the top's stages to detailed route read "inputs unchanged";
+the top's ECO, slew, swap and GDS stages ran again, since the ECO script had
+changed. The four stages took 52 min 34 s.
+
+- ECO stage: the route stage's database as before (setup SS +5.9 ps, hold SS
+  -4.1 ps on 4 endpoints, hold FF -16.7 ps on 57). Hold repair with the
+  clk_core input ports 8 ps earlier found 683 endpoints and inserted 438
+  hold buffers (728 cells added), as in the probe; 1,456 nets routed again
+  in one attempt, 0 router markers, 913 s. After it, on the final report's
+  extraction: setup SS +7.7 ps, hold SS +14.7 ps, hold FF -2.2 ps on one
+  endpoint.
+- Slew stage: 5 pins within 10 ps of the slew limit; 2 drivers sized up
+  (``u_telemetry/wire749`` BUFx6f to BUFx8, ``u_tracker/_09824_`` INVx1 to
+  INVx2), 4 nets routed again (24 min), 0 markers; ``u_ingest/_1213_/Y``
+  left, since sizing it up would make timing worse.
+- Swap stage: 4 ``u_ingest/write_data`` flip-flops slowed (SDFHx1 L to R)
+  for the S0 and S1 SRAMs' write data, hold FF -2.2 -> +3.4 ps;
+  ``u_ingest/_1213_`` sped up for slew (INVx1 R to L); setup SS +7.8 ps.
+
+``make signoff`` then found all 24 stages "inputs unchanged" and ended
+without error after 90 min 47 s:
+
+- ``SIGNOFF PASS ptm_lane: 27 passed`` (34 min; the lane's databases are
+  those judged before): setup +0.697 ps, hold +11.1 ps, power 18.257 mW,
+  IR 0.113% VDD and 0.130% VSS; record passes. drc ran on 69 of 342
+  windows.
+- ``SIGNOFF PASS ptm: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults`` (37 min): setup +7.756 ps at SS (``u_axil.host_address[2]`` to
+  ``u_regs/host_read_data[15]``), hold +3.375 ps at FF
+  (``u_ingest/write_data[50]`` to the S0 SRAM's ``wd_in[50]``), power
+  52.318 mW with the lane counted at 18.26 mW, IR 1.199% VDD and 1.064% VSS
+  at ``u_event_log.u_log_low``, wire 342,330 um, cell area 5,482.3 um2;
+  record passes. drc ran on 136 of 676 windows.
+- Own checks: every one passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - four-state reset check
+     - passes
+   * - scan shift
+     - lane 2 chains of 9,396; top 2,285, 2,285, 2,284 and 177 flip-flops
+       on chains 0 to 3 (0, 1 and 3 inverting), the lane's two, 6 and 7
+       held at 0; no mismatch
+   * - utilization, aspect
+     - 47.80% at the floorplan, 1.003
+   * - SLVT share
+     - 23.0% (lane 24.7%, top 15.5%)
+   * - lane clock tree, SS / TT / FF
+     - mean 256.3 / 202.2 / 174.7 ps, skew 33.5 / 26.7 / 23.1 ps
+   * - top clock check, SS / TT / FF
+     - clk_core mean 566.9 / 446.1 / 382.2 ps, skew 69.1 / 67.2 / 67.8 ps;
+       lane registers +3.1 / -5.1 / -10.4 ps; clk_axil crossing -10.1 to
+       +8.0, -20.6 to -5.1 and -29.4 to -14.2 ps (bound 30 ps)
+   * - flat timing, SS
+     - setup +0.7 ps, hold +14.7 ps; lane registers +4.6 ps
+   * - flat timing, FF
+     - hold +3.4 ps (worst at ``u_ingest/write_data[50]`` to the S0 SRAM,
+       the path that sets sign-off's worst hold), setup +180.8 ps; lane
+       registers -10.8 ps
+   * - power ratio
+     - 5.33% (6.372 of 119.461 mW over both levels)
+
+The ``scan_in[1]`` path is no longer among the five worst hold paths flat at
+FF. The clock tree is that of the databases judged before, so the clock
+figures are unchanged.
+
+On the same databases, ``signoff run --record`` at each level, each in a
+clean clone of 00523ca with its own ``--out`` and 6 threads, side by side,
+renewed the sign-off figures table: ``SIGNOFF PASS ptm: 29 passed`` (37 min
+18 s) and ``SIGNOFF PASS ptm_lane: 26 passed`` (32 min 28 s), record not
+compared in a recording run. The top's recorded setup moved from +12.095 to
++7.756 ps, hold from +0.979 to +3.375 ps, cell area from 5,471.4 to
+5,482.3 um2 and wire from 342,118 to 342,326 um; the lane's setup from
++2.351 to +0.697 ps and hold from +10.63 to +11.1 ps. ``make handoff``
+(15 min 43 s) then wrote the 29 views from these databases; the clock
+insertion figures are those of the earlier hand-off (TT mean 429.9 ps
+against 430.0), and the top's standard-cell power at full load reads
+9.48 mW (9.44 before), the idle ratio 5.33%.
 
 CI
 --
@@ -340,12 +436,13 @@ threads.
 Not done, and weaknesses
 ------------------------
 
-- One ``make signoff`` from a clean checkout gave SIGNOFF PASS at both
-  levels, but the own flat timing at FF fails (hold -2.7 ps on the
-  ``scan_in[1]`` path above), so the target ended with an error. The ECO
-  script's repair of the input-port hold paths against the flat reference
-  passed the flat timing in a probe, but has not been through ``make
-  signoff``.
+- The first ``make signoff`` (6cd33ba) failed the own flat timing at FF by
+  2.7 ps; the second (00523ca) passed it with the input-port hold repaired
+  8 ps early. The 8 ps is a fixed figure, taken from this rebuild's lane
+  lead at FF and register counts; it holds only while the lane's lead at FF
+  stays near 10.8 ps, which the top clock check reports on every build. The
+  general fix, a reference choice whose mean counts the lane's registers
+  when the top is timed with the lane's views, is not done.
 - clk_axil's crossing registers reach -29.4 ps from clk_core's mean at FF,
   0.6 ps inside the 30 ps bound (-24.7 ps in the recorded build).
 - Detailed routing does not repeat: the same global route on the same thread

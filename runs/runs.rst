@@ -276,6 +276,17 @@ reports (macros included at the top).
      - 0 (route, ECO and slew stages); sign-off's drc passes
      - 5,470 (sign-off's cell area)
      - 28,142
+   * - rebuild from an empty cache, top ECO with input-port repair
+     - ptm
+     - ECO, slew, swap and GDS, then one make signoff from a clean checkout
+     - 00523ca flow
+     - +7.8 (sign-off +7.756)
+     - 0.0
+     - +3.4 (sign-off +3.375); flat timing +3.4
+     - 0
+     - 0 (ECO and slew stages); sign-off's drc passes
+     - 5,482 (sign-off's cell area)
+     - 28,142
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",

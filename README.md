@@ -13,25 +13,24 @@ macros and the lane macro `ptm_lane`.
 <img src="doc/images/ptm_routed.png" width="360" alt="Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit">
 
 Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
-Both levels were rebuilt from an empty stage cache, and one `make signoff`
-from a clean checkout of 6cd33ba, with every stage's inputs unchanged, gave
-SIGNOFF PASS ptm_lane (27 passed) and SIGNOFF PASS ptm (30 passed) (run
-record "Rebuild from an empty cache"). The target still ended with an
-error: of the project's own checks, every one passes except the flat timing
-of both levels at FF, which reads hold -2.7 ps on one path, from `scan_in[1]`
-to `u_telemetry/summary_copy[92]`. Timed alone the same path is sign-off's
-worst hold at the top, +3.1 ps; flat, the constraints' mean clock arrival
-also counts the lane's registers, 10.8 ps ahead of the top's at FF, so the
-input port launches 5.9 ps earlier. The top's ECO script now repairs the
-clk_core input ports' hold against a reference 8 ps earlier; in a probe on a
-copy of the routed top it took the flat timing at FF to +3.4 ps, but it has
-not been through `make signoff`, which reruns the top's ECO, slew, swap and
-GDS stages on it. `signoff/pending` lists no
+Both levels were rebuilt from an empty stage cache. On a clean checkout of
+00523ca, `make gds-ptm NUM_CORES=12` reran the top's ECO, slew, swap and GDS
+stages (every other stage's inputs unchanged), and `make signoff
+NUM_CORES=8` then gave SIGNOFF PASS ptm_lane (27 passed) and SIGNOFF PASS
+ptm (30 passed), and every one of the project's own checks passed, in 90 min
+47 s with no error (run record "Rebuild from an empty cache", section Top
+ECO with the input-port repair, and make signoff). The top's ECO repairs
+the clk_core input ports' hold against a reference 8 ps earlier than the
+constraints pick, since timed flat the lane's registers, 10.8 ps ahead of
+the top's at FF, move the mean clock arrival that the port budgets count
+from; the first `make signoff`, before that repair, failed the flat timing
+at FF by 2.7 ps on `scan_in[1]`. The 8 ps is a fixed figure that holds
+while the lane's lead at FF stays near 10.8 ps. `signoff/pending` lists no
 open item. Detailed routing does not repeat exactly, so figures after
-routing move between rebuilds (top setup +12.1 -> +7.8 ps at sign-off).
+routing move between rebuilds.
 
-The figures below come from that `make signoff` run at 6cd33ba (sign-off of both
-levels and the own checks on the same databases). Setup and hold are
+The figures below come from that `make signoff` run at 00523ca (sign-off of
+both levels and the own checks on the same databases). Setup and hold are
 sign-off's figures.
 
 ## Targets and measured results
@@ -39,16 +38,16 @@ sign-off's figures.
 | target | specification | measured |
 |---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +0.7 ps, top +7.8 ps; flat timing of both levels +0.7 ps |
-| hold at FF, 8 ps uncertainty | no violation | lane +11.1 ps, top +3.1 ps; **flat timing of both levels -2.7 ps on one path (fails)** |
+| hold at FF, 8 ps uncertainty | no violation | lane +11.1 ps, top +3.4 ps; flat timing of both levels +3.4 ps |
 | lane registers against the top's clock | within about 20 ps | +4.6 ps at SS, -10.8 ps at FF (flat timing) |
 | clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
 | port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers -10.1 to +8.0 ps at SS, -29.4 to -14.2 ps at FF (own clock check) |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
 | cells, hold repair included | about 50,000 | lane 157,541 placed (size passes, limit 300,000); top 24,799 besides the lane by sign-off's count, buffers and ties aside (size passes, 54,000 planned) |
-| SLVT share | at most 35% | 23.0% over both levels (lane 24.7%, top 15.6%) |
+| SLVT share | at most 35% | 23.0% over both levels (lane 24.7%, top 15.5%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
 | static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.11% VDD, 0.13% VSS; top 1.20% VDD, 1.06% VSS (sign-off's ir) |
-| idle power | at most 14% of full load | 5.34% (6.4 of 119.4 mW over both levels, basis in "Power basis of the idle ratio") |
+| idle power | at most 14% of full load | 5.33% (6.4 of 119.5 mW over both levels, basis in "Power basis of the idle ratio") |
 | DRC, LVS, antennas | clean | lane and top: drc and lvs pass (the kit has no antenna rules) |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top PASS |
 
@@ -140,7 +139,12 @@ long wires get faster. The ECO stage repairs the last setup and hold misses on
 the routed database; at the top its own script (`flow/ptm/eco.tcl`) wraps the
 shared one, legalizes new cells one site clear of the others and clears the
 clock tree's non-default rule before the router runs again (run record
-"Register pairing rebuild", section Top, ECO stage). The top's slew stage then
+"Register pairing rebuild", section Top, ECO stage), and repairs hold at the
+clk_core input ports against a reference 8 ps earlier than the constraints
+pick, the lane registers' pull on the mean clock arrival when the block is
+timed flat (run record "Rebuild from an empty cache", section Probe). The
+ports and their delays come from the session's own constraints, and are put
+back after the repair. The top's slew stage then
 sizes up the drivers of pins near the slew limit, or buffers a long wire, on
 the ECO's finished database and routes only those nets again. The swap stage
 then changes cells between threshold flavours, without touching a wire, for
