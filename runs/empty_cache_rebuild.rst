@@ -408,6 +408,12 @@ The ``scan_in[1]`` path is no longer among the five worst hold paths flat at
 FF. The clock tree is that of the databases judged before, so the clock
 figures are unchanged.
 
+Sign-off's drc judges a sample of windows. ``signoff run --only drc --seed
+2``, which draws another sample, passed at both levels on the same
+databases: 136 of the top's 676 windows (27 min 51 s) and 69 of the lane's
+342 (9 min 55 s), no judged marker. How far the two draws overlap was not
+read.
+
 On the same databases, ``signoff run --record`` at each level, each in a
 clean clone of 00523ca with its own ``--out`` and 6 threads, side by side,
 renewed the sign-off figures table: ``SIGNOFF PASS ptm: 29 passed`` (37 min
@@ -432,6 +438,9 @@ In the second session a clean clone of be8fe29 passed in 22 min 31 s at the
 lowest scheduling priority beside the top's detailed route on 12 threads, and
 a clean clone of 1e92b37 passed in 18 min 13 s beside ``make handoff`` on 3
 threads.
+In the third session a clean clone of 40c03bf passed in 19 min 0 s at a
+lower scheduling priority beside the two drc runs of another seed (6
+threads each).
 
 Not done, and weaknesses
 ------------------------
@@ -443,6 +452,16 @@ Not done, and weaknesses
   stays near 10.8 ps, which the top clock check reports on every build. The
   general fix, a reference choice whose mean counts the lane's registers
   when the top is timed with the lane's views, is not done.
+- The clock trees are not shortened further: the lane's mean insertion with
+  its port driver is 256.3 ps at SS, and the top's clk_core mean is 566.9 ps
+  at SS, since the top's registers are balanced to the lane's registers,
+  which the top reaches through the lane's pin and its 239.5 ps tree.
+- Found by reading the flow, each in a stage input whose change reruns
+  stages, and left: the top's slew script repeats the shared ECO script's
+  cell and net record procedures (kept apart so that a lane input is not
+  touched); its slew and timing guards time the whole design again for each
+  change; the shared swap stage's slew step swaps the cell of the pin over
+  its limit, which for an input pin is the load and not the driver.
 - clk_axil's crossing registers reach -29.4 ps from clk_core's mean at FF,
   0.6 ps inside the 30 ps bound (-24.7 ps in the recorded build).
 - Detailed routing does not repeat: the same global route on the same thread
@@ -456,4 +475,5 @@ Not done, and weaknesses
   ECO stage and everything after it, including the whole top.
 - Sign-off's drc judges a drawn sample of windows (69 of 342 at the lane,
   136 of 676 at the top), so it does not show every one of the lane ECO's 64
-  router marker locations clean.
+  router marker locations clean; a second draw (seed 2) passed at both
+  levels, and its overlap with the first was not read.

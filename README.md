@@ -107,9 +107,10 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit 1e92b37 with an empty `HOME` passed `.ci/run` in 18 min 13 s
-on the 15-core machine, with `make handoff` (3 threads) running beside it;
-a1a5e4e took 13 min 50 s beside the lane's swap, GDS and view stages
+clone of commit 40c03bf with an empty `HOME` passed `.ci/run` in 19 min 0 s
+on the 15-core machine, at a lower scheduling priority beside two sign-off
+drc runs (12 threads); 1e92b37 took 18 min 13 s beside `make handoff`
+(3 threads), a1a5e4e 13 min 50 s beside the lane's swap, GDS and view stages
 (8 threads), and a14f8d9 12 min 37 s with nothing else running. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
 placement and its early sign-off.
