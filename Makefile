@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # make would start together, so the ORFS make runs one job at a time
 override FLOW_ORFS_ARGS += -j1
 
-.PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane scan-shift-gpl signoff own-checks
+.PHONY: sim all test model-test cases-check unit-test signoff-ptm signoff-ptm_lane early-ptm_lane early-ptm check-bad-ptm_lane scan-shift-gpl signoff own-checks gate-check gate-check-bad
 
 all: test
 
@@ -23,8 +23,8 @@ all: test
 # The benches read the cases that cases-check writes again, so every other part waits for it
 # (.WAIT needs GNU make 4.4). The lane's chain to global placement is the longest part and
 # starts first.
-test: model-test cases-check .WAIT gpl-ptm_lane unit-test xcheck xcheck-bad signoff-ptm signoff-ptm_lane \
-  check-ptm_lane check-bad-ptm_lane scan-shift-gpl early-ptm_lane early-ptm
+test: model-test cases-check .WAIT gpl-ptm_lane unit-test xcheck xcheck-bad gate-check gate-check-bad signoff-ptm \
+  signoff-ptm_lane check-ptm_lane check-bad-ptm_lane scan-shift-gpl early-ptm_lane early-ptm
 
 # reference model
 model-test:
@@ -87,7 +87,7 @@ signoff: gds-ptm_lane abstract-ptm_lane gds-ptm
 	exit $$status
 
 # the project's own checks of the routed block
-own-checks: xcheck scan-shift-ptm_lane scan-shift-ptm layout-checks power-ratio
+own-checks: xcheck scan-shift-ptm_lane scan-shift-ptm layout-checks power-ratio gate-check-netlist
 
 # own Verilator build of the top-level bench: make sim TEST=sustained
 TEST ?= sustained
@@ -104,6 +104,7 @@ sim: $(SIM_DIR)/Vptm_tb
 
 -include scripts/xcheck.mk
 -include scripts/scan_shift.mk
+-include scripts/gate_check.mk
 -include flow/flow.mk
 -include scripts/power_checks.mk
 -include scripts/layout_checks.mk

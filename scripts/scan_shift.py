@@ -244,7 +244,18 @@ def take_netlist(level, netlist, odb, out, threads):
 
 # Cell models
 # The kit's RVT models serve every threshold; its sequential models use UDP tables that
-# Verilator does not read, so scan flops and clock gates get behavioural models here.
+# Verilator does not read, so flip-flops, scan flops and clock gates get behavioural
+# models here (plain flip-flops only in synthesized netlists, which the clock-gate
+# check in scripts/gate_check.py simulates).
+PLAIN_FLOP = """module {name} (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK)
+    QN <= ~D;
+endmodule
+"""
+
 SCAN_FLOP = """module {name} (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
@@ -294,6 +305,8 @@ def write_models(cells, path):
             sources.append(f"module {cell}{kit[base]}endmodule\n")
         elif base and re.match(r"^SDFHx\d$", base):
             sources.append(SCAN_FLOP.format(name=cell))
+        elif base and re.match(r"^DFFHQNx\d$", base):
+            sources.append(PLAIN_FLOP.format(name=cell))
         elif base and base.startswith("ICG"):
             sources.append(CLOCK_GATE.format(name=cell))
         elif base and PHYSICAL.match(base):
