@@ -272,7 +272,13 @@ file ``power.txt`` of the hand-off.
 Outside the registers, the activity of the full-load window is propagated by
 OpenSTA rather than simulated, and in the lane's arithmetic that reads about
 1.55 times what a gate-level simulation gives. The run record "Power basis of
-the idle ratio" sets this out and puts full load nearer 93 mW than 116 mW.
+the idle ratio" sets this out: on its databases, scaling the lane's full-load
+logic down by that factor put full load at about 93 mW instead of 116 mW, so
+the full-load figure in section Measured figures is likely high too. The idle
+figure rests on the unit clock gates: between snapshots the lane, unwrap, fit
+and tracker clocks stop, within the gate windows that the specification gives
+(section Clocking), which the project's clock-gate check tests on the RTL and
+on the final netlists.
 Sign-off's own power check simulates every pin over the whole ``sustained``
 run, in which the lane's clock runs less than a quarter of the time, so its
 figure is lower and is not a full-load figure.
@@ -396,7 +402,8 @@ them:
 * The SRAMs' power is the stated figure above, not a model, and so is their
   share of the drop analysis.
 * The full-load power rests partly on propagated activity in the lane, as set
-  out in section Power, so the 116 mW of full load is likely high.
+  out in section Power, so the full-load figure of section Measured figures
+  is likely high.
 * The SRAM cells in ``ptm.gds`` are empty, because the flow lets the SRAMs
   stream without layout. Their layout must come from the memory's own
   delivery before the GDS can be checked in full.

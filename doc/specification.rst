@@ -799,6 +799,47 @@ edge after its ``fit_valid`` pulse, and the tracker's from ``fit_valid`` until
 one edge after its last output pulse, because a pulse register whose clock
 stops stays high. Port valid and ready registers are on ungated clocks.
 
+Gate windows
+~~~~~~~~~~~~
+
+The gates are how the block meets the idle-power target, so each gated clock
+has a window of ``clk_core`` edges. An edge takes what was valid in the cycle
+before it. With one lane:
+
+* Lane and unwrap: an edge on every edge from the one that takes a snapshot's
+  first dealt bin to the one that takes the lane's ``mom_done``, and the last
+  edge exactly ``DRAIN_CYCLES`` = ``LANE_LATENCY + LANE_K_RETURN + 8`` = 114
+  edges after the edge that takes the snapshot's last dealt bin, unless the
+  next snapshot is dealt by then. The drain counter is loaded with 114 on the
+  edge that registers that bin for the lane, one edge before the lane takes
+  it (-1); it reaches 0 after 114 edges (+114); the deal registers its enable
+  one edge later (+1); and the gate's latch passes the enable in the low phase
+  before the next edge (no further edge): -1 + 114 + 1 = 114. The fit's read
+  of the moments ends before then, so the drain sets the end. The two gates
+  may open from the edge after the one that takes a snapshot's last beat on
+  ``fde``, since a waiting snapshot enables them.
+* Fit: an edge on every edge from the one that takes ``mom_done`` to the one
+  that ends its ``fit_valid`` pulse, which is its last edge.
+* Tracker: an edge on every edge from the one that takes ``fit_valid`` to the
+  one that ends its last output pulse (alarm, record, histogram update or
+  summary), which is its last edge.
+* A core port reset opens every gate for the edge after each cycle in which
+  it is high, and a core reset ends every window that has begun. Before the
+  core reset first acts after power-on the gates' state is not defined.
+
+No gated edge falls outside these windows. No port shows a gated clock, and
+the sign-off's bench may not look inside the design, so the project's own
+clock-gate check (``make gate-check``) runs the top-level testbench with the
+clocks watched at the output pin of each clock-gate cell, ``u_icg`` inside
+``u_lane0_gate``, ``u_unwrap_gate``, ``u_fit_gate`` and ``u_tracker_gate``. It
+checks every run on the RTL and the runs ``lone``, ``idle`` and ``sustained``
+on the synthesized and the final netlists of both levels (``make
+gate-check-netlist``, part of ``make signoff``), where synthesis and layout
+keep those instance names (flattened, as ``\u_fit_gate.u_icg``) and the top's
+nets that mark the windows. ``make gate-check-bad`` runs it on hand copies of
+mutants 4, 24, 101 and 104 (see Mutation survivors), each of which must pass
+the testbench and give stray edges on its unit's clock.
+
 Resets
 ------
 
@@ -1345,24 +1386,41 @@ The numbers are those of the default draw.
        held ``THRESHOLD`` write, which does show, is checked by reset_axil.
    * - top 4
      - the fit's read flag never falls after the first fit
-     - The lane and unwrap clocks keep running between snapshots.
+     - The lane and unwrap clocks keep running between snapshots, against
+       Gate windows. Caught by the clock-gate check.
    * - top 101
      - bit 6 of the drain count stuck at 1
      - The drain count never reaches 0, so the lane and unwrap clocks keep
-       running between snapshots.
+       running between snapshots, against Gate windows. Caught by the
+       clock-gate check.
    * - top 24
      - the fit's clock gate held open by its test enable
-     - The fit's clock keeps running while it is idle.
+     - The fit's clock keeps running while it is idle, against Gate windows.
+       Caught by the clock-gate check.
    * - top 104
      - the tracker's busy flag set whenever ``record_valid`` is low
-     - The tracker's clock keeps running while it is idle.
+     - The tracker's clock keeps running while it is idle, against Gate
+       windows. Caught by the clock-gate check.
 
-Mutants 4, 101, 24 and 104 only add clock edges while a unit is idle (see
-Clocking). No port shows a clock, and each unit starts every value that a
-result reads afresh. The lane pipeline has no feedback outside its moment sums,
-which restart at ``in_first``. The unwrap takes its bin 0 context and ``k`` only
-on a valid bin 0 and gives bin 0 the saved axis. The fit restarts its schedule
-and reads the moments again for every snapshot, and the tracker clears its sums
-at ``fit_valid`` and captures its free-running engines a fixed number of steps
-after their load. These four are believed equivalent but have not been proved,
-because the sign-off's proof did not finish within its time limit.
+Mutants 4, 101, 24 and 104 are not equivalent to the design that this
+specification describes: each gives a unit clock edges outside its gate window
+(see Clocking, Gate windows), and those windows are how the block meets the
+idle-power target. They change no port of ``ptm``: no port shows a clock, and
+each unit starts every value that a result reads afresh. The lane pipeline has
+no feedback outside its moment sums, which restart at ``in_first``. The unwrap
+takes its bin 0 context and ``k`` only on a valid bin 0 and gives bin 0 the
+saved axis. The fit restarts its schedule and reads the moments again for every
+snapshot, and the tracker clears its sums at ``fit_valid`` and captures its
+free-running engines a fixed number of steps after their load. So the
+top-level testbench passes with each of them, and the sign-off's mutation check
+keeps them as survivors: its bench may not look inside the design, and its
+mutated copy of ``ptm`` is one flattened module whose internal nets are
+renamed, so no extra bench could name the nets that mark a gate window. The
+project's clock-gate check catches a hand copy of each, on the lane clock (4,
+101), the fit clock (24) and the tracker clock (104), in the runs ``lone`` and
+``sustained`` and, for 24 and 104, ``idle``.
+
+Top mutant 7 cannot be caught by an extra bench at the top as lane 90 is at
+the lane: the mutation check mutates ``ptm`` flattened into one module, so an
+extra bench of the top drives the ports of ``ptm``, where the bound given for
+lane 90 holds. It stays listed with that bound.

@@ -189,8 +189,20 @@ module ptm_gate_tb;
     int failures = 0;
     longint cycles = edge_at[LANE].size();
     longint last = first_cycle + cycles - 1;
+    longint reset_seen = cycles;
     close_all(first_cycle + cycles - 1);
-    $display("GATE CHECK cycles %0d to %0d", first_cycle, last);
+    // before the core reset has first acted the gates' state is not defined: edges up to
+    // the edge after the first cycle with the port reset high are not judged
+    for (longint i = 0; i < cycles; i++)
+      if (reset_in[i]) begin
+        reset_seen = i;
+        break;
+      end
+    if (reset_seen == cycles) begin
+      $display("GATE CHECK the core port reset was never seen high");
+      failures++;
+    end
+    $display("GATE CHECK cycles %0d to %0d, judged from %0d", first_cycle, last, first_cycle + reset_seen + 1);
     for (int u = 0; u < UNITS; u++) begin
       bit allowed [$];
       int stray = 0;
@@ -221,7 +233,7 @@ module ptm_gate_tb;
           end
       for (longint i = 0; i < cycles; i++) begin
         if (edge_at[u][i]) edges++;
-        if (edge_at[u][i] && !allowed[i]) begin
+        if (edge_at[u][i] && !allowed[i] && i > reset_seen) begin
           stray++;
           if (stray <= SHOW_LIMIT)
             $display("GATE CHECK %s: edge at cycle %0d outside every allowed window", unit_name[u], first_cycle + i);

@@ -99,6 +99,8 @@ Icarus Verilog 13, KLayout (for the GDS), Python 3.11 with NumPy, and GNU make.
 This is what CI runs: the model tests, a check that every generated case and
 vector file equals its generator's output, the unit benches, the four-state
 reset check (and once on a copy with a reset taken out, which must fail),
+the clock-gate check on every run of the top-level bench (and on hand copies of
+four mutants, each of which must fail it),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane
 from synthesis through global placement (which fails on an illegal macro or an
 unconnected supply), the floorplan and scan check on that placement and once
@@ -153,6 +155,37 @@ the misses that rerouting left.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
+### Time and memory of a rebuild
+
+From an empty `build/`, `make signoff` takes longer than one working session
+of eight hours on a 15-core machine with 47 GB. The run record "Rebuild from
+an empty cache" timed each part:
+
+| part | threads | time | peak memory |
+|---|---|---|---|
+| lane, synthesis to its views | 8 | 4 h 16 min, of which detailed routing 1 h 09 min and the ECO stage's full reroute 1 h 47 min | about 44.6 GB in the ECO stage's reroute; 41.0 GB in detailed routing (record "Lane rebuild") |
+| top, synthesis | 4 | 1 min 8 s | |
+| top, floorplan to global routing | 9 | 13 min 46 s | |
+| top, detailed routing to GDS | 12 | 2 h 46 min, of which detailed routing 1 h 58 min | 25.2 GB |
+| top, ECO, slew, swap and GDS again after the ECO script changed | 12 | 52 min 34 s | |
+| sign-off of both levels and the own checks | 8 | 90 min 47 s | |
+
+Run `make signoff NUM_CORES=8` with nothing else large on a machine of this
+size: at 8 threads the lane's ECO reroute peaked at about 44.6 GB, and at 12
+threads its detailed routing reached about 44 GB (record "Lane rebuild"), so
+a second job beside it can run the machine out of memory. Fewer than 8
+threads were not measured, and the router's memory grows less with threads
+than with the lane's size.
+
+The stage cache carries a rebuild across sessions. Each stage writes its
+database and then a stamp that hashes the content of its inputs (its sources
+and scripts, its part of the level's settings, and the stamp of the stage
+before it); `make` runs a stage again only when that hash changes, never for a
+file's date. Keep `build/` as a link to a
+folder that outlives the session, and start the same `make signoff` again in
+the next one: every stage that finished reads "inputs unchanged", and a stage
+that was stopped midway starts from its beginning.
+
 ## Own checks
 
 | target | what it checks | bad-input target |
@@ -164,8 +197,14 @@ Build output goes to `build/`, which may be a link to a cache folder.
 | `make check-vt-share` | SLVT share of the standard cells over both levels, at most 35% | `make check-vt-share-bad` |
 | `make check-clock-tree-ptm_lane`, `make check-clock-tree-ptm` | insertion and skew per level and corner, the lane's registers against the top's within 20 ps, `clk_axil`'s crossing registers against `clk_core` within 30 ps | `make check-clock-tree-bad` |
 | `make flat-timing-ss`, `make flat-timing-ff` | setup and hold across both levels' netlists and parasitics at once | `make flat-timing-bad` |
+| `make gate-check`, `make gate-check-netlist` | the top-level bench with the lane, unwrap, fit and tracker clocks watched at their clock-gate cells: an edge on every edge of a unit's work and none outside its gate window (specification, section Clocking, Gate windows); every run on the RTL, and `lone`, `idle` and `sustained` on the synthesized and the final netlists of both levels | `make gate-check-bad` (hand copies of top mutants 4, 24, 101 and 104) |
 
-`make own-checks` runs all of them on the routed databases. The static IR drop
+`make own-checks` runs all of them on the routed databases (the clock-gate
+check on the RTL and its bad inputs run in `make test`). The sign-off's bench
+may not look inside the design and no port shows a gated clock, so the
+sign-off's mutation check keeps top mutants 4, 24, 101 and 104 as survivors;
+the clock-gate check catches each of them (specification, section Mutation
+survivors). The static IR drop
 of each level against its share (0.9% lane, 2.0% top) is judged by sign-off's
 `ir` check, and the basis of the idle-power figure is set out in the run record
 "Power basis of the idle ratio".
