@@ -11,13 +11,15 @@ needs nothing from you. This guide gives what you need to place the block,
 supply it, clock it and time it. The ports and registers are described in the
 Elbaite-PTM interface, and the arithmetic in the Elbaite-PTM specification.
 
-Both levels of the block, rebuilt from an empty stage cache, passed sign-off
-in one ``make signoff`` from a clean checkout, and so did every one of the
-project's own checks, flat timing of both levels included (run record
-"Rebuild from an empty cache", section Top ECO with the input-port repair,
-and make signoff; see section
-Clocks). Every figure that comes from a layout run is collected in section
-Measured figures, with the run that made it.
+This guide goes with release 1.1 (see the Elbaite-PTM release notes). Both
+levels of the block, rebuilt from an empty stage cache, passed sign-off in one
+``make signoff`` from a clean checkout, and so did every one of the project's
+own checks, flat timing of both levels included (run record "Rebuild from an
+empty cache", section Top ECO with the input-port repair, and make signoff;
+see section Clocks). On the same databases the release bars of the sign-off
+passed at both levels (run record "Release 1.1"). Every figure that comes from
+a layout run is collected in section Measured figures, with the run that made
+it.
 
 Outline and pins
 ----------------
@@ -415,11 +417,13 @@ and the timing of capture at speed.
 Measured figures
 ----------------
 
-Each figure names the run that made it. The hand-off views were built by
-``make handoff`` from the final databases of the run "Rebuild from an empty
-cache" (section Top ECO with the input-port repair, and make signoff), the
-same databases that its second ``make signoff`` judged, and are named here
-as the hand-off of the rebuild.
+Each figure names the run that made it. The hand-off views of release 1.1
+were built by ``make handoff`` in a clean clone of the release's commit
+(run record "Release 1.1") from the final databases of the run "Rebuild from
+an empty cache" (section Top ECO with the input-port repair, and make
+signoff), the same databases that its second ``make signoff`` judged and that
+the release bars were run on, and are named here as the hand-off of release
+1.1. Its figures equal those of the hand-off that the rebuild made before.
 
 .. list-table::
    :header-rows: 1
@@ -430,34 +434,34 @@ as the hand-off of the rebuild.
      - Run
    * - signal pins of the block, west, north and south
      - 387, 186, 18
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_core`` insertion at SS, min, mean of the registers, max
      - 490.8, 540.4, 577.4 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_core`` insertion at TT
      - 386.1, 429.9, 465.6 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_core`` insertion at FF
      - 328.8, 371.6, 406.7 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_axil`` insertion at SS
      - 527.9, 548.2, 559.5 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_axil`` insertion at TT
      - 407.0, 423.5, 432.5 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - ``clk_axil`` insertion at FF
      - 339.6, 354.3, 363.1 ps
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - standard-cell power of the top, idle and full load (TT)
      - 5.64 mW, 9.48 mW
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - standard-cell power of the lane, idle and full load (TT)
      - 0.74 mW, 109.98 mW
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - idle over full load, both levels
      - 5.33% (6.4 of 119.5 mW)
-     - hand-off of the rebuild
+     - hand-off of release 1.1
    * - lane registers from the mean of the top's ``clk_core`` registers at
        SS, TT and FF
      - +3.1, -5.1, -10.4 ps

@@ -1,5 +1,259 @@
-Elbaite-PTM 1.0 release notes
-==============================
+Elbaite-PTM release notes
+=========================
+
+Each release is named by the commit that it was made from. The repository
+carries no tags.
+
+Release 1.1
+-----------
+
+Release 1.1 was made from commit 189620c: its release runs, its hand-off and its
+clean-checkout CI ran on that commit, and the commits after it add only the
+records of those runs, these notes and a comment in the CI script. It is the block that passed sign-off:
+one ``make signoff`` from a clean checkout of commit 00523ca gave SIGNOFF
+PASS at both levels, and every one of the project's checks passed (run record
+"Rebuild from an empty cache", section Top ECO with the input-port repair,
+and make signoff). No stage input of either level (RTL, constraints, flow
+scripts, settings) changed after 00523ca, so the databases that sign-off
+judged there are the databases of this release, and the release bars and the
+hand-off were run on them (run record "Release 1.1").
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each item that 1.0 left open, and the run that closed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - 1.0 item
+     - Change
+     - Run that closed it
+   * - ``rtl`` of the lane (144 registers)
+     - synthesis keeps every register's encoding (``fsm_encoding`` none), so
+       the vectoring CORDICs' first angle registers are no longer recoded
+       one-hot
+     - "Register pairing rebuild"; rtl passes at both levels in "Rebuild
+       from an empty cache"
+   * - ``rtl`` of the top (``u_telemetry.beat[0][60]``)
+     - the telemetry unit stores only the summary's 177 field bits and adds
+       the constant ones when a message is loaded
+     - "Register pairing rebuild"
+   * - ``drc`` of the top (39 M6 maximum-width markers)
+     - the SRAM grids' M5-to-M8 via stacks held to 8 rows of cuts, so that
+       each M6 landing under a 1.6 um M8 strap stays within the width rule
+     - "Register pairing rebuild"; drc passes at both levels, and again on
+       a second draw of windows in "Rebuild from an empty cache"
+   * - ``levels`` of the top
+     - followed the lane's ``rtl`` item
+     - "Register pairing rebuild"
+   * - ``clk_axil`` at the crossing registers, up to +49.2 ps at SS
+     - ``clk_axil``'s branches are balanced 20 ps ahead of ``clk_core``'s,
+       since its balancing buffers keep their delay once routed
+     - "Register pairing rebuild"; -10.1 to +8.0 ps at SS and -29.4 to
+       -14.2 ps at FF in "Rebuild from an empty cache" (bound 30 ps)
+   * - lane clock insertion, 242.7 ps at SS
+     - not closed; see Known weaknesses
+     - mean 256.3 ps at SS with the port's driving cell, 239.5 ps seen from
+       the top ("Rebuild from an empty cache")
+
+Since 1.0 the top also gained a slew stage after its ECO stage, the
+threshold swap stage runs at both levels, and the top's ECO stage legalizes
+new cells one site clear of the others, clears the clock tree's non-default
+rule before it routes again, and repairs hold at the clk_core input ports
+against the mean clock arrival of the flat block. This release adds the
+clock-gate check: the top-level testbench with the lane, unwrap, fit and
+tracker clocks watched at their clock-gate cells against the gate windows of
+the specification (section Clocking, Gate windows). It passes every run on
+the RTL and the runs ``lone``, ``idle`` and ``sustained`` on the synthesized
+and the final netlists of both levels, and it catches hand copies of top
+mutants 4, 24, 101 and 104, which the specification no longer calls
+equivalent (section Mutation survivors). The README gives the time and
+memory of a rebuild from an empty cache.
+
+Figures
+~~~~~~~
+
+From the signing run (``make signoff NUM_CORES=8`` in a clean clone of
+00523ca, run record "Rebuild from an empty cache"), sign-off's figures unless
+named otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Lane
+     - Top
+   * - verdict of ``make signoff``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 30 passed
+   * - setup slack at SS
+     - +0.697 ps
+     - +7.756 ps
+   * - hold slack at FF
+     - +11.1 ps
+     - +3.375 ps
+   * - setup and hold across both levels (own flat timing)
+     - setup +0.7 ps at SS, hold +3.4 ps at FF
+     -
+   * - lane registers against the top's mean clock arrival (own clock check)
+     - +3.1, -5.1, -10.4 ps at SS, TT, FF
+     -
+   * - ``clk_core`` mean insertion at SS (own clock check)
+     - 256.3 ps, skew 33.5 ps
+     - 566.9 ps, skew 69.1 ps
+   * - sign-off's power over the whole ``sustained`` run (TT)
+     - 18.257 mW
+     - 52.318 mW, the lane and the SRAMs included
+   * - idle over full load, both levels (own power check)
+     - 5.33% (6.372 of 119.461 mW)
+     -
+   * - static IR drop, VDD and VSS
+     - 0.113%, 0.130% (share 0.9%)
+     - 1.199%, 1.064% (share 2.0%)
+   * - SLVT share (own check)
+     - 24.7%
+     - 15.5% (23.0% over both levels)
+   * - placed cells
+     - 157,541
+     - 24,799 besides the lane by sign-off's count, buffers and ties aside
+   * - utilization and aspect at the floorplan (own check)
+     - 47.80%, 1.003
+     -
+   * - scan chains (own scan shift check)
+     - two of 9,396 flip-flops
+     - 2,285, 2,285, 2,284 and 177; chains 6 and 7 unused
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+Run on the databases above, in clean clones of 189620c, except the clock-gate
+check's netlist runs, which ran in the working tree that became 189620c with
+the same bench and scripts (run record "Release 1.1"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Verdict
+   * - ``signoff run --release``, ``ptm_lane``
+     - SIGNOFF PASS, 27 passed; not applicable: frozen, macros, antenna,
+       rebuilt, levels, goals, faults
+   * - ``signoff run --release``, ``ptm``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+   * - ``signoff run --only lock,design,bench,coverage,mutants``, both
+       levels
+     - SIGNOFF PARTIAL, 5 passed, at each level (lock, design, bench,
+       coverage and mutants pass); survivors as before this release: lane
+       108, top 4, 7, 24, 100, 101 and 104
+   * - clock-gate check (``make gate-check gate-check-bad
+       gate-check-netlist``)
+     - passes every run on the RTL, and ``lone``, ``idle`` and
+       ``sustained`` on the synthesized and the final netlists of both
+       levels; fails, as it must, on the hand copies of top mutants 4, 24,
+       101 and 104
+   * - ``make handoff``
+     - all 29 views, 15 min 43 s; figures equal to the rebuild's hand-off
+       (Elbaite-PTM integration guide, section Measured figures)
+   * - CI (``.ci/run``) on a clean clone with an empty ``HOME``
+     - passes at 189620c, 16 min 24 s with nothing else running; its ``make
+       test`` ran the clock-gate check and its bad inputs
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A rebuild of both levels from an empty cache in one command within one
+  session: the lane takes about 4 h 16 min, the top about 3 h more and the
+  sign-off with the own checks 1 h 31 min (README, Time and memory of a
+  rebuild). The release databases were
+  built stage by stage across sessions with the same stage cache.
+- Capture at speed (no constraints), the standard-cell power at SS and FF,
+  the block's drop with a chip grid in place of held supply pins, and
+  sign-off's DRC on the windows that its sampling leaves out (two draws of
+  136 of the top's 676 windows and 69 of the lane's 342; their overlap was
+  not read).
+- A proof for top mutants 4, 24, 101 and 104 in sign-off: its mutation check
+  keeps them as survivors, since its bench may not look inside the design;
+  the clock-gate check catches them instead. Top mutant 7 (a sum of 2^39 or
+  more) and top mutant 100 (a register 2^32 cycles away) stay listed with
+  their bounds in the specification.
+- The SRAMs have a typical timing view only, and their layout is empty in
+  the GDS.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Listed here and not fixed in this release. Each fix changes a stage input,
+so the layout is rebuilt from that stage on; the next release takes them on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Weakness
+     - Figure
+     - Cause and what it costs
+   * - ``clk_core`` insertion at the top
+     - mean 566.9 ps at SS, 60% of the period (own clock check, signing run)
+     - The fit's branch sets the balancing target: the fit sits about
+       300 um of wire from the clock port, its gate's branch runs through
+       seven repeaters, and the trees of the gates that synthesis infers
+       hang under its own (run record "Top rebuild"); every other branch is
+       delayed to it. The hold repair that this depth forces is about 6,400
+       cells at the top (5,353 after the tree, 625 at global routing, 438 in
+       the ECO stage).
+   * - fixed input-port hold lead in the top's ECO
+     - 8 ps
+     - The own flat timing counts the mean clock arrival over both levels'
+       registers and the top's constraints over the top's alone; the ECO
+       stage repairs the clk_core input ports' hold against a reference
+       8 ps earlier, a figure that holds while the lane's lead at FF stays
+       near 10.8 ps. A reference whose mean counts the lane's registers
+       would replace it.
+   * - the top's ECO script
+     - ``flow/ptm/eco.tcl``
+     - It renames and wraps OpenROAD's ``detailed_placement``,
+       ``detailed_route`` and ``repair_timing`` to add its remedies. Its
+       reading of the constraints' min input delays takes only lines with
+       ``-min``: a port whose min and max delays were equal would be written
+       without it and skipped with no error (394 ports read today, none
+       equal).
+   * - the lane's ECO stage
+     - full reroute of 1 h 47 min at about 44.6 GB ("Rebuild from an empty
+       cache"); 38 minutes for 12 nets ("Register pairing rebuild")
+     - The lane's ECO lacks the top's one-site-clear legalization and its
+       clearing of the clock tree's non-default rule, so its incremental
+       route can fail on a pin access and fall back to routing every net.
+   * - repeated code in the flow
+     - the slew stage repeats the ECO script's cell and net record
+       procedures (34 lines) and 11 lines of the swap stage
+     - kept so as not to change a lane stage input; the swap stage's slew
+       step sizes the cell of the violating pin, which for an input pin is
+       the load and not the driver.
+   * - the lane's setup margin
+     - +0.697 ps in the signing run (+2.4 ps after the swap stage of the
+       build before, "Register pairing rebuild")
+     - Detailed routing does not repeat from build to build, so a rebuild
+       can land a little either side of 0 and need the ECO or swap stage.
+   * - no spare cells, long lane chains
+     - lane chains of 9,396 flip-flops against the top's 2,285; scan ports
+       6 and 7 unused
+     - A metal-only ECO has no spare cells to use, and the lane's two chains
+       set the shift time (9,396 shifts at 10 ns, 94 us a pattern).
+
+The swap stage no longer renames nets: since "Register pairing rebuild" the
+clock stage names each port-side buffer's output net apart from the buffer,
+and the swap stage stops on a net that shares its name with an instance.
+
+Release 1.0
+-----------
+
+Release 1.0 was made from commit b8b7d54 (its release run); its records and
+these notes landed at commit 3e6e3f2.
 
 Release 1.0 is the polarization transient monitor ``ptm`` with one hardened
 log lane ``ptm_lane``, routed to GDS for ASAP7 at 1.0625 GHz. The block is
@@ -7,7 +261,7 @@ not signed off: four items stay open, and each is listed below with its
 figure and cause. Every other check of the sign-off passes at both levels.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +292,7 @@ Contents
        review, and the run records
 
 Figures
--------
+~~~~~~~
 
 Each figure comes from the release run (run record "Release 1.0"), made on the
 databases of the runs "Lane rebuild" and "Top rebuild".
@@ -82,7 +336,7 @@ databases of the runs "Lane rebuild" and "Top rebuild".
      - 39 (M6 maximum width)
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +373,7 @@ Open items
 The top's ``levels`` item follows the lane's open ``rtl`` item.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release run was ``make signoff`` in a clean clone of commit b8b7d54. No
 stage ran again, since the content of every stage's inputs matched the cached

@@ -83,7 +83,7 @@ Open items
 ----------
 
 The open items, with their figures and causes, are those of the Elbaite-PTM
-1.0 release notes and of ``signoff/pending``: ``rtl`` at both levels, the M6
+release notes (section Release 1.0) and of ``signoff/pending``: ``rtl`` at both levels, the M6
 maximum-width markers of the top's ``drc``, and ``clk_axil``'s spread at the
 crossing registers at SS in the project's clock check.
 

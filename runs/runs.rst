@@ -292,5 +292,5 @@ The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
 routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
-ratio", "Release 1.0", "Register pairing rebuild" and "Rebuild from an
-empty cache".
+ratio", "Release 1.0", "Register pairing rebuild", "Rebuild from an empty
+cache" and "Release 1.1".

@@ -12,22 +12,29 @@ macros and the lane macro `ptm_lane`.
 
 <img src="doc/images/ptm_routed.png" width="360" alt="Routed ptm: the lane macro at the north-east, the snapshot-buffer SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit">
 
-Release 1.0 (tag `v1.0`) is described in the Elbaite-PTM 1.0 release notes.
-Both levels were rebuilt from an empty stage cache. On a clean checkout of
-00523ca, `make gds-ptm NUM_CORES=12` reran the top's ECO, slew, swap and GDS
-stages (every other stage's inputs unchanged), and `make signoff
-NUM_CORES=8` then gave SIGNOFF PASS ptm_lane (27 passed) and SIGNOFF PASS
-ptm (30 passed), and every one of the project's own checks passed, in 90 min
-47 s with no error (run record "Rebuild from an empty cache", section Top
-ECO with the input-port repair, and make signoff). The top's ECO repairs
-the clk_core input ports' hold against a reference 8 ps earlier than the
-constraints pick, since timed flat the lane's registers, 10.8 ps ahead of
-the top's at FF, move the mean clock arrival that the port budgets count
-from; the first `make signoff`, before that repair, failed the flat timing
-at FF by 2.7 ps on `scan_in[1]`. The 8 ps is a fixed figure that holds
-while the lane's lead at FF stays near 10.8 ps. `signoff/pending` lists no
-open item. Detailed routing does not repeat exactly, so figures after
-routing move between rebuilds.
+Release 1.1, made from commit 189620c, is the current release: the block as
+signed off (Elbaite-PTM release notes, section Release 1.1, and run record
+"Release 1.1"). Both levels were rebuilt from an empty stage cache, and on a
+clean checkout of 00523ca one `make signoff NUM_CORES=8` gave SIGNOFF PASS
+ptm_lane (27 passed) and SIGNOFF PASS ptm (30 passed), and every one of the
+project's own checks passed, in 90 min 47 s with no error (run record
+"Rebuild from an empty cache", section Top ECO with the input-port repair,
+and make signoff). No stage input changed after 00523ca: at 189620c every
+stage of both levels reads "inputs unchanged", `signoff run --release` gave
+SIGNOFF PASS at both levels on those databases, and `make handoff` built the
+hand-off views from them. `signoff/pending` lists no open item. Release 1.0,
+made from commit b8b7d54 before sign-off passed, is described in the same
+release notes; of its open items only the lane's clock insertion is left,
+now among 1.1's known weaknesses.
+
+The top's ECO repairs the clk_core input ports' hold against a reference
+8 ps earlier than the constraints pick, since timed flat the lane's
+registers, 10.8 ps ahead of the top's at FF, move the mean clock arrival
+that the port budgets count from; the first `make signoff`, before that
+repair, failed the flat timing at FF by 2.7 ps on `scan_in[1]`. The 8 ps is
+a fixed figure that holds while the lane's lead at FF stays near 10.8 ps.
+Detailed routing does not repeat exactly, so figures after routing move
+between rebuilds.
 
 The figures below come from that `make signoff` run at 00523ca (sign-off of
 both levels and the own checks on the same databases). Setup and hold are
@@ -109,9 +116,10 @@ the lane's chains on that placement (and once with two links swapped, which
 must fail), and `signoff run --early` at both levels (the lane on its global
 placement, the top on its netlist). CI runs it as `make -j4 test`, with the
 parts side by side at pinned thread counts that add up to at most 15. A clean
-clone of commit 40c03bf with an empty `HOME` passed `.ci/run` in 19 min 0 s
-on the 15-core machine, at a lower scheduling priority beside two sign-off
-drc runs (12 threads); 1e92b37 took 18 min 13 s beside `make handoff`
+clone of commit 189620c, release 1.1, with an empty `HOME` passed `.ci/run`
+in 16 min 24 s on the 15-core machine with nothing else running; 40c03bf took
+19 min 0 s at a lower scheduling priority beside two sign-off drc runs (12
+threads), 1e92b37 took 18 min 13 s beside `make handoff`
 (3 threads), a1a5e4e 13 min 50 s beside the lane's swap, GDS and view stages
 (8 threads), and a14f8d9 12 min 37 s with nothing else running. The longest
 chain is lane synthesis, which is single-threaded, then the lane's global
