@@ -180,17 +180,17 @@ an empty cache" timed each part:
 
 Run `make signoff NUM_CORES=8` with nothing else large on a machine of this
 size: at 8 threads the lane's ECO reroute peaked at about 44.6 GB, and at 12
-threads its detailed routing reached about 44 GB (record "Lane rebuild"), so
-a second job beside it can run the machine out of memory. Fewer than 8
-threads were not measured, and the router's memory grows less with threads
-than with the lane's size.
+threads a full router pass of the lane's ECO took about 44 GB (record "Lane
+rebuild"), where an ECO run was once killed by the kernel when a CI run
+started beside it. Fewer than 8 threads were not measured; the router's
+memory grows less with threads than with the lane's size.
 
 The stage cache carries a rebuild across sessions. Each stage writes its
 database and then a stamp that hashes the content of its inputs (its sources
 and scripts, its part of the level's settings, and the stamp of the stage
 before it); `make` runs a stage again only when that hash changes, never for a
-file's date. Keep `build/` as a link to a
-folder that outlives the session, and start the same `make signoff` again in
+file's date. Keep `build/` as a link to a folder that outlives the session,
+and start the same `make signoff` again in
 the next one: every stage that finished reads "inputs unchanged", and a stage
 that was stopped midway starts from its beginning.
 
