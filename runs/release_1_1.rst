@@ -114,6 +114,21 @@ gates' state is not defined; the check now judges edges only from the edge
 after the first cycle with the core's port reset high, as the specification
 says.
 
+Limits of the check, found by reading it:
+
+- The windows come from nets of the top module (the lane's inputs and
+  ``mom_done``, ``fit_valid``, the tracker's pulses), not from the ports. A
+  change that moves those nets moves its windows with it; the check judges
+  the gates against the units' boundaries.
+- The lane's window may open from the edge after the one that takes a
+  snapshot's last beat, matched first in, first out with the snapshots that
+  are dealt. A snapshot that the ingest drops after its last beat would let
+  the next one's window open from the dropped one's beat, and edges in that
+  gap would not be judged.
+- Work still open when a run ends may run to its end, and edges before the
+  core reset first acts are not judged.
+- It is written for one lane (``LANES`` = 1), the build's value.
+
 Hand-off
 --------
 
