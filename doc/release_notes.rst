@@ -8,8 +8,9 @@ Release 1.1
 -----------
 
 Release 1.1 was made from commit 189620c: its release runs, its hand-off and its
-clean-checkout CI ran on that commit, and the commits after it add only the
-records of those runs, these notes and a comment in the CI script. It is the block that passed sign-off:
+clean-checkout CI ran on that commit, and the commits after it change only
+documents: the records of those runs, these notes, the README, the
+integration guide and a comment in the CI script. It is the block that passed sign-off:
 one ``make signoff`` from a clean checkout of commit 00523ca gave SIGNOFF
 PASS at both levels, and every one of the project's checks passed (run record
 "Rebuild from an empty cache", section Top ECO with the input-port repair,
