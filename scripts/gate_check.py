@@ -19,12 +19,11 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
-import scan_shift  # noqa: E402  (cell models and the clock-gate and SRAM models' paths)
+import scan_shift  # noqa: E402  (cell models, model paths, logging and tool runs in a process group)
 
 BENCHES = [os.path.join(ROOT, "tb", "ptm_tb.sv"), os.path.join(ROOT, "tb", "ptm_gate_tb.sv")]
 SMALL_RUNS = ["lone", "idle", "sustained"]
@@ -50,26 +49,13 @@ MUTANTS = {
 }
 
 
-class CheckError(Exception):
-    pass
-
-
-def say(text):
-    print(text, flush=True)
+CheckError = scan_shift.CheckError
+say = scan_shift.say
 
 
 def design():
     with open(os.path.join(ROOT, "design.json")) as handle:
         return json.load(handle)
-
-
-def run_logged(command, log, timeout, cwd=None):
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"{os.path.basename(command[0])} timed out after {timeout} s, see {log}")
-    return result.returncode
 
 
 def build(sources, out, threads, defines=(), timeout=3600):
@@ -85,7 +71,8 @@ def build(sources, out, threads, defines=(), timeout=3600):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "ptm_gate_tb", "-Mdir", objects]
     command += [f"+define+{name}" for name in defines] + sources
     log = os.path.join(out, "build.log")
-    if run_logged(command, log, timeout) != 0 or not os.path.isfile(os.path.join(objects, "Vptm_gate_tb")):
+    scan_shift.run_logged(command, log, timeout, "building the bench")
+    if not os.path.isfile(os.path.join(objects, "Vptm_gate_tb")):
         raise CheckError(f"the bench did not build, see {log}")
     return os.path.join(objects, "Vptm_gate_tb")
 
@@ -93,14 +80,13 @@ def build(sources, out, threads, defines=(), timeout=3600):
 def run(program, name, out, timeout):
     """(bench passed, gate check passed, the gate check's summary lines)"""
     log = os.path.join(out, f"{name}.log")
-    code = run_logged([program, f"+test={name}"], log, timeout, cwd=ROOT)
-    with open(log, errors="replace") as handle:
-        lines = handle.read().splitlines()
-    bench = "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines) and code == 0
+    # a run that exits non-zero or times out stops the check with an error
+    lines = scan_shift.run_logged([program, f"+test={name}"], log, timeout, f"run {name}", cwd=ROOT)
+    bench = "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
     gate = "GATE CHECK PASS" in lines and not any(line.startswith("GATE CHECK FAIL") for line in lines)
     summary = [line for line in lines if re.match(r"GATE CHECK (lane|unwrap|fit|tracker):", line)]
     if not any(line.startswith(("GATE CHECK PASS", "GATE CHECK FAIL")) for line in lines):
-        say(f"  {name}: the gate check printed no result (exit {code}), see {log}")
+        say(f"  {name}: the gate check printed no result, see {log}")
     return bench, gate, summary
 
 
@@ -174,10 +160,7 @@ def netlist_sources(top, lane, out):
         with open(path) as handle:
             provided.update(scan_shift.model_ports(handle.read()))
     models = os.path.join(out, "asap7_models.v")
-    try:
-        scan_shift.write_models(cells - provided, models)
-    except scan_shift.CheckError as error:
-        raise CheckError(str(error))
+    scan_shift.write_models(cells - provided, models)
     say(f"{len(cells)} cell types, models in {models}")
     return [models, scan_shift.CLOCK_GATE_MODEL, scan_shift.SRAM_MODELS, lane, top] + BENCHES
 
