@@ -287,6 +287,18 @@ reports (macros included at the top).
      - 0 (ECO and slew stages); sign-off's drc passes
      - 5,482 (sign-off's cell area)
      - 28,142
+   * - release 1.1
+     - ptm_lane and ptm
+     - no stage run (all 24 read inputs unchanged); ``signoff run
+       --release`` at both levels and ``make handoff`` on the databases above
+     - 189620c
+     - lane +0.7 (sign-off +0.697), top +7.8 (sign-off +7.756)
+     - 0.0
+     - lane +11.1, top +3.4 (sign-off +3.375)
+     - not run
+     - sign-off's drc passes at both levels
+     - lane 21,796, top 5,482 (sign-off's cell area)
+     - lane 157,541, top 28,142
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
