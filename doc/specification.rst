@@ -1155,24 +1155,51 @@ port, and the lane's tree is built from SLVT buffers (BUFx16f at the root,
 BUFx4 to BUFx12f below, leaf clusters of at most 20 sinks within 35 um, clock
 wires estimated on M5).
 
-At the top, the lane's clock gate (upsized to ICGx4) is kept off the tree
-builder's tree. It is placed beside the lane's clock pin and driven by its own
-buffer next to the ``clk_core`` port, so the lane's registers see the clock one
-buffer, one gate and a few microns of wire after the port, plus the routed
-lane's own insertion delay, which its timing views record. The units' own
-clock gates are driven the same way, from a buffer next to their clock's port,
-with repeaters on the wire to where the builder placed each gate, at the root
-of its unit's tree. The builder's delay buffers between a port and its register
-tree are removed.
+At the top, ``clk_core`` enters on the north edge, over the lane's north-west
+corner and beside the lane's clock pin, where the lane's registers want it. Most
+gated registers of the top (the tracker, the fit, the unwrap, the histogram,
+the event log and the registers' unit) are in the band south of the lane, about
+200 um away, so the gates are clocked from a trunk of their own and not from
+leaves of the builder's tree:
+
+* A BUFx16f beside the port starts the trunk. The lane's clock gate (upsized to
+  ICGx4) sits beside the lane's clock pin and hangs on that first buffer.
+* The trunk runs straight down, west of the lane's halo, to the band, at the
+  median height of the band's gates, and then east and west along the band.
+  Its buffers (SLVT BUFx16f) are placed by query at computed points: one every
+  80 um of run, moved back along the run where a point falls on a macro or its
+  halo, and one at a run's end that is more than half a step on.
+* The band's gates are taken in order along x, in groups no wider than 25 um,
+  and each group gets a BUFx16f at its centre, fed from the trunk where the
+  trunk passes it, so that no trunk buffer drives many gates' wires. A gate
+  north of the band hangs on the nearest buffer of the run down.
+* Each unit's own gate (ICGx4) stays where the builder put it, at the root of
+  its unit's tree, with that tree below it.
+* The gates that synthesis infers inside the fit and the tracker keep their
+  place and their enables, and their own trees, but hang next to their unit's
+  gate: in groups of ten along x, each group on a BUFx16f at its centre fed
+  straight from the unit gate's output. The builder's tree above them, and the
+  delay it adds to pad them to the unit's register tree, are removed, so one
+  tree and two gates lie in series instead of two trees and two gates.
+* The builder's delay buffers between a port and its register tree are
+  removed. The ``clk_axil`` port's gates hang on a BUFx16f beside that port.
+
+Planned arrivals at SS on placement parasitics, mean of early and late, from the
+clock-tree stage of the trial that fixed these settings (run record "Top clock
+structure"): about 50 ps at the port's buffer, 130 ps at the foot of the run
+down and 230 ps at the output of a unit's gate in the band; the fit's and the
+tracker's own registers 373 and 371 ps, the unwrap's 315 ps, the port's own
+register tree 270 ps; the lane 332 ps (its pin about 93 ps, plus the routed
+lane's own 239.5 ps); the deepest branch, the tracker's largest inferred gate
+(186 registers, a tree of three levels), 405 ps. The target is therefore about
+405 ps, set by the tracker and not by the lane.
 
 Every branch (the registers of a port's own tree, each clock gate's registers,
 the lane, each SRAM) is then brought to one target with SLVT BUFx4 buffers, to
 within 15 ps. A branch is delayed at the topmost cell of its tree that feeds its
-registers and no other gate. The target is the latest branch after the tree is
-built, so no branch is delayed further than the deepest one needs. That branch
-is a unit whose registers sit behind a second, inferred gate, which puts two
-gates and two trees in series, so the top's insertion is set by its own gated
-units, not by the lane, unless the lane is later.
+registers and no other gate, or, for a gate with no other gate below it, in
+front of the gate. The target is the latest branch after the tree is built, so
+no branch is delayed further than the deepest one needs.
 
 The SRAMs' clock pins are taken off the tree before the builder runs. Each SRAM
 then gets its own buffer, beside the nearest leaf buffer of its clock's tree and
@@ -1189,7 +1216,11 @@ flip-flops of one leaf follow each other in a chain, so most shift paths launch
 and capture on the same leaf net and need no hold buffer for the skew between
 leaves. Hold is repaired only after the tree, with the platform's default cap
 on repair buffers. At the top the repair covers about 640 SRAM inputs, whose
-hold time applies at every corner, and the lane inputs at FF.
+hold time applies at every corner, and the lane inputs at FF. The top's repair
+after the tree may use the kit's delay cells HB1xp67 to HB4xp67 (RVT and LVT),
+which the flow's list of cells not to use otherwise bars with every cell of
+fractional drive; they give more delay a cell than the BUFx2 that repair
+otherwise strings.
 
 Each lane timing view is written for one corner by its own OpenROAD run, from
 constraints without a driving cell on the clock. Timing across the hierarchy is

@@ -72,10 +72,24 @@ export ROUTE_CLOCK_LAYERS = M4-M7
 # Clock
 # The gate in front of the lane's clock pin
 export CTS_BLOCK_GATE = ICGx4_ASAP7_75t_L
-# The buffer beside each clock port that drives the unit gates and the lane's gate
+# The buffer beside each clock port that starts the trunk to the clock gates
 export CTS_GATE_DRIVER = BUFx16f_ASAP7_75t_SL
-# Repeater spacing on the wires from that buffer to the gates
-export CTS_GATE_WIRE_UM = 60
+# The units' own gates, each at the root of a unit's tree
+export CTS_UNIT_GATE = ICGx4_ASAP7_75t_L
+# The clk_core trunk's buffers and their spacing: with about 20 ps in the buffer at SS and M5's
+# 19.3 ohm and 0.17 fF a micron, sqrt(2 * 20 ps / (r * c)) gives about 110 um as the spacing of
+# least delay per micron on a bare run; with the gates' wires on the run, 80 um came out 10 ps
+# earlier than 100 um at the deepest branch (run record Top clock structure, section Trials)
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_STEP_UM = 80
+# The band's gates hang in groups no wider than this, each on a buffer of its own
+export CTS_TRUNK_GROUP_UM = 25
+# The gates that synthesis inferred inside a unit hang in groups of this many on a buffer each,
+# fed from the unit's gate
+export CTS_FAN_SIZE = 10
+# The kit's hold buffers, in the two slower flavours, for hold repair after the tree
+export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # The lane's clock is tapped against the lane's own insertion, which its views record
 export CTS_LANE_VIEWS = $(LANE_OUT)
 # SRAM clock pins aim this far ahead of the registers that launch into them, each from its own buffer
