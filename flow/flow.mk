@@ -52,9 +52,10 @@ flow_inputs_grt = $(FLOW_OUT)/$(1)/cts.stamp $(FLOW_ROOT)/flow/global_route_laye
 flow_inputs_route = $(FLOW_OUT)/$(1)/grt.stamp $(FLOW_ROOT)/flow/final_rc.tcl
 flow_inputs_eco = $(FLOW_OUT)/$(1)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/eco.tcl) \
   $(FLOW_ROOT)/flow/timing.tcl $(FLOW_ROOT)/flow/load.tcl \
-  $(call flow_sdc,$(1))
-flow_inputs_slew = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/$(1)/slew.tcl $(FLOW_ROOT)/flow/timing.tcl \
-  $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
+  $(call flow_sdc,$(1)) \
+  $(if $(filter ptm,$(1)),$(FLOW_LANE_VIEWS)/ptm_lane_insertion_FF.txt $(FLOW_OUT)/ptm_lane/6_final.v)
+flow_inputs_slew = $(FLOW_OUT)/$(1)/eco.stamp $(FLOW_ROOT)/flow/$(1)/slew.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/swap.tcl \
+  $(FLOW_ROOT)/flow/timing.tcl $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_swap = $(FLOW_OUT)/$(1)/$(flow_before_swap_$(1)).stamp $(FLOW_ROOT)/flow/swap.tcl $(FLOW_ROOT)/flow/timing.tcl \
   $(FLOW_ROOT)/flow/load.tcl $(call flow_sdc,$(1))
 flow_inputs_gds = $(FLOW_OUT)/$(1)/swap.stamp $(if $(filter ptm,$(1)),$(FLOW_OUT)/ptm_lane/gds.stamp)

@@ -1,6 +1,13 @@
 # Elbaite-PTM top timing ECO: the shared ECO stage with the clock nets' non-default rule cleared
 # before the router runs, and the input ports' hold repaired against the flat mean clock arrival
 #
+# The shared ECO script is also the lane's and must stay as it is, so it gains no hook points; the
+# top's remedies are attached to its calls of OpenROAD's commands as Tcl execution traces, which
+# leave the commands themselves as they are. An enter trace gets the command's words after
+# substitution and runs before it; a leave trace runs after the command has returned, with its
+# completion code and result, also when the command failed, and the command's result stays as it
+# was. An error in either trace stops the stage.
+
 # The clock tree stage gives the root nets of each clock tree (306 nets at the top: the gated
 # clocks and their first buffers' outputs) the tree builder's non-default rule, twice the default
 # spacing on M1 to M9. The route stage's router leaves them with no violation. Read back from the
@@ -11,7 +18,18 @@
 # the wires that the route stage drew with it stay as they are, sign-off's DRC judges the drawn
 # layout against the kit's own rules, and any clock net that the router rips up is routed again
 # with the default spacing.
-#
+proc eco_clear_clock_rules {command op} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: non-default rule cleared on $cleared clock nets before routing"
+}
+trace add execution detailed_route enter eco_clear_clock_rules
+
 # The ECO's new and resized cells are legalized one site clear of every other cell. The router
 # chooses a cell's pin access points together with the cells that abut it in its row, so a new
 # cell placed against an untouched one can move that cell's access points away from the wires
@@ -21,50 +39,150 @@
 # slew before legalization, the router stopped on the same pin again, so the gap is not known to
 # cure the cause; the run record Register pairing rebuild (section Top, ECO stage) has the runs.
 # The gap is taken off again after legalization, so that fill covers it.
-rename detailed_placement eco_detailed_placement
-proc detailed_placement {args} {
-  set padded {}
+proc eco_pad_new_cells {command op} {
+  set ::eco_padded {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dpl::set_padding_inst $inst 1 1
-      lappend padded $inst
+      lappend ::eco_padded $inst
     }
   }
-  puts "eco: [llength $padded] new or resized cells legalized one site clear of the others"
-  eco_detailed_placement {*}$args
-  foreach inst $padded {
+  puts "eco: [llength $::eco_padded] new or resized cells legalized one site clear of the others"
+}
+proc eco_unpad_cells {command code result op} {
+  foreach inst $::eco_padded {
     dpl::set_padding_inst $inst 0 0
   }
+  set ::eco_padded {}
 }
-
-rename detailed_route eco_detailed_route
-proc detailed_route {args} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr cleared
-    }
-  }
-  puts "eco: non-default rule cleared on $cleared clock nets before routing"
-  eco_detailed_route {*}$args
-}
+set eco_padded {}
+trace add execution detailed_placement enter eco_pad_new_cells
+trace add execution detailed_placement leave eco_unpad_cells
 
 # Hold at the clk_core input ports is repaired against a reference clock arrival earlier than the
 # one that the constraints pick, and the constraints' own input delays are put back afterwards.
 # An input port is timed from the register clock pin nearest the mean clock arrival. Timed alone,
 # with the lane's views, that mean counts only the top's registers; timed flat it also counts the
-# lane's, which outnumber them and reach their clock ahead of the top's at FF, so the flat
-# reference arrives earlier and the ports' hold paths lose that much. The lead below is the lane
-# registers' share of all registers times the lane's lead at FF, rounded up; the run record
-# Rebuild from an empty cache (section Probe) gives the figures it comes from and the flat timing
-# that it mended. It holds only while the lane's lead at FF stays near that figure, which the top
-# clock check reports on every build. clk_axil reaches no lane register, so its ports keep their
-# reference.
-set port_hold_lead 8
+# lane's, which outnumber them, and where these reach their clock ahead of the top's at FF the
+# flat reference arrives earlier and the ports' hold paths lose that much. The run record Rebuild
+# from an empty cache (section Probe) gives the flat timing that this repair mended.
+#
+# The lead is worked out at FF in the hold repair's own session, from this timer with propagated
+# clocks. The flat mean is the mean over the top's clk_core registers and the lane's: each lane
+# instance adds its registers, counted in the lane's routed netlist, at the arrival of its clock
+# pin in this timer plus the lane's own mean insertion that its views record. The lead is the
+# arrival of the constraints' reference pin less that flat mean. Each arrival is taken midway
+# between the early and the late one, as the constraints take theirs when they choose the pin. A
+# lane register is a cell of the lane's netlist with a clock-to-output or latch-enable timing arc
+# in this session's libraries, so that clock gates stay out, as they do from the timer's mean. The
+# flat timing picks its reference nearest the mean at both corners, so at FF it can move less
+# than the lead (section Probe records such a case). A lead below zero keeps the constraints'
+# reference, since that is then the earlier one. Any figure that can't be read stops the stage.
+# clk_axil reaches no lane register, so its ports keep their reference.
+
+# The registers that the lane's netlist instantiates
+proc eco_lane_register_count {netlist} {
+  if {![file readable $netlist]} {
+    error "eco: lane netlist $netlist can't be read"
+  }
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set counts {}
+  foreach {match cell} [regexp -all -inline -line \
+                          {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $text] {
+    if {$cell ne "module"} {
+      dict incr counts $cell
+    }
+  }
+  set registers 0
+  dict for {cell count} $counts {
+    set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$lib_cell eq ""} {
+      error "eco: $cell, used $count times in $netlist, is in no library of this session"
+    }
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[$arc_set role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        incr registers $count
+        break
+      }
+    }
+  }
+  if {!$registers} {
+    error "eco: no register in $netlist"
+  }
+  return $registers
+}
+
+# Arrival of the clock's rising edge at a pin at FF (the session's corner fast), midway between
+# the early and the late one, in ps
+proc eco_fast_arrival {clock pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock fast]} {
+    error "eco: no $clock arrival at FF at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $times $clock fast]]
+}
+
+# Reference arrival less the flat mean arrival at FF, in ps; reference is the constraints' pin
+proc eco_port_hold_lead {reference} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  if {![dict exists $means fast] || ![dict size $pins]} {
+    error "eco: no clk_core arrival at FF at the top's registers"
+  }
+  set top_count [dict size $pins]
+  set top_mean [sta::time_sta_ui [dict get $means fast]]
+  set reference_arrival [eco_fast_arrival clk_core [get_pins $reference]]
+  set file [file join $::env(CTS_LANE_VIEWS) ptm_lane_insertion_FF.txt]
+  if {![file readable $file]} {
+    error "eco: lane insertion $file can't be read"
+  }
+  set insertion [string trim [exec cat $file]]
+  if {![string is double -strict $insertion]} {
+    error "eco: lane insertion in $file is not a number: $insertion"
+  }
+  set per_lane [eco_lane_register_count [file join $::env(FLOW_OUT) ptm_lane 6_final.v]]
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ptm_lane"} {
+      continue
+    }
+    set clock_pins {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[sta::is_clock $pin]
+          && [dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_core fast]} {
+        lappend clock_pins $pin
+      }
+    }
+    if {[llength $clock_pins] != 1} {
+      error "eco: [$inst getName] has [llength $clock_pins] pins that clk_core reaches, not one"
+    }
+    lappend lanes [get_full_name [lindex $clock_pins 0]] [eco_fast_arrival clk_core [lindex $clock_pins 0]]
+  }
+  if {![llength $lanes]} {
+    error "eco: no ptm_lane instance in the block"
+  }
+  set total [expr {$top_count * $top_mean}]
+  set count $top_count
+  set text {}
+  foreach {pin arrival} $lanes {
+    set total [expr {$total + $per_lane * ($arrival + $insertion)}]
+    incr count $per_lane
+    lappend text "$per_lane at $pin [format %.1f $arrival] ps + [format %.1f $insertion] ps"
+  }
+  set flat_mean [expr {$total / $count}]
+  set lead [expr {$reference_arrival - $flat_mean}]
+  puts "eco: clk_core at FF: reference $reference [format %.1f $reference_arrival] ps;\
+    flat mean [format %.1f $flat_mean] ps over $top_count top registers at\
+    [format %.1f $top_mean] ps and lane registers [join $text {, }]; lead [format %.1f $lead] ps"
+  return $lead
+}
 
 # The clk_core min input delays as the constraints set them, one command a port, written by
-# write_sdc in this session. Every such line must have the form below, or the stage stops.
+# write_sdc in this session, each as its value, the option words that set its min side alone and
+# its reference pin. write_sdc writes a port's min and max delays on one line, with neither -min
+# nor -max, where they are equal; such a line gives the min delay too. Every clk_core line must
+# have the form below, or the stage stops.
 proc clk_core_min_input_delays {} {
   set file [file join $::env(OBJECTS_DIR) eco_input_delays.sdc]
   write_sdc -digits 6 -no_timestamp $file
@@ -73,17 +191,45 @@ proc clk_core_min_input_delays {} {
   close $channel
   set delays {}
   foreach line $lines {
-    if {![string match "set_input_delay *" $line] || ![string match "*\{clk_core\}*" $line]
-        || ![string match "* -min *" $line]} {
+    if {![string match "set_input_delay *" $line] || ![string match "*\{clk_core\}*" $line]} {
       continue
     }
-    if {![regexp {^set_input_delay (-?[0-9.]+) (-clock \[get_clocks \{clk_core\}\] .*)$} $line -> value rest]} {
+    if {![regexp {^set_input_delay (\S+) (-clock \[get_clocks \{clk_core\}\])((?: -[a-z_]+)*)( -reference_pin \[get_pins \{([^{}]+)\}\])?((?: -[a-z_]+)*) (\[get_ports \{[^{}]+\}\])$} \
+            $line -> value clock flags reference reference_pin more_flags ports]
+        || ![string is double -strict $value]} {
       error "eco: unparsed input delay line: $line"
     }
-    # Without -add_delay the value replaces the one set before; with it a min delay only merges
-    # to the lesser of the two, so the constraints' value could not be put back.
-    regsub { -add_delay} $rest {} rest
-    lappend delays $value $rest
+    set side {}
+    set kept {}
+    foreach flag [concat $flags $more_flags] {
+      switch -- $flag {
+        -min - -max {
+          lappend side $flag
+        }
+        -add_delay {
+          # Without -add_delay the value replaces the one set before; with it a min delay only
+          # merges to the lesser of the two, so the constraints' value could not be put back.
+        }
+        -rise - -fall - -clock_fall - -source_latency_included - -network_latency_included {
+          lappend kept $flag
+        }
+        default {
+          error "eco: unparsed input delay line: $line"
+        }
+      }
+    }
+    if {$side eq "-max"} {
+      continue
+    }
+    if {$side ni {-min {}}} {
+      error "eco: unparsed input delay line: $line"
+    }
+    set rest $clock
+    foreach flag $kept {
+      append rest " " $flag
+    }
+    append rest " -min" $reference " " $ports
+    lappend delays $value $rest $reference_pin
   }
   if {![llength $delays]} {
     error "eco: no clk_core min input delay in this session's constraints"
@@ -91,22 +237,42 @@ proc clk_core_min_input_delays {} {
   return $delays
 }
 
-rename repair_timing eco_repair_timing
-proc repair_timing {args} {
-  if {[lsearch -exact $args -hold] < 0} {
-    return [eco_repair_timing {*}$args]
+# Only calls with -hold move the ports' reference
+proc eco_hold_call {command} {
+  return [expr {[lsearch -exact [lrange $command 1 end] -hold] >= 0}]
+}
+proc eco_port_hold_reference {command op} {
+  if {![eco_hold_call $command]} {
+    return
   }
   set delays [clk_core_min_input_delays]
-  puts "eco: min input delay $::port_hold_lead ps earlier on [expr {[llength $delays] / 2}] clk_core ports for hold repair"
-  foreach {value rest} $delays {
-    eval [list set_input_delay [expr {$value - $::port_hold_lead}]] $rest
+  set references [lsort -unique [lmap {value rest reference} $delays {set reference}]]
+  if {[llength $references] != 1 || [lindex $references 0] eq ""} {
+    error "eco: the clk_core min input delays name [llength $references] reference pins, not one: $references"
   }
-  set result [eco_repair_timing {*}$args]
-  foreach {value rest} $delays {
+  set lead [eco_port_hold_lead [lindex $references 0]]
+  set shift [expr {max($lead, 0.0)}]
+  if {$lead < 0} {
+    puts "eco: the lead is below zero, so the clk_core ports keep the constraints' reference"
+  }
+  set ::eco_port_delays $delays
+  puts "eco: min input delay [format %.1f $shift] ps earlier on [expr {[llength $delays] / 3}] clk_core ports for hold repair"
+  foreach {value rest reference} $delays {
+    eval [list set_input_delay [expr {$value - $shift}]] $rest
+  }
+}
+proc eco_port_hold_restore {command code result op} {
+  if {![eco_hold_call $command]} {
+    return
+  }
+  foreach {value rest reference} $::eco_port_delays {
     eval [list set_input_delay $value] $rest
   }
-  puts "eco: constraints' min input delays put back on [expr {[llength $delays] / 2}] clk_core ports"
-  return $result
+  puts "eco: constraints' min input delays put back on [expr {[llength $::eco_port_delays] / 3}] clk_core ports"
+  set ::eco_port_delays {}
 }
+set eco_port_delays {}
+trace add execution repair_timing enter eco_port_hold_reference
+trace add execution repair_timing leave eco_port_hold_restore
 
 source [file join [file dirname [info script]] .. eco.tcl]

@@ -39,33 +39,44 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. global_route_layers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Record each cell's master and place and each net's pins, as the ECO stage does
-# flow/eco.tcl holds the same two procedures; it is an input of the lane's stages, so it is not
-# split to share them.
-proc cell_record {} {
-  set record {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $record
-}
-proc net_record {} {
-  set record {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
+# Evaluate the named procedures of a Tcl file and nothing else of it
+# The file is split into its commands as the interpreter would, a line at a time until the text
+# read so far is a complete command, and only `proc` commands of the named procedures are run.
+# A named procedure that the file doesn't define, or defines twice, stops the stage.
+proc procs_from {file args} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found {}
+  set command ""
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {![info complete $command]} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[regexp {^\s*proc\s+(\S+)\s} $command -> name] && $name in $args} {
+      if {$name in $found} {
+        error "slew: $file defines $name twice"
+      }
+      uplevel #0 $command
+      lappend found $name
     }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set record [$net getName] [lsort $pins]
+    set command ""
   }
-  return $record
+  if {[string trim $command] ne ""} {
+    error "slew: $file ends in an incomplete command"
+  }
+  foreach name $args {
+    if {$name ni $found} {
+      error "slew: $file defines no procedure $name"
+    }
+  }
 }
+
+# Record each cell's master and place and each net's pins, with the ECO stage's own procedures
+# The shared ECO script is an input of the lane's stages and is not changed to share them, so only
+# their definitions are taken from it.
+procs_from [file join [file dirname [info script]] .. eco.tcl] cell_record net_record
 set cells_before [cell_record]
 set nets_before [net_record]
 
@@ -79,20 +90,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc slew_pins {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -violators
-  }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[string match *VIOLATED* $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return [lsort -unique $pins]
-}
+# The pins over their slew limit, with the swap stage's own procedure, taken from it as above
+procs_from [file join [file dirname [info script]] .. swap.tcl] slew_violators
 proc slew_over {pin} {
-  return [expr {[lsearch -exact [slew_pins] [get_full_name $pin]] >= 0}]
+  return [expr {[lsearch -exact [slew_violators] [get_full_name $pin]] >= 0}]
 }
 proc dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
@@ -101,6 +102,20 @@ proc dont_use {name} {
     }
   }
   return 0
+}
+# The pin whose cell is sized for a pin over the limit: an output pin itself, and for an input
+# pin, which is a load, the output pin that drives its net; empty where a port drives the net
+proc slew_driver {pin} {
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set driver ""
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      set driver $other
+    }
+  }
+  return $driver
 }
 # Larger cells of the same function and threshold flavour, smallest first
 proc larger_sizes {master} {
@@ -151,7 +166,7 @@ proc repair_slews {} {
   }
   set target [expr {$limit - $::slew_margin}]
   set_max_transition $target [current_design]
-  set pins [slew_pins]
+  set pins [slew_violators]
   puts "slew: [llength $pins] pins over [format %.0f $target] ps of slew (limit [format %.0f $limit] ps): [join $pins {, }]"
   set resized 0
   set buffers 0
@@ -160,12 +175,7 @@ proc repair_slews {} {
     if {![slew_over $pin]} {
       continue
     }
-    set driver ""
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-      if {[get_property $other direction] eq "output"} {
-        set driver $other
-      }
-    }
+    set driver [slew_driver $pin]
     if {$driver eq ""} {
       puts "slew: $name is over its slew limit on a net that a port drives"
       continue
@@ -211,7 +221,7 @@ proc repair_slews {} {
       [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}])"
     incr buffers
   }
-  set left [slew_pins]
+  set left [slew_violators]
   puts "slew: $resized drivers sized up, $buffers buffers added; [llength $left] pins left over\
     [format %.0f $target] ps: [join $left {, }]"
   return [list $pins $resized $buffers $left]
