@@ -1,0 +1,221 @@
+Top clock structure
+===================
+
+Release 1.1's top clocked its gates from a buffer beside the ``clk_core`` port
+over repeaters that the repair step chose, and hung the gates that synthesis
+inferred inside the fit and the tracker on a tree of their own below the unit's
+gate, padded to the unit's register tree. Its clock-tree stage balanced every
+branch to 589.5 ps at SS with 735 buffers, and hold repair after the tree added
+5,353 cells ("Top rebuild"). This record has the trials that replaced that
+structure with the one in the specification, section Clock tree, and the
+rebuild of the top on it.
+
+Trials
+------
+
+Each trial ran the top's clock-tree stage (``flow/cts.tcl`` with the top's
+hooks as they stood at that trial) on the placed top of release 1.1, whose
+placement stage inputs the change leaves as they are, with the lane's routed
+views, on 4 to 8 threads. The figures are the balancing report's first round
+at SS on placement parasitics, each the mean of the early and the late arrival
+of a branch's registers: the target (the latest branch), the registers of the
+fit's, the tracker's and the lane's gate, and then the stage's own report
+after setup and hold repair. Release 1.1's row is from its own balancing
+report, read before the rebuild wrote that report again; its tracker and lane
+figures of the first round were not noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 8 8 8 8 9 12
+
+   * - trial
+     - change
+     - target (branch)
+     - fit
+     - tracker
+     - lane
+     - balancing buffers
+     - hold repair cells
+     - what it showed
+   * - 1.1
+     - release 1.1's clock stage ("Top rebuild")
+     - 589.5 (fit, inferred)
+     - 534.7
+     -
+     -
+     - 735
+     - 5,353
+     - eight repeaters and 295 ps from the port's buffer to the fit's ICGx1 gate,
+       which drove 126 ps of slew
+   * - A
+     - a trunk of BUFx16f every 100 um from the port's buffer, down and along
+       the band; each gate on the nearest trunk buffer; unit gates ICGx4
+     - 474.9 (fit, inferred)
+     - 419.2
+     - 348.3
+     - 337.3
+     - 573
+     - 4,558
+     - the run down lay inside the lane's halo, so its first buffer came 192 um
+       from the port; the band's buffer drove 13 gates' wires (45 fF, 81 ps)
+   * - B
+     - as A, without the builder's insertion delay for macros
+     - 493.5 (fit, inferred)
+     - 402.2
+     - 333.3
+     - 348.3
+     -
+     -
+     - later, not kept; stopped after balancing
+   * - C
+     - as A, the run down moved west of the lane's halo; inferred gates of the
+       fit and tracker on buffers fed from the unit gate, in groups of 20
+     - 469.9 (fit, inferred)
+     - 451.4
+     - 399.7
+     - 338.9
+     - 528
+     - 4,583
+     - the band's first buffer still drove 13 gates (83 ps)
+   * - D
+     - as C, a buffer every 70 um
+     - 468.7 (tracker, inferred)
+     - 433.9
+     - 416.7
+     - 334.4
+     - 518
+     - 4,403
+     - little change; the loads, not the spacing, set the delay
+   * - E
+     - as C, each unit's gate on its own buffer beside it, fed ahead of the
+       nearest trunk buffer
+     - 499.5 (tracker, inferred)
+     - 460.9
+     - 447.4
+     - 338.9
+     - 525
+     - 4,755
+     - later: those buffers loaded the trunk's long nets further
+   * - F
+     - the band's gates in groups no wider than 40 um, each group on a buffer
+       at its centre fed from the trunk where it passes
+     - 515.2 (tracker, inferred)
+     - 457.2
+     - 463.2
+     - 338.9
+     - 580
+     - 4,534
+     - the SRAMs' buffers had hung on trunk buffers as the nearest "leaf", so
+       the run down carried wires to the south-east SRAMs (65.4 fF, 103 ps)
+   * - G
+     - as F, an SRAM's buffer beside a leaf that drives registers only
+     - 426.7 (tracker, inferred)
+     - 359.2
+     - 374.7
+     - 332.4
+     - 487
+     - 5,038
+     - the trunk as planned: about 130 ps at the foot of the run down
+   * - H
+     - as G, groups no wider than 25 um
+     - 419.9 (tracker, inferred)
+     - 378.4
+     - 367.9
+     - 332.4
+     - 459
+     - 5,052
+     - hold cells unchanged by the lower target: repair strings BUFx2 cells,
+       2.6 to an endpoint
+   * - I
+     - as H, hold repair allowed the kit's HB1xp67 to HB4xp67 (RVT, LVT)
+     - 419.9 (tracker, inferred)
+     - 378.4
+     - 367.9
+     - 332.4
+     - 459
+     - 2,267
+     - hold cells more than halved; hold at FF -3.5 ps after repair
+   * - J
+     - as I, inferred gates in groups of 10
+     - 415.0 (tracker, inferred)
+     - 386.4
+     - 381.1
+     - 332.4
+     - 374
+     - 2,239
+     - the event log's SRAMs ended 22.5 ps late
+   * - K
+     - as I, a buffer every 80 um
+     - 409.9 (tracker, inferred)
+     - 365.2
+     - 357.9
+     - 332.4
+     - 449
+     - 2,344
+     - the event log's SRAMs ended 27.7 ps late
+   * - L
+     - as I, a buffer every 80 um and inferred gates in groups of 10
+     - 405.0 (tracker, inferred)
+     - 373.2
+     - 371.1
+     - 332.4
+     - 367
+     - 2,148
+     - kept: balanced within 14.9 ps, setup -1.7 ps, hold at FF +4.1 ps
+
+The target is now set by the tracker's largest inferred gate (186 registers
+behind a tree of three levels), 405 ps against 589.5 ps, and no longer by a
+unit's gate far down the trunk. The lane's branch (332.4 ps, its pin at about
+93 ps plus the routed lane's own 239.5 ps) is 73 ps early and is delayed to the
+target like every other branch.
+
+Hold repair after the tree was the larger share of the top's hold cells, and
+the lower target alone did not change it (trials G and H): before repair, 1,326
+endpoints at FF missed the 10 ps margin in trial G against 1,612 in release
+1.1, most of them SRAM inputs (413, worst -60.6 ps against the SRAMs' 50 ps
+hold time), scan inputs of flip-flops (125, worst -60.1 ps) and registers of
+the ingest, telemetry and host port units. With the kit's delay cells allowed,
+repair needs fewer than half as many cells.
+
+Two findings of the trials stay as they are:
+
+* The event log's two SRAMs end 20 to 28 ps later than their aim of 15 ps
+  ahead of the target in trials J to L. Their buffers are fed from inside the
+  port's register tree, which is delayed as a branch of its own in the same
+  round, and the balancing can add delay but not take it away.
+* Trials I to L leave hold at FF between -12.8 and +4.1 ps after the tree
+  stage's repair; global routing repairs again.
+
+Rebuild
+-------
+
+The top was rebuilt from its clock-tree stage at 9349e31, on the placed top
+and the lane's routed views as in the trials, on 12 threads. Every stage of the
+lane and the top's stages up to placement read "inputs unchanged".
+
+Clock tree
+~~~~~~~~~~
+
+The stage gave the same figures as trial L: the target 405.0 ps at SS, set by
+``u_tracker/_15716_``; balanced within 14.9 ps with 367 buffers; 2,148 hold
+repair cells; setup -1.7 ps at SS and hold +4.1 ps at FF after repair, on
+placement parasitics. An excerpt of its balancing report, first round and
+last::
+
+    round 1 root:clk_axil                                  112.0 ps,  293.0 ps early
+    round 1 root:clk_core                                  270.1 ps,  134.9 ps early
+    round 1 u_unwrap_gate.u_icg                            314.6 ps,   90.5 ps early
+    round 1 u_lane0_gate.u_icg                             332.4 ps,   72.6 ps early
+    round 1 u_tracker_gate.u_icg                           371.1 ps,   33.9 ps early
+    round 1 u_fit_gate.u_icg                               373.2 ps,   31.8 ps early
+    round 1 u_tracker/_15716_                              405.0 ps,    0.0 ps early
+    round 4 u_lane0_gate.u_icg                             393.4 ps,   11.6 ps early
+    balanced within 14.9 ps with 367 buffers
+
+Global routing
+~~~~~~~~~~~~~~
+
+No overflow (14.3% of the resources on M2 to M7, 391,955 um of wire, against
+397,201 um in "Top rebuild"). Repair on global-route parasitics took setup at
+SS to +0.4 ps with 4 cells resized, and hold at FF to its 10 ps margin with
+188 buffers (625 in "Top rebuild").
