@@ -27,14 +27,20 @@ made from commit b8b7d54 before sign-off passed, is described in the same
 release notes; of its open items only the lane's clock insertion is left,
 now among 1.1's known weaknesses.
 
-The top's ECO repairs the clk_core input ports' hold against a reference
-8 ps earlier than the constraints pick, since timed flat the lane's
+Release 1.1's top ECO repairs the clk_core input ports' hold against a
+reference 8 ps earlier than the constraints pick, since timed flat the lane's
 registers, 10.8 ps ahead of the top's at FF, move the mean clock arrival
 that the port budgets count from; the first `make signoff`, before that
-repair, failed the flat timing at FF by 2.7 ps on `scan_in[1]`. The 8 ps is
-a fixed figure that holds while the lane's lead at FF stays near 10.8 ps.
-Detailed routing does not repeat exactly, so figures after routing move
-between rebuilds.
+repair, failed the flat timing at FF by 2.7 ps on `scan_in[1]`. In release
+1.1 the 8 ps is a fixed figure; since then the ECO computes it at run time
+from the flat mean clock arrival. Detailed routing does not repeat exactly,
+so figures after routing move between rebuilds.
+
+Since release 1.1, main rebuilds the top on a clock structure designed from
+the data flow (specification, section Clock tree; run record "Top clock
+structure"): at the clock-tree stage the balancing target fell from 589.5 to
+405.0 ps at SS and hold repair cells from 5,353 to 2,148. That rebuild is not
+signed off yet, and the figures below stay release 1.1's until it is.
 
 The figures below come from that `make signoff` run at 00523ca (sign-off of
 both levels and the own checks on the same databases). Setup and hold are
