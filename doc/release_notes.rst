@@ -4,6 +4,46 @@ Elbaite-PTM release notes
 Each release is named by the commit that it was made from. The repository
 carries no tags.
 
+Work after release 1.1 (not released)
+-------------------------------------
+
+Main holds the top rebuilt on a clock structure designed from the data flow
+(specification, section Clock tree; run record "Top clock structure"), with the
+lane's databases carried over unchanged. It is not a release: sign-off of the
+rebuilt top and the release bars have not passed on it yet. Figures so far,
+against release 1.1's, all from "Top clock structure" and, for 1.1, "Top
+rebuild" and "Rebuild from an empty cache":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - main
+   * - balancing target at the clock-tree stage, SS, placement parasitics
+     - 589.5 ps
+     - 405.0 ps
+   * - balancing buffers
+     - 735
+     - 367
+   * - hold buffers at the tree, global routing and ECO stages
+     - 5,353 + 625 + 438 = 6,416 ("Rebuild from an empty cache")
+     - 2,148 + 188 + 134 = 2,470
+   * - setup and hold on the routed database, before the ECO
+     - -63.5 ps (251 failing), -22.4 ps (353 failing)
+     - -17.2 ps (2 failing), -11.1 ps (22 failing)
+   * - after the swap stage, flow's timing
+     - setup +7.7 ps, hold +3.0 ps
+     - setup +18.9 ps, hold +1.7 ps
+
+The top's flow findings of 1.1's known weaknesses were also changed: the input
+ports' hold lead is computed in the ECO stage (it came out at -3.0 ps, so the
+ports keep the constraints' reference), the ECO's remedies no longer rename
+OpenROAD's commands, the min input delays are read in both of write_sdc's
+forms, and the slew stage takes its record and slew procedures from the ECO
+and swap scripts instead of copies.
+
 Release 1.1
 -----------
 

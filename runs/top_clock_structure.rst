@@ -219,3 +219,75 @@ No overflow (14.3% of the resources on M2 to M7, 391,955 um of wire, against
 397,201 um in "Top rebuild"). Repair on global-route parasitics took setup at
 SS to +0.4 ps with 4 cells resized, and hold at FF to its 10 ps margin with
 188 buffers (625 in "Top rebuild").
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing on 12 threads took 2 h 30 min (peak 25.3 GB) and ended with no
+violation. Its passes left 9,311, 2,068, 1,449, 122, 38, 13, 9, 9 and 0 markers;
+the last ones sat in a patch of about 6 by 6 um at (69 to 76, 14 to 20) um in
+the tracker, where 18 of the tracker's inferred gates and 52 BUFx16f cells of
+their own trees stand together, with the trees' root nets on the builder's
+double spacing.
+
+ECO stage
+~~~~~~~~~
+
+On the routed database, with the final report's extraction, the ECO stage read
+setup -17.2 ps at SS (2 failing) and hold -11.1 ps at FF (22 failing), against
+-63.5 ps (251) and -22.4 ps (353) in "Top rebuild". The input ports' hold lead,
+now computed in the stage, came out below zero, so the ports kept the
+constraints' reference::
+
+    eco: clk_core at FF: reference u_fit/theta[9]$_DFFE_PP_/CLK 245.6 ps; flat mean 248.6 ps
+         over 6854 top registers at 245.5 ps and lane registers 18792 at u_lane0/clk_core
+         81.7 ps + 168.0 ps; lead -3.0 ps
+
+The lane's registers now reach their clock at 249.7 ps at FF, 4.2 ps after the
+top's mean, where in release 1.1 they came 10.8 ps ahead of it. The stage's hold repair
+found 263 endpoints and inserted 134 hold buffers (281 cells added in all), and
+setup repair resized 4 cells. Its incremental route stopped on a pin without an
+access point (``u_tracker/window_speed[37][15]$_DFFE_PP_/SE``), and the stage
+then routed every signal net again, which ended with no marker after passes of
+7,699, 1,211, 891, 26, 4, 4 and 0. The stage took 27 minutes. Its report
+(``6_eco.rpt``), timed on the final report's extraction::
+
+                                 before      after
+    setup WNS slow (ps)               -17.2       18.7
+      failing endpoints                   2          0
+    setup WNS fast (ps)               208.7      206.8
+    hold WNS slow (ps)                 -6.6       15.6
+      failing endpoints                   4          0
+    hold WNS fast (ps)                -11.1       -5.5
+      failing endpoints                  22         34
+
+    setup margin 5 ps, hold margin 10 ps
+    cells added 281 (0 BUFx2_ASAP7_75t_L), removed 0, resized 4
+    nets routed again 32532, router attempts 2, router markers 0
+
+Rerouting every net moved hold at FF from the repair's +10 ps margin to -5.5 ps
+on 34 endpoints; the swap stage slows cells on hold misses below its 3 ps
+margin.
+
+Slew and swap stages
+~~~~~~~~~~~~~~~~~~~~
+
+The slew stage found 11 pins within 10 ps of the 320 ps slew limit, all but
+one on outputs of ``u_ingest`` cells. It sized up 3 drivers and added one
+buffer, and left 7 pins within 10 ps of the limit: sizing up ``u_ingest/_1214_``,
+``_1241_``, ``_1245_`` and four more would have made timing worse. Its route of
+8 nets ended with no marker; the stage took 25 minutes. The swap stage then
+slowed 103 cells on hold misses below its 3 ps margin and sped up 2 cells for
+slew (``6_swap.rpt``)::
+
+    before: setup slow 18.8 ps (0 failing), setup fast 205.7 ps (0 failing), hold slow 16.7 ps (0 failing), hold fast -4.9 ps (25 failing)
+    after:  setup slow 18.9 ps (0 failing), setup fast 205.7 ps (0 failing), hold slow 16.7 ps (0 failing), hold fast 1.7 ps (0 failing)
+    cells sped up for slew 2, pins left over their limit 3: u_ingest/_1214_/Y, u_ingest/_1241_/Y, u_ingest/_1245_/Y
+
+Three output pins of ``u_ingest`` stay over the slew limit in the flow's own
+timing. The layout after the swap stage:
+
+.. image:: ../doc/images/ptm_routed_clock_structure.png
+   :width: 480
+   :alt: Routed ptm after the clock-structure rebuild: the lane at the north-east, the snapshot SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit
+
