@@ -9,8 +9,11 @@ Work after release 1.1 (not released)
 
 Main holds the top rebuilt on a clock structure designed from the data flow
 (specification, section Clock tree; run record "Top clock structure"), with the
-lane's databases carried over unchanged. It is not a release: sign-off of the
-rebuilt top and the release bars have not passed on it yet. Figures so far,
+lane's databases carried over unchanged. It is not a release: the rebuilt top's
+first sign-off run fails its electrical check on three ``u_ingest`` outputs
+whose slew at SS reaches 331.3 ps against the 320 ps limit, which the slew
+stage did not size because sizing made timing worse, and the release bars
+have not been run on it. Figures so far,
 against release 1.1's, all from "Top clock structure" and, for 1.1, "Top
 rebuild" and "Rebuild from an empty cache":
 
@@ -36,6 +39,18 @@ rebuild" and "Rebuild from an empty cache":
    * - after the swap stage, flow's timing
      - setup +7.7 ps, hold +3.0 ps
      - setup +18.9 ps, hold +1.7 ps
+   * - ``clk_core`` mean insertion at SS, own clock check
+     - 566.9 ps, skew 69.1 ps
+     - 371.8 ps, skew 94.0 ps
+   * - the top's idle and full-load standard-cell power, own power check
+     - 5.637 and 9.479 mW
+     - 4.781 and 8.154 mW
+   * - idle over full load, both levels
+     - 5.33%
+     - 4.67%
+   * - the top's logic cells, cell area, SLVT share
+     - 36,585, 5,482.3 um2, 15.5%
+     - 31,933, 5,185.2 um2, 16.2%
 
 The top's flow findings of 1.1's known weaknesses were also changed: the input
 ports' hold lead is computed in the ECO stage (it came out at -3.0 ps, so the

@@ -291,3 +291,95 @@ timing. The layout after the swap stage:
    :width: 480
    :alt: Routed ptm after the clock-structure rebuild: the lane at the north-east, the snapshot SRAMs in the west column, the log and histogram SRAMs at the south-east, cells coloured by unit
 
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The project's own checks ran on the rebuilt top and the lane's carried-over
+databases (``make layout-checks power-ratio scan-shift-ptm
+gate-check-netlist``), with the same scripts, corners and windows as for
+release 1.1. Release 1.1's figures are those of its databases: the own clock
+and power checks were run on them again from copies kept before the rebuild
+(the power check read the same 5.637 and 9.479 mW as its record), the rest is
+from "Rebuild from an empty cache".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 25 10
+
+   * - figure (target)
+     - release 1.1
+     - rebuilt top
+     - target
+   * - ``clk_core`` mean insertion at SS, own clock check (at most 400 ps)
+     - 566.9 ps (min 524.7, max 593.7)
+     - 371.8 ps (min 335.2, max 429.2)
+     - met
+   * - ``clk_core`` at TT and FF
+     - 446.1 and 382.2 ps
+     - 291.4 and 249.2 ps
+     -
+   * - ``clk_core`` skew at SS, TT, FF (earliest to latest register)
+     - 69.1, 67.2, 67.8 ps
+     - 94.0, 84.4, 80.4 ps
+     - worse
+   * - lane registers against the top's mean, SS (within 20 ps)
+     - +3.1 ps
+     - +5.9 ps
+     - met
+   * - ``clk_axil`` crossing registers against ``clk_core``'s mean, SS and FF (within 30 ps)
+     - -10.1 to +8.0 ps at SS
+     - +5.2 to +11.0 ps at SS, -9.9 to -5.8 ps at FF
+     - met
+   * - hold buffers at the tree, global routing and ECO stages (at most 3,200)
+     - 5,353 + 625 + 438 = 6,416
+     - 2,148 + 188 + 134 = 2,470
+     - met
+   * - balancing buffers (fewer than 735)
+     - 735
+     - 367
+     - met
+   * - the top's idle standard-cell power, own power check, TT
+     - 5.637 mW, of it the tree 3.412 mW
+     - 4.781 mW, of it the tree 2.558 mW
+     - met
+   * - the top's full-load standard-cell power (not above 1.1's)
+     - 9.479 mW, of it the tree 4.227 mW
+     - 8.154 mW, of it the tree 3.203 mW
+     - met
+   * - idle over full load, both levels (at most 14%)
+     - 5.33% (6.372 of 119.461 mW)
+     - 4.67% (5.517 of 118.136 mW)
+     - met
+   * - the top's logic cells, own share check
+     - 36,585 (8,830 LVT, 22,077 RVT, 5,678 SLVT)
+     - 31,933 (8,737 LVT, 18,035 RVT, 5,161 SLVT)
+     -
+   * - the top's SLVT share
+     - 15.5%
+     - 16.2%
+     - at most 35%
+   * - the top's cell area in the layout
+     - 5,482.3 um2
+     - 5,185.2 um2
+     -
+   * - outline, utilization at the floorplan
+     - 254.016 x 254.880 um, 47.80%
+     - the same
+     - unchanged
+   * - flat timing at SS: setup, hold
+     - +0.7 ps, +14.7 ps
+     - +0.7 ps, +19.0 ps
+     - passes
+   * - flat timing at FF: hold
+     - +3.4 ps
+     - +1.7 ps
+     - passes
+   * - scan shift of the top's 8 chains, clock-gate check on both netlists
+     - pass
+     - pass
+     - passes
+
+The skew grew because the deepest branch, the tracker's largest inferred gate,
+stands 57 ps above the mean at SS and the balancing step brings each branch's
+mean, not its extremes, to the target; no check bounds it.
+
