@@ -10,10 +10,12 @@ Work after release 1.1 (not released)
 Main holds the top rebuilt on a clock structure designed from the data flow
 (specification, section Clock tree; run record "Top clock structure"), with the
 lane's databases carried over unchanged. It is not a release: the rebuilt top's
-first sign-off run fails its electrical check on three ``u_ingest`` outputs
-whose slew at SS reaches 331.3 ps against the 320 ps limit, which the slew
-stage did not size because sizing made timing worse, and the release bars
-have not been run on it. Figures so far,
+first sign-off run (``SIGNOFF FAIL ptm``, 28 passed) fails its electrical check
+on three ``u_ingest`` outputs whose slew at SS reaches 331.3 ps against the
+320 ps limit, which the slew stage did not size because sizing made timing
+worse, and its record check on figures that moved with the rebuild; setup
+is +18.873 ps at SS and hold +1.663 ps at FF there. The release bars have not
+been run on it. Figures so far,
 against release 1.1's, all from "Top clock structure" and, for 1.1, "Top
 rebuild" and "Rebuild from an empty cache":
 

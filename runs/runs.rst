@@ -299,10 +299,32 @@ reports (macros included at the top).
      - sign-off's drc passes at both levels
      - lane 21,796, top 5,482 (sign-off's cell area)
      - lane 157,541, top 28,142
+   * - top clock structure trials
+     - ptm
+     - clock-tree stage only, trials A to L
+     - trial flows before 9349e31, placed top of release 1.1
+     - -1.7 (trial L, placement parasitics)
+     - -1.7
+     - +4.1
+     - not run
+     - not run
+     - not read
+     - not read
+   * - top clock structure rebuild
+     - ptm
+     - clock tree to GDS, then full sign-off of the top
+     - 9349e31 clock stage, 9790931 ECO and slew stages
+     - +18.9 (sign-off +18.873)
+     - 0.0
+     - +1.7 (sign-off +1.663); flat timing +1.7
+     - 0
+     - 0 (route, ECO and slew stages); sign-off's drc passes
+     - 5,185 (sign-off's cell area)
+     - 31,933
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
 routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
 ratio", "Release 1.0", "Register pairing rebuild", "Rebuild from an empty
-cache" and "Release 1.1".
+cache", "Release 1.1" and "Top clock structure".

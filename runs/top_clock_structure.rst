@@ -383,3 +383,45 @@ The skew grew because the deepest branch, the tracker's largest inferred gate,
 stands 57 ps above the mean at SS and the balancing step brings each branch's
 mean, not its extremes, to the target; no check bounds it.
 
+Sign-off
+~~~~~~~~
+
+The full sign-off of the rebuilt top (``signoff run signoff/ptm.toml -j 9``,
+36 minutes), with the lane's sign-off of its unchanged databases from the
+same cache, read::
+
+    SIGNOFF FAIL ptm (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    fail slew/func/SS: 3 pins over; worst u_ingest/_1214_/Y 0.3313 ns (at most 0.32), u_ingest/_1241_/Y 0.3257 ns (at most 0.32)
+
+Slack, clocks, drc, lvs, ir, power, gatesim, equiv, rtl, macros and the rest
+pass. The record fails on figures that moved with the rebuild, as after "Top
+rebuild"; it is renewed with ``--record`` by the run that signs the top off,
+not by this one. Sign-off's figures against those of release 1.1's release
+run (record "Release 1.1"), on 1.1's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - rebuilt top
+   * - setup at SS, hold at FF
+     - +7.756 ps, +3.375 ps
+     - +18.873 ps, +1.663 ps
+   * - clock skew, port skew
+     - 69.1 ps, 33.5 ps
+     - 94.0 ps, 29.1 ps
+   * - power (macros included), of it the clock tree
+     - 52.318 mW, 3.625 mW
+     - 51.339 mW, 2.727 mW
+   * - static IR drop
+     - 1.199%
+     - 1.199%
+   * - wire, cell area, placed cells
+     - 342,326 um, 5,482.3 um2, 36,585
+     - 335,603 um, 5,185.2 um2, 31,933
+
+The electrical failure is the open item of this rebuild: the three pins need
+a driver, a buffer or a split of their loads in a scripted step on the routed
+database, and the top signed off again.
+

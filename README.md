@@ -39,8 +39,11 @@ so figures after routing move between rebuilds.
 Since release 1.1, main rebuilds the top on a clock structure designed from
 the data flow (specification, section Clock tree; run record "Top clock
 structure"): at the clock-tree stage the balancing target fell from 589.5 to
-405.0 ps at SS and hold repair cells from 5,353 to 2,148. That rebuild is not
-signed off yet, and the figures below stay release 1.1's until it is.
+405.0 ps at SS and hold repair cells from 5,353 to 2,148, and the routed
+top's mean `clk_core` insertion at SS from 566.9 to 371.8 ps. That rebuild is
+not signed off yet: its first sign-off run fails the electrical check on three
+slews over the limit (release notes, section Work after release 1.1). The
+figures below stay release 1.1's until it is.
 
 The figures below come from that `make signoff` run at 00523ca (sign-off of
 both levels and the own checks on the same databases). Setup and hold are
