@@ -16,8 +16,8 @@ on three ``u_ingest`` outputs whose slew at SS reaches 331.3 ps against the
 worse, and its record check on figures that moved with the rebuild; setup
 is +18.873 ps at SS and hold +1.663 ps at FF there. The release bars have not
 been run on it. Figures so far,
-against release 1.1's, all from "Top clock structure" and, for 1.1, "Top
-rebuild" and "Rebuild from an empty cache":
+against release 1.1's, all from "Top clock structure" and, for 1.1, "Rebuild
+from an empty cache", whose databases are release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +33,13 @@ rebuild" and "Rebuild from an empty cache":
      - 735
      - 367
    * - hold buffers at the tree, global routing and ECO stages
-     - 5,353 + 625 + 438 = 6,416 ("Rebuild from an empty cache")
+     - 5,353 + 625 + 438 = 6,416
      - 2,148 + 188 + 134 = 2,470
    * - setup and hold on the routed database, before the ECO
-     - -63.5 ps (251 failing), -22.4 ps (353 failing)
+     - +5.9 ps (0 failing), -16.7 ps (57 failing)
      - -17.2 ps (2 failing), -11.1 ps (22 failing)
    * - after the swap stage, flow's timing
-     - setup +7.7 ps, hold +3.0 ps
+     - setup +7.8 ps, hold +3.4 ps
      - setup +18.9 ps, hold +1.7 ps
    * - ``clk_core`` mean insertion at SS, own clock check
      - 566.9 ps, skew 69.1 ps

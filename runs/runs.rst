@@ -320,7 +320,7 @@ reports (macros included at the top).
      - 0
      - 0 (route, ECO and slew stages); sign-off's drc passes
      - 5,185 (sign-off's cell area)
-     - 31,933
+     - 31,933 (sign-off's placed cells; 36,585 in release 1.1's release run)
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",

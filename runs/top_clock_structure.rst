@@ -6,7 +6,8 @@ over repeaters that the repair step chose, and hung the gates that synthesis
 inferred inside the fit and the tracker on a tree of their own below the unit's
 gate, padded to the unit's register tree. Its clock-tree stage balanced every
 branch to 589.5 ps at SS with 735 buffers, and hold repair after the tree added
-5,353 cells ("Top rebuild"). This record has the trials that replaced that
+5,353 cells ("Rebuild from an empty cache", whose databases are release
+1.1's). This record has the trials that replaced that
 structure with the one in the specification, section Clock tree, and the
 rebuild of the top on it.
 
@@ -38,7 +39,7 @@ figures of the first round were not noted.
      - hold repair cells
      - what it showed
    * - 1.1
-     - release 1.1's clock stage ("Top rebuild")
+     - release 1.1's clock stage ("Rebuild from an empty cache")
      - 589.5 (fit, inferred)
      - 534.7
      -
@@ -216,9 +217,9 @@ Global routing
 ~~~~~~~~~~~~~~
 
 No overflow (14.3% of the resources on M2 to M7, 391,955 um of wire, against
-397,201 um in "Top rebuild"). Repair on global-route parasitics took setup at
-SS to +0.4 ps with 4 cells resized, and hold at FF to its 10 ps margin with
-188 buffers (625 in "Top rebuild").
+400,094 um for release 1.1 in "Rebuild from an empty cache"). Repair on
+global-route parasitics took setup at SS to +0.4 ps with 4 cells resized, and
+hold at FF to its 10 ps margin with 188 buffers (625 for release 1.1).
 
 Detailed routing
 ~~~~~~~~~~~~~~~~
@@ -235,7 +236,8 @@ ECO stage
 
 On the routed database, with the final report's extraction, the ECO stage read
 setup -17.2 ps at SS (2 failing) and hold -11.1 ps at FF (22 failing), against
--63.5 ps (251) and -22.4 ps (353) in "Top rebuild". The input ports' hold lead,
++5.9 ps (0) and -16.7 ps (57) on release 1.1's routed database ("Rebuild from
+an empty cache") and -63.5 ps (251) and -22.4 ps (353) in "Top rebuild". The input ports' hold lead,
 now computed in the stage, came out below zero, so the ports kept the
 constraints' reference::
 
