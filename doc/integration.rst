@@ -166,7 +166,7 @@ block resets synchronously, so both clocks must run while a reset is low.
        log pointers and the results. The histograms clear themselves in the
        257 ``clk_core`` cycles after release.
    * - ``rst_axil_n``
-     - 2 ``clk_axil`` cycles (3.8 ns)
+     - 4 ``clk_axil`` cycles (7.5 ns)
      - the AXI4-Lite handshake and a pending response only
 
 The two resets are independent, and you can assert either alone or both
@@ -174,7 +174,7 @@ together. Each is staged inside the block. Its ready and valid
 outputs go low first, the logic behind them enters reset one ``clk_axil``
 cycle later, and on release the logic leaves reset first and the ready
 outputs rise last. After a core reset ``fde_tready`` first rises at timestamp
-2, and the first host transfer after a host reset can wait about 280
+2, and the first host transfer after a host reset can wait about 520
 ``clk_core`` cycles. The path from each reset pin to its synchronizer is held
 to one ``clk_core`` period, with no hold check. In scan shift (``test_mode`` =
 1) each synchronized reset follows its pin directly, so the tester controls

@@ -326,9 +326,10 @@ Host port
 ---------
 
 The host port is an AXI4-Lite slave on ``clk_axil`` that serves one transfer at
-a time. A ready output is offered for one cycle at a time and the port
-alternates between offering the write channels and the read channel, so a
-master must hold its valid high until the handshake completes. The address and
+a time. It accepts no address or data of another transfer until the response of
+the current one has been taken. A ready output is offered for one cycle at a
+time and the port alternates between offering the write channels and the read
+channel, so a master must hold its valid high until the handshake completes. The address and
 data of a write may arrive in either order. The response of every access comes
 after the access is complete in the core (for a histogram clear, after the
 clear).
@@ -481,9 +482,10 @@ Registers
      - 0
      - counter c
 
-Address bits 1 and 0 are ignored. Every address in 0x0000 to 0x00FF not listed
-is unmapped, as is every address outside the register page and the two
-windows.
+Bits that the table does not list read 0 and ignore writes. Address bits 1 and
+0 are ignored. Every address in 0x0000 to 0x00FF not listed is unmapped, as is
+every address outside the register page (0x0000 to 0x00FF), the event-log window
+(0x1000 to 0x1FFF) and the histogram window (0x2000 to 0x27FF).
 
 The result registers (0x40 to 0x54) hold the last snapshot that the tracker
 has finished. All of them change together once for every accepted snapshot,
@@ -553,7 +555,10 @@ Each reset is asynchronous at its port and synchronized by two flip-flops in its
 own clock. It is staged so that no port accepts a transfer while the logic
 behind it is in reset. Ready and valid outputs clear first, the logic behind
 them enters reset one ``clk_axil`` cycle later (at a ``clk_axil`` edge), and on
-release the logic leaves reset first and the ready outputs rise last.
+release the logic leaves reset first and the ready outputs rise last. The
+outputs listed below fall at the third rising edge of the reset's own clock
+after the port falls (the fourth if the first edge misses it), and until then
+the outputs and the host port keep working.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +572,7 @@ release the logic leaves reset first and the ready outputs rise last.
        flight, the tracker state, the configuration registers, the counters,
        the event log pointers and the result registers are cleared. The host
        port accepts no transfer, and one accepted as the core enters reset ends
-       with SLVERR.
+       with SLVERR. A discard after a missing ``fde_tlast`` ends.
      - The timestamp starts at 0 and ``fde_tready`` first rises at timestamp 2.
        The histograms clear themselves in 257 cycles. The host port resumes
        once the core's acknowledge matches its request. The first snapshot
@@ -597,8 +602,8 @@ and is derived in the Elbaite-PTM specification, section Resets.
      - 2 ``clk_axil`` cycles
      - 4
    * - ``rst_axil_n``
-     - 2 ``clk_axil`` cycles
-     - 4
+     - 4 ``clk_axil`` cycles
+     - 8
 
 In scan shift (``test_mode`` = 1) each synchronized reset follows its port
 directly.

@@ -365,7 +365,8 @@ The front forms twice each component exactly in 14 bits:
        2^-17 turn are ``phi``, in -0.25 to 0.25 turn.
    * - 24-38
      - 15 rotation iterations in 19 bits from ``x = 79,594`` (2^17 times the
-       gain correction of 15 iterations), ``y = 0`` and angle ``phi``
+       gain correction of 15 iterations), ``y = 0`` and angle ``phi`` in 21
+       bits with LSB 2^-20 turn (the bits of ``2 phi`` shifted left by 3)
    * - 39
      - ``cos phi`` and ``sin phi`` rounded half to even by 2 bits and saturated
        to 17 bits (1.0 = 2^15); ``2P`` to ``2Qz`` formed from the delayed bin
@@ -430,7 +431,9 @@ same matrix up to sign, so the other branches are ``r + k n`` for whole turns
        first quarter-turn rotation and 10 iterations, gives ``K |(x, y)|``.
        ``z`` is scaled by ``K`` (a 14-bit fraction), and a second vectoring of
        10 iterations in 26 bits gives ``K^2 |v|``. ``w`` is scaled by ``K^2`` to
-       match. Both scaled products drop 9 bits with floor.
+       match. Both scaled products drop 9 bits with floor. ``K`` = 1.6467592,
+       the gain of 10 iterations, is 26,981 in 2^-14 and ``K^2`` is 44,430 in
+       2^-14.
    * - axis defined
      - ``rv_nz`` is 1 when the scaled length is at least 44. Otherwise ``r``,
        ``n`` and ``|r|`` are all zero.
@@ -443,7 +446,11 @@ same matrix up to sign, so the other branches are ``r + k n`` for whole turns
      - The length is normalized to a 25-bit mantissa. Its top 8 fraction bits
        select a seed ``1/m`` (12-bit fraction) and ``K^2`` times it, and one
        Newton step refines the product to ``K^2/m``. The step's error term
-       drops 17 bits and its correction 19 bits, both with floor.
+       drops 17 bits and its correction 19 bits, both with floor. Entry ``j``
+       holds ``y0``, 1/m at the interval centre ``m = 1 + (2j + 1)/512``
+       rounded half to even to 2^-12, and ``K^2 y0`` rounded half to even to
+       2^-18. The error term ``1 - m y0`` is 12 bits (LSB 2^-19) and the
+       result 20 bits (LSB 2^-18).
    * - axis
      - ``n = v K^2/m``, rounded by 23 bits and clamped to +-16,384
        (1.0 = 2^14).
@@ -633,11 +640,12 @@ processed takes effect with the next snapshot. ``WINDOW`` is clamped to 1 to 64
 at the latch. The tracker works sequentially with one 18 x 6-bit multiplier, a
 non-restoring square root (one bit every two cycles) and a restoring divider
 (one bit a cycle), and scans the window beside the arithmetic.
-``summary_valid`` comes at most 220 cycles after ``fit_valid`` (157 on branch
-0), and ``record_valid`` and ``alarm_valid`` one cycle before it. The summary
-registers (timestamp, SOP, PMD vector, DGD, speed and its valid bit) load
-together at the edge that raises ``record_valid`` and ``alarm_valid``, for every
-fit result, whether or not the tracker or summaries are enabled. They are the
+``summary_valid`` comes 155 cycles after ``fit_valid`` when ``a`` is kept and
+221 cycles when the branch is one turn back (fewer when the elapsed time alone
+sets the speed, or when there is no speed), and ``record_valid`` and
+``alarm_valid`` one cycle before it. The summary registers (timestamp, SOP, PMD
+vector, DGD, speed and its valid bit) load together at the edge that raises
+``record_valid`` and ``alarm_valid``, for every fit result, whether or not the tracker or summaries are enabled. They are the
 result registers of the host port and are cleared by the core reset.
 ``fit_valid`` must not come again within 221 cycles, which a snapshot period of
 at least 256 cycles ensures.
@@ -706,8 +714,8 @@ accepted later always wins. A clear writes zero to the 256 words one a cycle
 (257 cycles). When the sequencer is free it takes, in this order, the clear that
 follows every core reset, the oldest of up to four queued tracker updates, and
 the host operation. A host write replaces the bytes selected by its strobes.
-The longest host access is therefore a clear behind four queued updates, about
-280 cycles.
+The longest host access is therefore a clear accepted during the clear that
+follows a core reset, about 520 cycles.
 
 Event log
 ~~~~~~~~~
@@ -888,10 +896,13 @@ Minimum reset length
      - 1 ``clk_core`` cycle
      - 1 ``clk_axil`` cycle
    * - two-flop synchronizer
-     - delay only
-     - delay only
-   * - alignment to ``clk_axil`` by the staging flop
      - 2 ``clk_core`` cycles
+     - 2 ``clk_axil`` cycles
+   * - ready and valid registers
+     - 1 ``clk_core`` cycle
+     - 1 ``clk_axil`` cycle
+   * - alignment to ``clk_axil`` by the staging flop
+     - none, the second stage is then high for at least 3 ``clk_core`` cycles
      - none
    * - clock-gate latch
      - none, opened by the port reset a cycle ahead of the logic
@@ -901,23 +912,29 @@ Minimum reset length
      - none
    * - host handshake
      - none, the transfer is cut with SLVERR
-     - 1 ``clk_axil`` cycle, request back to acknowledge through the core
+     - none, the first stage is then high on at least 3 ``clk_axil`` edges
    * - longest host access
      - none
      - none, the core finishes it unanswered
    * - minimum low time
      - 4 ``clk_core`` cycles (3.8 ns)
-     - 2 ``clk_axil`` cycles (3.8 ns)
+     - 4 ``clk_axil`` cycles (7.5 ns)
 
-A stage that only delays the reset moves it later but does not need it longer,
-so it adds no length. Once the second synchronizer stage is high for two
-``clk_core`` cycles, the ``clk_axil`` staging flop holds the logic reset for at
-least one ``clk_axil`` cycle, which is two ``clk_core`` edges. The lane sees its
-registered reset at the first of them and resets at the second. The longest host
-access (a histogram clear behind four queued updates, about 280 ``clk_core``
-cycles) does not enter the host reset length, because the core finishes it
-without an answer and holds the next request until it has, but the first
-transfer after a host reset can wait that long.
+The ready and valid outputs must be low before the reset port rises, so the
+synchronizer and the output registers count in full, after one cycle for an
+edge that the capture may miss. The ``clk_axil`` staging flop needs the second
+synchronizer stage high for two ``clk_core`` cycles to hold the logic reset for
+at least one ``clk_axil`` cycle, which is two ``clk_core`` edges. The lane sees
+its registered reset at the first of them and resets at the second. The host
+port clears its request toggle one ``clk_axil`` cycle after its ready and valid
+outputs, and the core's view of the host reset must last until the cleared
+toggle has reached the core. That needs the first synchronizer stage high on at
+least two ``clk_axil`` edges, and with one edge fewer the core serves the last
+transfer again. The longest host access (about 520 ``clk_core`` cycles, a clear
+accepted during the clear that follows a core reset) does not enter the host
+reset length, because the core finishes it without an answer and holds the next
+request until it has, but the first transfer after a host reset can wait that
+long.
 
 Modes
 -----
