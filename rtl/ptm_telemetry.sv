@@ -73,8 +73,10 @@ module ptm_telemetry (
       summary_pending <= 1'b0;
       summary_drop_count <= '0;
     end else begin
+      // An alarm taken in the cycle of a newer one goes out with the newer timestamp,
+      // since load_alarm reads alarm_ts a cycle later, so the newer one is not left pending.
       if (alarm_valid) begin
-        alarm_pending <= 1'b1;
+        alarm_pending <= !alarm_take;
         alarm_ts <= summary_ts;
       end else if (alarm_take) begin
         alarm_pending <= 1'b0;
