@@ -4,9 +4,8 @@ proc clock_cell {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
-# The buffers of a clock net's tree that drive registers or macros, with their input nets; the
-# trunk's buffers, which drive only clock gates and buffers, are not among them
-proc leaf_drivers {net} {
+# Every clock buffer or inverter below a net, with the net that feeds it, nearest first
+proc buffer_tree {net} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -21,17 +20,27 @@ proc leaf_drivers {net} {
       if {$output eq "NULL"} {
         continue
       }
-      set sinks 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && ![clock_cell [$load getInst]]
-            && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
-          incr sinks
-        }
-      }
-      if {$sinks} {
-        lappend found $inst $current
-      }
+      lappend found $inst $current
       lappend pending $output
+    }
+  }
+  return $found
+}
+
+# The buffers of a clock net's tree that drive registers or macros, with their input nets; the
+# trunk's buffers, which drive only clock gates and buffers, are not among them
+proc leaf_drivers {net} {
+  set found {}
+  foreach {inst input} [buffer_tree $net] {
+    set sinks 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && ![clock_cell [$load getInst]]
+          && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend found $inst $input
     }
   }
   return $found
@@ -256,22 +265,15 @@ proc clock_gate_fans {} {
       continue
     }
     set output [[$unit findITerm GCLK] getNet]
+    set nets [list $output]
+    foreach {inst input} [buffer_tree $output] {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
     set inferred {}
-    set pending [list $output]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
+    foreach net $nets {
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
         set inst [$iterm getInst]
-        if {[clock_cell $inst]} {
-          set next [[$inst findITerm Y] getNet]
-          if {$next ne "NULL"} {
-            lappend pending $next
-          }
-        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
           lappend inferred [list [lindex [$inst getLocation] 0] $inst]
         }
       }
@@ -391,8 +393,9 @@ proc cts_after_tree {} {
   # the units) gets its clock from a trunk of its own, not from a leaf of the builder's tree. The
   # trunk starts at a buffer beside the port. For clk_core it runs down the lane's west side to the
   # band south of the lane, where most gated registers are, and east and west along that band, with
-  # a buffer every CTS_TRUNK_STEP_UM; each gate takes its clock from the nearest trunk buffer. The
-  # lane's gate hangs on the first buffer, beside the port. The port's external driver can't take
+  # a buffer every CTS_TRUNK_STEP_UM. The band's gates hang in groups on buffers of their own fed
+  # from the trunk, and a gate north of the band on the nearest buffer of the run down. The lane's
+  # gate hangs on the first buffer, beside the port. The port's external driver can't take
   # the gates' pins as well as the register tree's root. See the specification, Clock tree.
   set gates {}
   foreach gate [$block getInsts] {

@@ -1,20 +1,16 @@
 # Elbaite-PTM top slew repair on the ECO's finished database
 #
-# repair_timing leaves slews alone, and the route stage left six pins over the Liberty's 320 ps at
-# SS, two of them still over after the ECO and the threshold swaps (sign-off's electrical:
-# wire1080/A 339 ps, at the far end of a 150 um wire between two repair buffers, and
-# u_tracker/peak_sop[8]$_DFFE_PP_/D 328 ps, on a long net that an INVx1 drives). Each net with a
-# pin within the margin of the limit has its driver sized up within its threshold flavour, one
-# size at a time, as long as timing gets no worse; where no size brings the pin under, a buffer
-# goes on the wire, placed halfway between the driver and the pin and legalized from there. The margin covers the difference
-# between the estimate on the changed nets and the final extraction; the pins are looked for and
-# judged against the limit less the margin, which this session alone sets as the design's limit.
+# repair_timing leaves slews alone. Each net with a pin within the margin of the Liberty limit has
+# its driver sized up within its threshold flavour, one size at a time, as long as timing gets no
+# worse. Where no size brings the pin under, or the size that does would make timing worse, a
+# buffer goes on the wire, placed halfway between the driver and its loads and legalized from
+# there. The margin covers the difference between the estimate on the changed nets and the final
+# extraction.
 #
-# Done in the ECO stage before legalization, the same changes made the incremental route stop
-# with DRT-1231 on an untouched scan-enable pin (run record Register pairing rebuild, section Top,
-# ECO stage). Here, on the routed and finished database in a session of its own, only the
-# changed cells' nets are routed again. The router's thread count is fixed, so that the stage
-# repeats exactly.
+# The same changes made in the ECO stage before legalization made its incremental route stop with
+# DRT-1231 on an untouched scan-enable pin, so they are made here, on the routed and finished
+# database in a session of its own, and only the changed cells' nets are routed again. The
+# router's thread count is fixed, so that the stage repeats exactly.
 source [file join [file dirname [info script]] .. load.tcl]
 set slew_margin 10
 set slew_buffer BUFx12f_ASAP7_75t_R
@@ -199,26 +195,45 @@ proc repair_slews {} {
       }
       replace_cell $cell $master
       puts "slew: [$inst getName] not sized up for slew at $name: it would make timing worse"
-      continue
-    }
-    replace_cell $cell $master
-    if {[get_property $pin direction] ne "input"} {
+    } else {
+      replace_cell $cell $master
       puts "slew: $name is over its slew limit with its driver's largest size"
+    }
+
+    # buffer the wire to the pin, or to every load of an output pin
+    if {[get_property $pin direction] eq "input"} {
+      set loads [list $pin]
+    } else {
+      set loads {}
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "input"} {
+          lappend loads $other
+        }
+      }
+    }
+    if {$loads eq {}} {
+      puts "slew: $name has no load pin to buffer"
       continue
     }
-    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set dbu [[ord::get_db_block] getDefUnits]
-    lassign [$inst getLocation] x0 y0
-    lassign [$load getLocation] x1 y1
-    set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins $pin \
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] -> x y
+      set x1 [expr {$x1 + double($x) / [llength $loads]}]
+      set y1 [expr {$y1 + double($y) / [llength $loads]}]
+    }
+    set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins $loads \
       -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
       -buffer_name eco_slew_$buffers -net_name eco_slew_$buffers]
     foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
       est::estimate_parasitic_net $net
     }
-    puts "slew: $::slew_buffer on the wire to $name, legalized at\
+    set kept [expr {[timing_kept $guard] ? "timing no worse" : "timing worse, left to the swap stage"}]
+    puts "slew: $::slew_buffer on the wire to [llength $loads] loads of $name, $kept, at\
       [[sta::sta_to_db_inst $buffer] getLocation] (halfway is\
-      [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}])"
+      [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}])"
     incr buffers
   }
   set left [slew_violators]
@@ -300,6 +315,7 @@ write_db $::env(RESULTS_DIR)/5_4_slew.odb
 
 set report [open $::env(REPORTS_DIR)/6_slew.rpt w]
 puts $report "timing before (final extraction): $timing_before"
+puts $report "timing after (estimate on the changed nets): [summary_text [timing_guard]]"
 puts $report "pins within $slew_margin ps of the slew limit before: [llength $pins_before]: [join $pins_before {, }]"
 puts $report "drivers sized up $resized, buffers added $buffers"
 puts $report "pins within $slew_margin ps of the limit after, on the estimate: [llength $pins_after]: [join $pins_after {, }]"
