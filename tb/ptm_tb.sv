@@ -7,9 +7,10 @@ module ptm_tb;
   localparam int FIRST_READY_TS = 2;
   localparam logic [31:0] ID_VALUE = 32'h5054_4D01;
   localparam int CORE_RESET_CYCLES = 4;
-  localparam int AXIL_RESET_CYCLES = 4;
+  localparam int AXIL_RESET_CYCLES = 8;
   localparam int POWER_ON_CYCLES = 16;
   localparam int ONE_LANE_BANK_CYCLES = 512;
+  localparam int CLEAR_CYCLES = 257;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
@@ -131,6 +132,8 @@ module ptm_tb;
   real skew_ns = 0.05;
   longint cycle = 0;
   longint cycle_limit = 200000;
+  int axil_reset_cycles = AXIL_RESET_CYCLES;
+  int axi_timeout = AXI_TIMEOUT;
   int errors = 0;
   bit finished = 1'b0;
 
@@ -212,9 +215,20 @@ module ptm_tb;
   bit reset_busy = 1'b0;
   bit outputs_judged = 1'b0;
 
+  function automatic string reset_name(input bit core, input bit axil, input bit missed);
+    string name;
+    name = core && axil ? "joint" : (core ? "core" : "host-port");
+    if (missed) name = {name, " missed-edge"};
+    return name;
+  endfunction
+
   // pulse the chosen resets from the next falling edge
-  task automatic reset_pulse(input bit core, input bit axil);
-    int held = 0;
+  // With missed set, rst_axil_n falls just after the next clk_axil edge instead, as if its capture had
+  // missed that edge, and rises with the plain pulse, so the synchronizer sees it on one edge fewer.
+  task automatic reset_pulse(input bit core, input bit axil, input bit missed);
+    longint core_due = -1;
+    longint axil_due = -1;
+    bit axil_waiting = 1'b0;
     reset_busy = 1'b1;
     @(negedge clk_core);
     #(skew_ns);
@@ -223,34 +237,50 @@ module ptm_tb;
       core_assert_cycle = cycle;
       core_release_cycle = -1;
       core_hold = CORE_RESET_CYCLES;
+      core_due = cycle + CORE_RESET_CYCLES;
       core_resets++;
     end
     if (axil) begin
-      rst_axil_n = 1'b0;
-      axil_assert_cycle = cycle;
-      axil_hold = AXIL_RESET_CYCLES;
+      axil_due = cycle + axil_reset_cycles;
+      axil_waiting = missed;
+      if (!axil_waiting) begin
+        rst_axil_n = 1'b0;
+        axil_assert_cycle = cycle;
+        axil_hold = axil_reset_cycles;
+      end
       axil_resets++;
     end
-    while (!rst_core_n || !rst_axil_n) begin
+    while (!rst_core_n || !rst_axil_n || axil_waiting) begin
+      if (axil_waiting) begin
+        @(posedge clk_axil);
+        #(skew_ns);
+        rst_axil_n = 1'b0;
+        axil_assert_cycle = cycle;
+        axil_hold = int'(axil_due - cycle);
+        axil_waiting = 1'b0;
+      end
       @(negedge clk_core);
       #(skew_ns);
-      held++;
-      if (!rst_core_n && held >= core_hold) begin
+      if (!rst_core_n && cycle >= core_due) begin
         rst_core_n = 1'b1;
         core_release_cycle = cycle;
       end
-      if (!rst_axil_n && held >= axil_hold) begin
+      if (!rst_axil_n && cycle >= axil_due) begin
         rst_axil_n = 1'b1;
+        if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b0)
+          error($sformatf("%s reset of %0d cycles released with AWREADY %b WREADY %b ARREADY %b BVALID %b RVALID %b, expected all low",
+                          reset_name(core, 1'b1, missed), axil_reset_cycles, axil_awready, axil_wready, axil_arready,
+                          axil_bvalid, axil_rvalid));
       end
     end
     reset_busy = 1'b0;
   endtask
 
   // pulse at the falling edge of a given cycle
-  task automatic reset_at(input longint target, input bit core, input bit axil);
+  task automatic reset_at(input longint target, input bit core, input bit axil, input bit missed);
     reset_busy = 1'b1;
     while (cycle + 1 < target) @(negedge clk_core);
-    reset_pulse(core, axil);
+    reset_pulse(core, axil, missed);
   endtask
 
   function automatic bit core_reset_recent(input int margin);
@@ -401,6 +431,7 @@ module ptm_tb;
   int received_beats [4];
   int received_messages [4];
   longint message_cycle [4][MAX_TELEMETRY];
+  logic [63:0] alarm_message_beat [MAX_TELEMETRY];
   logic [63:0] message_beats [3];
   logic [63:0] summary_beats [MAX_SNAPSHOTS][3];
   int summaries_seen = 0;
@@ -444,6 +475,8 @@ module ptm_tb;
       end
       if (received_messages[message_type] < MAX_TELEMETRY)
         message_cycle[message_type][received_messages[message_type]] = cycle;
+      if (message_type == 3 && received_messages[3] < MAX_TELEMETRY)
+        alarm_message_beat[received_messages[3]] = tlm_tdata;
       received_messages[message_type]++;
     end
     if (message_position > 2) error("telemetry message runs past three beats");
@@ -655,6 +688,8 @@ module ptm_tb;
   int tready_mode = 0;
   logic [31:0] rng_ready = 32'h1234_5678;
   bit stream_done = 1'b0;
+  longint ready_pulse [2] = '{-1, -1};
+  longint ready_open_cycle = -1;
 
   initial begin : ready_driver
     forever begin
@@ -662,6 +697,7 @@ module ptm_tb;
       case (tready_mode)
         0: tlm_tready = 1'b1;
         1: tlm_tready = stream_done;
+        3: tlm_tready = cycle == ready_pulse[0] || cycle == ready_pulse[1] || (ready_open_cycle >= 0 && cycle >= ready_open_cycle);
         default: begin
           rng_ready = xorshift(rng_ready);
           tlm_tready = rng_ready[2:0] > 3'd2;
@@ -767,6 +803,7 @@ module ptm_tb;
   longint data_cycle = -1;
   longint response_cycle = -1;
   bit response_delays = 1'b0;
+  bit responses_held = 1'b0;
   logic [31:0] rng_host = 32'hC0FF_EE11;
 
   // wait for the next clk_axil sample point (the falling clk_core edge inside a high clk_axil phase)
@@ -776,6 +813,7 @@ module ptm_tb;
   endtask
 
   function automatic bit response_ready_draw();
+    if (responses_held) return 1'b0;
     if (!response_delays) return 1'b1;
     rng_host = xorshift(rng_host);
     return rng_host[1:0] != 2'd0;
@@ -845,8 +883,8 @@ module ptm_tb;
       axil_awvalid = !address_done && address_wait == 0;
       axil_wvalid = !data_done && data_wait == 0;
       axil_bready = response_ready_draw();
-      if (cycle > transfer_start_cycle + AXI_TIMEOUT) begin
-        error($sformatf("write to 0x%04h got no response in %0d cycles", address, AXI_TIMEOUT));
+      if (cycle > transfer_start_cycle + axi_timeout) begin
+        error($sformatf("write to 0x%04h got no response in %0d cycles", address, axi_timeout));
         break;
       end
     end
@@ -894,8 +932,8 @@ module ptm_tb;
       end
       if (address_done) axil_arvalid = 1'b0;
       axil_rready = response_ready_draw();
-      if (cycle > transfer_start_cycle + AXI_TIMEOUT) begin
-        error($sformatf("read of 0x%04h got no response in %0d cycles", address, AXI_TIMEOUT));
+      if (cycle > transfer_start_cycle + axi_timeout) begin
+        error($sformatf("read of 0x%04h got no response in %0d cycles", address, axi_timeout));
         break;
       end
     end
@@ -1824,6 +1862,167 @@ module ptm_tb;
 
 
   //--------------------------------------------------------------------------
+  // alarm race
+
+  localparam int RACE_SNAPSHOTS = 7;
+  localparam int RACE_PERIOD = 256 + 700;
+  // Setting 0 is the race itself in the RTL as built; the walk below does not depend on it.
+  localparam int RACE_LEAD = 1;
+  localparam logic [95:0] IDENTITY_BIN = {24'h0005DC, 24'h000000, 24'h000000, 24'h0005DC};
+  localparam logic [95:0] HALF_TURN_BIN = {24'h000000, 24'hA24000, 24'hA24000, 24'h000000};
+
+  // one snapshot of equal bins on the write slots from first
+  task automatic send_uniform(input logic [95:0] bin, input longint first, output longint last);
+    int beat = 0;
+    last = -1;
+    while (beat < 128) begin
+      @(negedge clk_core);
+      if (cycle < first + 2 * beat) begin
+        drive_idle_data();
+      end else begin
+        fde_tvalid = 1'b1;
+        fde_tdata = {4{bin}};
+        fde_tlast = beat == 127;
+        if (fde_tready === 1'b1) begin
+          if (cycle != first + 2 * beat) error($sformatf("race snapshot beat %0d accepted %0d cycles late", beat, cycle - first - 2 * beat));
+          last = cycle;
+          beat++;
+        end else if (cycle > first + 2 * beat + 4000) begin
+          error("race snapshot stuck: fde_tready stayed low for 4000 cycles");
+          finish_run();
+        end
+      end
+    end
+    @(negedge clk_core);
+    drive_idle_data();
+  endtask
+
+  // Snapshots A A B B A A B (A identity, B half turns about +x) open events at 2, 4 and 6 and close them at
+  // 3 and 5. With telemetry held, the alarm of 2 waits in the output register, the first record beat in the
+  // skid register and the alarm of 4 in the engine. Two single-cycle readies then let the engine finish the
+  // record and go idle setting cycles from where the alarm of 2 predicts the alarm of 6.
+  task automatic race_trial(input int setting, output bit newest_only);
+    longint last [RACE_SNAPSHOTS];
+    logic [47:0] opened [3];
+    int alarms_before;
+    int records_before;
+    int rises_before;
+    int seen [3];
+    int previous;
+    bit ordered;
+    bit repeated;
+    bit unknown;
+    longint limit;
+    string order;
+    newest_only = 1'b0;
+
+    // fresh core, telemetry held
+    tready_mode = 3;
+    ready_pulse[0] = -1;
+    ready_pulse[1] = -1;
+    ready_open_cycle = -1;
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    while (!anchor_valid) @(negedge clk_core);
+    write_register(ADDR_CTRL, 32'h1);
+    write_register(ADDR_THRESHOLD, 32'd1000);
+    write_register(ADDR_WINDOW, 32'd1);
+    alarms_before = received_messages[3];
+    records_before = records_seen;
+    rises_before = alarm_rises;
+
+    // the stream, with the readies placed before the last snapshot
+    choose_anchor(4);
+    for (int snapshot = 0; snapshot < RACE_SNAPSHOTS; snapshot++) begin
+      if (snapshot == 6) begin
+        if (alarm_rises < rises_before + 2) begin
+          error($sformatf("race setting %0d: %0d alarm rises before snapshot 6, expected 2", setting, alarm_rises - rises_before));
+          return;
+        end
+        ready_pulse[1] = alarm_rise_cycle[rises_before] + 4 * RACE_PERIOD + setting - RACE_LEAD;
+        ready_pulse[0] = ready_pulse[1] - 8;
+      end
+      send_uniform(snapshot % 4 >= 2 ? HALF_TURN_BIN : IDENTITY_BIN, stream_anchor + snapshot * RACE_PERIOD, last[snapshot]);
+    end
+    limit = cycle + 3000;
+    while (alarm_rises < rises_before + 3 && cycle < limit) @(negedge clk_core);
+    repeat (100) @(negedge clk_core);
+
+    // release telemetry and collect two records and the alarms
+    ready_open_cycle = cycle + 1;
+    limit = cycle + 2000;
+    while ((records_seen < records_before + 2 || in_message || tlm_tvalid === 1'b1) && cycle < limit) @(negedge clk_core);
+    repeat (50) @(negedge clk_core);
+    for (int index = 0; index < 3; index++) opened[index] = 48'(timestamp_of(last[2 + 2 * index]));
+    if (alarm_rises - rises_before != 3)
+      error($sformatf("race setting %0d: alarm rose %0d times, expected 3", setting, alarm_rises - rises_before));
+    if (records_seen - records_before != 2)
+      error($sformatf("race setting %0d: %0d record messages, expected 2", setting, records_seen - records_before));
+    else if (record_beats[records_before][0][47:0] !== opened[0] || record_beats[records_before + 1][0][47:0] !== opened[1])
+      error($sformatf("race setting %0d: records of peaks %0d and %0d, expected %0d and %0d", setting,
+                      record_beats[records_before][0][47:0], record_beats[records_before + 1][0][47:0], opened[0], opened[1]));
+
+    // each alarm once and in snapshot order; the newest may replace the waiting one
+    seen = '{0, 0, 0};
+    previous = -1;
+    ordered = 1'b1;
+    unknown = 1'b0;
+    order = "";
+    for (int index = alarms_before; index < received_messages[3] && index < MAX_TELEMETRY; index++) begin
+      int which;
+      which = -1;
+      for (int candidate = 0; candidate < 3; candidate++)
+        if (alarm_message_beat[index] === {4'h3, 12'h000, opened[candidate]}) which = candidate;
+      if (which < 0) begin
+        unknown = 1'b1;
+        order = {order, $sformatf(" %016h", alarm_message_beat[index])};
+      end else begin
+        order = {order, $sformatf(" %0d", 2 + 2 * which)};
+        seen[which]++;
+        if (which <= previous) ordered = 1'b0;
+        previous = which;
+      end
+    end
+    note($sformatf("race setting %0d: alarms of snapshots%s", setting, order));
+    repeated = 1'b0;
+    for (int which = 0; which < 3; which++) begin
+      if (seen[which] > 1) begin
+        repeated = 1'b1;
+        error($sformatf("race setting %0d: the alarm of snapshot %0d (beat 0x%016h, timestamp %0d) left %0d times",
+                        setting, 2 + 2 * which, {4'h3, 12'h000, opened[which]}, opened[which], seen[which]));
+      end
+    end
+    if (unknown || (!ordered && !repeated) || seen[0] == 0 || seen[2] == 0)
+      error($sformatf("race setting %0d: alarms of snapshots%s, expected 2 4 6 or 2 6 (timestamps %0d, %0d, %0d)",
+                      setting, order, opened[0], opened[1], opened[2]));
+    newest_only = seen[1] == 0;
+  endtask
+
+  // Walk the setting a cycle at a time until the outcome turns: the setting where the newer alarm first
+  // overtakes the waiting one is the one where it arrived in the cycle of the take.
+  task automatic alarm_race();
+    int setting = 0;
+    int step = 0;
+    bit newest_only;
+    bit first_outcome;
+    bit crossed = 1'b0;
+    note("alarm race: a new alarm as the engine takes the waiting one, swept a cycle at a time");
+    telemetry_compare = 1'b0;
+    for (int trial = 0; trial < 12 && !crossed; trial++) begin
+      race_trial(setting, newest_only);
+      if (trial == 0) begin
+        first_outcome = newest_only;
+        step = newest_only ? -1 : 1;
+      end else if (newest_only != first_outcome) begin
+        crossed = 1'b1;
+        note($sformatf("the newer alarm replaces the waiting one from setting %0d", newest_only ? setting : setting - step));
+      end
+      setting += step;
+    end
+    if (!crossed) error("the alarm race sweep found no turn of the outcome in 12 settings");
+    tready_mode = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
   // reset runs
 
   logic [31:0] rng_reset = 32'h5EED_0001;
@@ -2031,12 +2230,16 @@ module ptm_tb;
     bit accepted;
     bit answered;
     bit legal;
+    bit missed;
     string where;
     string kinds [4];
     kinds = '{"register write", "register read", "histogram write", "histogram read"};
     is_write = kind == SWEEP_REGISTER_WRITE || kind == SWEEP_HIST_WRITE;
-    where = $sformatf("%s reset at cycle %0d of a %s", core && axil ? "joint" : (core ? "core" : "host-port"),
-                      position, kinds[kind]);
+
+    // Positions 2k and 2k+1 meet the same clk_axil edges, so this pattern gives each clk_axil
+    // alignment, and each clk_core phase of a joint reset, both host-port reset forms.
+    missed = axil && (position % 2 != (position / 2) % 2);
+    where = $sformatf("%s reset at cycle %0d of a %s", reset_name(core, axil, missed), position, kinds[kind]);
     before_threshold = 32'h2000 + 32'(4 * position + kind);
     before_window = 32'(32 + (position + 8 * kind) % 64);
     before_counter = {8'hC0, 8'(kind), 16'(position)};
@@ -2057,7 +2260,7 @@ module ptm_tb;
     target = cycle + 2 + position;
     reset_busy = 1'b1;
     fork
-      reset_at(target, core, axil);
+      reset_at(target, core, axil, missed);
     join_none
     if (is_write) axil_write(target_address, written, 4'hF, response, status);
     else axil_read(target_address, data, response, status);
@@ -2159,6 +2362,7 @@ module ptm_tb;
   // reset at random points in traffic, the last time just before the case's stream
   task automatic reset_traffic(input bit core, input bit axil);
     int resets_left = 5;
+    bit missed;
     string kind = core && axil ? "joint" : "core";
     note($sformatf("%s resets at random points in traffic, seed %0d", kind, seed));
     host_config_writes = 1'b1;
@@ -2173,8 +2377,9 @@ module ptm_tb;
         random_stream_on = 1'b0;
         host_traffic_on = 1'b0;
       end
-      note($sformatf("%s reset at timestamp %0d", kind, anchor_valid ? timestamp_of(cycle) : -1));
-      reset_pulse(core, axil);
+      missed = axil && draw(2) == 1;
+      note($sformatf("%s reset at timestamp %0d", reset_name(core, axil, missed), anchor_valid ? timestamp_of(cycle) : -1));
+      reset_pulse(core, axil, missed);
     end
     while (host_traffic_busy) @(negedge clk_core);
     after_reset_reads(1'b1, "the last reset");
@@ -2183,13 +2388,15 @@ module ptm_tb;
   // host-port resets at random points while the case's stream runs, with reads and spare-counter writes
   task automatic axil_resets_in_stream();
     int resets_left = 5;
+    bit missed;
     while (!stream_running) @(negedge clk_core);
     host_traffic_on = 1'b1;
     while (resets_left > 0 && stream_running) begin
       repeat (100 + draw(400)) @(negedge clk_core);
       resets_left--;
-      note($sformatf("host-port reset at timestamp %0d", timestamp_of(cycle)));
-      reset_pulse(1'b0, 1'b1);
+      missed = draw(2) == 1;
+      note($sformatf("%s reset at timestamp %0d", reset_name(1'b0, 1'b1, missed), timestamp_of(cycle)));
+      reset_pulse(1'b0, 1'b1, missed);
     end
     host_traffic_on = 1'b0;
   endtask
@@ -2213,7 +2420,7 @@ module ptm_tb;
     @(negedge clk_core);
     test_mode = 1'b1;
     repeat (4) @(negedge clk_core);
-    reset_pulse(core, axil);
+    reset_pulse(core, axil, 1'b0);
     read_expect(ADDR_ID, ID_VALUE, OKAY, "first access after a test-mode reset");
     repeat (4) @(negedge clk_core);
     test_mode = 1'b0;
@@ -2223,23 +2430,172 @@ module ptm_tb;
   endtask
 
   // A host-port reset alone drops the request toggle. When the last transfer had left it high, the core must
-  // match its acknowledge to it and not serve the held transfer again, which a core reset in between makes visible.
+  // match its acknowledge to it and not serve the held transfer again, which a core reset in between makes
+  // visible. The host-port reset misses its first clk_axil edge, which leaves the core the shortest window.
   task automatic replay_probe();
-    note("host-port reset after a core reset, the last transfer a THRESHOLD write");
-    reset_pulse(1'b0, 1'b1);
-
-    // leave the toggle high after a write of THRESHOLD
-    write_register(ADDR_THRESHOLD, 32'h1357);
-    read_expect(ADDR_THRESHOLD, 32'h1357, OKAY, "THRESHOLD before the replay probe");
-    write_register(ADDR_THRESHOLD, 32'h2468);
-
-    // clear THRESHOLD with a core reset, then reset the host port alone
-    reset_pulse(1'b1, 1'b0);
-    while (!anchor_valid) @(negedge clk_core);
-    repeat (8) @(negedge clk_core);
-    reset_pulse(1'b0, 1'b1);
-    read_expect(ADDR_THRESHOLD, 32'hFFFF, OKAY, "THRESHOLD after a host-port reset that follows a core reset");
+    logic [15:0] address [4] = '{ADDR_THRESHOLD, ADDR_CTRL, ADDR_WINDOW, ADDR_HIST_CFG};
+    logic [31:0] written [4] = '{32'h1234, 32'h3, 32'h25, 32'h0A05};
+    logic [31:0] cleared [4] = '{32'hFFFF, 32'h0, 32'd16, 32'h0};
+    string names [4] = '{"THRESHOLD", "CTRL", "WINDOW", "HIST_CFG"};
+    note("missed-edge host-port reset after a core reset, the last transfer a configuration write");
+    foreach (address[index]) begin
+      reset_pulse(1'b0, 1'b1, 1'b0);
+      write_register(address[index], written[index]);
+      reset_pulse(1'b1, 1'b0, 1'b0);
+      while (!anchor_valid) @(negedge clk_core);
+      repeat (8) @(negedge clk_core);
+      reset_pulse(1'b0, 1'b1, 1'b1);
+      read_expect(address[index], cleared[index], OKAY,
+                  $sformatf("%s after a core reset and a missed-edge host-port reset", names[index]));
+    end
     read_expect(ADDR_ID, ID_VALUE, OKAY, "ID after the replay probe");
+  endtask
+
+  // The same for an access that the core finishes unanswered: a histogram clear cut by a missed-edge
+  // host-port reset must not run again, so the first read after the reset waits for one clear only.
+  task automatic drain_probe();
+    localparam logic [15:0] ADDR_CLEARED_COUNTER = ADDR_HIST + 16'd40;
+    logic [31:0] data;
+    logic [1:0] response;
+    int status;
+    longint accepted;
+    longint waited;
+    note("missed-edge host-port reset during a histogram clear");
+    write_register(ADDR_CLEARED_COUNTER, 32'h5A5A);
+    reset_pulse(1'b0, 1'b1, 1'b0);
+
+    // the clear leaves the toggle high; cut it once the core has started it
+    axil_step();
+    reset_busy = 1'b1;
+    fork
+      reset_at(cycle + 40, 1'b0, 1'b1, 1'b1);
+    join_none
+    axil_write(ADDR_HIST_CLEAR, 32'h1, 4'hF, response, status);
+    accepted = address_cycle > data_cycle ? address_cycle : data_cycle;
+    wait (!reset_busy);
+    if (status != ABORTED || address_cycle < 0 || data_cycle < 0)
+      error($sformatf("histogram clear: expected accepted and cut by the host-port reset, got status %0d", status));
+
+    // one clear and the read take about CLEAR_CYCLES + 15; a second clear would add CLEAR_CYCLES
+    axil_read(ADDR_ID, data, response, status);
+    waited = response_cycle - accepted;
+    if (status != DONE || response !== OKAY || data !== ID_VALUE)
+      error($sformatf("ID after a clear cut by a host-port reset: status %0d response %0d data 0x%08h", status, response, data));
+    else if (waited > CLEAR_CYCLES + 100)
+      error($sformatf("first read after a clear cut by a host-port reset answered %0d cycles after the clear was accepted, expected at most %0d: the clear ran again",
+                      waited, CLEAR_CYCLES + 100));
+    else
+      note($sformatf("first read after the cut clear answered %0d cycles after the clear was accepted", waited));
+    read_expect(ADDR_CLEARED_COUNTER, 32'h0, OKAY, "histogram counter after a clear cut by a host-port reset");
+  endtask
+
+  // A response left waiting on a low ready must be gone by the release of the host-port reset. The master
+  // raises both readies as the reset is released and must then see no valid, for each reset form, both
+  // clk_core phases of the fall and a read and a write.
+  task automatic held_response_probe();
+    note("host-port resets with a response waiting on a low ready, readies raised at the release");
+    for (int point = 0; point < 8; point++) begin
+      bit is_write;
+      bit missed;
+      bit late;
+      logic [31:0] value;
+      longint start;
+      longint release_cycle;
+      longint taken_cycle;
+      string where;
+      string half;
+      is_write = point >= 4;
+      missed = point % 4 >= 2;
+      late = point % 2 == 1;
+      value = 32'h3000 + 32'(point);
+      where = is_write ? "THRESHOLD write" : "ID read";
+      half = late ? "high" : "low";
+      where = $sformatf("%s with its response waiting, %s reset falling in the %s half of clk_axil", where,
+                        reset_name(1'b0, 1'b1, missed), half);
+
+      // issue the transfer and leave its response waiting
+      responses_held = 1'b1;
+      request_read = !is_write;
+      request_address = is_write ? ADDR_THRESHOLD : ADDR_ID;
+      request_data = value;
+      request_strobe = 4'hF;
+      request_pending = 1'b1;
+      start = cycle;
+      while ((is_write ? axil_bvalid : axil_rvalid) !== 1'b1 && cycle < start + 400) @(negedge clk_core);
+      if ((is_write ? axil_bvalid : axil_rvalid) !== 1'b1) error({where, ": no response arrived"});
+
+      // fall in either half of clk_axil
+      repeat (4) axil_step();
+      if (late) @(negedge clk_core);
+      fork
+        reset_pulse(1'b0, 1'b1, missed);
+      join_none
+      wait (rst_axil_n === 1'b0);
+      wait (rst_axil_n === 1'b1);
+      release_cycle = cycle;
+      axil_rready = 1'b1;
+      axil_bready = 1'b1;
+
+      // a valid that the readies meet at a clk_axil edge is a handover
+      taken_cycle = -1;
+      if (axil_rvalid === 1'b1 || axil_bvalid === 1'b1) taken_cycle = clk_axil ? cycle + 2 : cycle + 1;
+      repeat (32) begin
+        @(negedge clk_core);
+        #(sample_ns);
+        if (taken_cycle < 0 && clk_axil === 1'b0 && (axil_rvalid === 1'b1 || axil_bvalid === 1'b1)) taken_cycle = cycle + 1;
+      end
+      if (taken_cycle >= 0)
+        error($sformatf("%s: the master took the response from before the reset at a clk_axil edge after the release (release cycle + %0d)",
+                        where, taken_cycle - release_cycle));
+      axil_rready = 1'b0;
+      axil_bready = 1'b0;
+      responses_held = 1'b0;
+      wait (!request_pending && !reset_busy);
+
+      // the port serves again, and the answered write stays applied
+      if (is_write) read_expect(ADDR_THRESHOLD, value, OKAY, {where, ", THRESHOLD afterwards"});
+      else read_expect(ADDR_ID, ID_VALUE, OKAY, {where, ", next read"});
+    end
+  endtask
+
+  // A ready offered just before the port reset takes hold must not meet a master released from the reset.
+  // The master reads THRESHOLD on its first clk_axil edge after the release, with the fall swept over four
+  // clk_axil cycles from a read offer, in both reset forms.
+  task automatic offer_after_release_probe();
+    logic [31:0] want;
+    logic [31:0] data;
+    logic [1:0] response;
+    int status;
+    read_register(ADDR_THRESHOLD, want);
+    note("host-port resets swept over four clk_axil cycles from a read offer, a read on the first edge after each release");
+    for (int point = 0; point < 16; point++) begin
+      bit missed;
+      string outcome;
+      missed = point < 8;
+      repeat (8) @(negedge clk_core);
+      while (axil_arready !== 1'b1) @(negedge clk_core);
+      repeat (point % 8) @(negedge clk_core);
+      fork
+        reset_pulse(1'b0, 1'b1, missed);
+      join_none
+      wait (rst_axil_n === 1'b0);
+      axi_timeout = 400;
+      axil_read(ADDR_THRESHOLD, data, response, status);
+      axi_timeout = AXI_TIMEOUT;
+      if (status == TIMED_OUT) outcome = "got no response in 400 cycles";
+      else outcome = $sformatf("returned 0x%08h with response %0d, expected 0x%08h with OKAY", data, response, want);
+      if (status != DONE || response !== OKAY || data !== want)
+        error($sformatf("%s reset falling %0d cycles after a read offer: a THRESHOLD read started on the first clk_axil edge after the release %s",
+                        reset_name(1'b0, 1'b1, missed), point % 8 + 1, outcome));
+      wait (!reset_busy);
+    end
+  endtask
+
+  task automatic host_reset_probes();
+    held_response_probe();
+    offer_after_release_probe();
+    replay_probe();
+    drain_probe();
   endtask
 
   task automatic check_spare_counter();
@@ -2260,6 +2616,7 @@ module ptm_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     if ($value$plusargs("cases=%s", case_root)) begin end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("axil_reset_cycles=%d", axil_reset_cycles)) axil_reset_cycles = AXIL_RESET_CYCLES;
     rng_reset = xorshift(32'h5EED_0000 ^ (seed * 32'h9E37_79B9));
     core_run = test_name == "reset_core" || test_name == "reset_both";
     axil_run = test_name == "reset_axil" || test_name == "reset_both";
@@ -2287,6 +2644,8 @@ module ptm_tb;
       finish_run();
     end
     note($sformatf("out of reset, fde_tready first high %0d cycles after release", anchor_cycle - core_release_cycle));
+    if (axil_reset_cycles != AXIL_RESET_CYCLES)
+      note($sformatf("host-port resets held %0d cycles instead of %0d", axil_reset_cycles, AXIL_RESET_CYCLES));
     load_case(case_name);
     fill_script();
 
@@ -2303,6 +2662,7 @@ module ptm_tb;
       response_delays = 1'b0;
       host_pairs();
     end
+    if (axil_run && !core_run) host_reset_probes();
     if (core_run || axil_run) reset_sweep(core_run, axil_run);
     if (core_run) reset_traffic(core_run, axil_run);
     if (axil_run && !core_run) begin
@@ -2325,7 +2685,7 @@ module ptm_tb;
     if (test_name == "host") host_collisions();
     if (test_name == "host") stream_errors();
     if (core_run || axil_run) test_mode_reset(core_run, axil_run);
-    if (axil_run && !core_run) replay_probe();
+    if (test_name == "events") alarm_race();
     finish_run();
   end
 
