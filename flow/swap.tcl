@@ -151,6 +151,7 @@ progress "$quickened_setup cells sped up, [llength $unmet_setup] endpoints below
 progress "timed: [summary_text [timing_summary]]"
 
 # Speed up the drivers of pins over their slew limit
+# For an input pin over the limit the cell swapped is the net's driver, not the pin's own cell
 proc slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -165,8 +166,21 @@ proc slew_violators {} {
 }
 set quickened 0
 foreach name [slew_violators] {
-  set inst [get_cells -of_objects [get_pins $name]]
   set output [get_pins $name]
+  if {[get_property $output direction] ne "output"} {
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $output]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts "swap: $name is over its slew limit on a net that a port drives"
+      continue
+    }
+    set output $driver
+  }
+  set inst [get_cells -of_objects $output]
   for {set step 0} {$step < 2 && [lsearch [slew_violators] $name] >= 0} {incr step} {
     set master [master_of $inst]
     set faster [flavour $master -1]
