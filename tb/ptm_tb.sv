@@ -223,21 +223,26 @@ module ptm_tb;
   endfunction
 
   // pulse the chosen resets from the next falling edge
-  // With missed set, rst_axil_n falls just after the next clk_axil edge instead, as if its capture had
-  // missed that edge, and rises with the plain pulse, so the synchronizer sees it on one edge fewer.
+  // With missed set, each reset falls just after the next rising edge of its own clock instead, as if
+  // its capture had missed that edge, and rises with the plain pulse, so its synchronizer sees it on
+  // one edge fewer.
   task automatic reset_pulse(input bit core, input bit axil, input bit missed);
     longint core_due = -1;
     longint axil_due = -1;
+    bit core_waiting = 1'b0;
     bit axil_waiting = 1'b0;
     reset_busy = 1'b1;
     @(negedge clk_core);
     #(skew_ns);
     if (core) begin
-      rst_core_n = 1'b0;
-      core_assert_cycle = cycle;
       core_release_cycle = -1;
-      core_hold = CORE_RESET_CYCLES;
       core_due = cycle + CORE_RESET_CYCLES;
+      core_waiting = missed;
+      if (!core_waiting) begin
+        rst_core_n = 1'b0;
+        core_assert_cycle = cycle;
+        core_hold = CORE_RESET_CYCLES;
+      end
       core_resets++;
     end
     if (axil) begin
@@ -250,7 +255,22 @@ module ptm_tb;
       end
       axil_resets++;
     end
-    while (!rst_core_n || !rst_axil_n || axil_waiting) begin
+    while (!rst_core_n || !rst_axil_n || core_waiting || axil_waiting) begin
+      // a clk_axil edge that is also the core's first edge is missed by both
+      if (core_waiting) begin
+        @(posedge clk_core);
+        #(skew_ns);
+        rst_core_n = 1'b0;
+        core_assert_cycle = cycle;
+        core_hold = int'(core_due - cycle);
+        core_waiting = 1'b0;
+        if (axil_waiting && clk_axil === 1'b1) begin
+          rst_axil_n = 1'b0;
+          axil_assert_cycle = cycle;
+          axil_hold = int'(axil_due - cycle);
+          axil_waiting = 1'b0;
+        end
+      end
       if (axil_waiting) begin
         @(posedge clk_axil);
         #(skew_ns);
@@ -264,6 +284,9 @@ module ptm_tb;
       if (!rst_core_n && cycle >= core_due) begin
         rst_core_n = 1'b1;
         core_release_cycle = cycle;
+        if ({fde_tready, tlm_tvalid, alarm} !== 3'b0)
+          error($sformatf("%s reset of %0d cycles released with fde_tready %b tlm_tvalid %b alarm %b, expected all low",
+                          reset_name(1'b1, axil, missed), CORE_RESET_CYCLES, fde_tready, tlm_tvalid, alarm));
       end
       if (!rst_axil_n && cycle >= axil_due) begin
         rst_axil_n = 1'b1;
@@ -2237,8 +2260,8 @@ module ptm_tb;
     is_write = kind == SWEEP_REGISTER_WRITE || kind == SWEEP_HIST_WRITE;
 
     // Positions 2k and 2k+1 meet the same clk_axil edges, so this pattern gives each clk_axil
-    // alignment, and each clk_core phase of a joint reset, both host-port reset forms.
-    missed = axil && (position % 2 != (position / 2) % 2);
+    // alignment, and each clk_core phase of a joint reset, both reset forms.
+    missed = position % 2 != (position / 2) % 2;
     where = $sformatf("%s reset at cycle %0d of a %s", reset_name(core, axil, missed), position, kinds[kind]);
     before_threshold = 32'h2000 + 32'(4 * position + kind);
     before_window = 32'(32 + (position + 8 * kind) % 64);
@@ -2377,7 +2400,7 @@ module ptm_tb;
         random_stream_on = 1'b0;
         host_traffic_on = 1'b0;
       end
-      missed = axil && draw(2) == 1;
+      missed = draw(2) == 1;
       note($sformatf("%s reset at timestamp %0d", reset_name(core, axil, missed), anchor_valid ? timestamp_of(cycle) : -1));
       reset_pulse(core, axil, missed);
     end
