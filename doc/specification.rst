@@ -1324,7 +1324,11 @@ word and would corrupt every reused snapshot bank.
        on their words
    * - events
      - 260 events opened and closed with ``tlm_tready`` low until the stream
-       ends, so 3 records are lost, after an early and a missing ``fde_tlast``
+       ends, so 3 records are lost, after an early and a missing ``fde_tlast``.
+       Then snapshots A A B B A A B (identity bins, then half turns about +x)
+       with telemetry held and two single-cycle readies moved a cycle at a
+       time, until a new alarm arrives as the engine takes the waiting one:
+       each alarm must leave at most once and in order
    * - extremes
      - two snapshots at the edges of the lane and fit arithmetic. The first
        places two slopes next to the fit's rounding edges and ends with a bin
@@ -1333,10 +1337,17 @@ word and would corrupt every reused snapshot bank.
        clamp acts, most negative and mixed full-scale entries, and random
        full-range entries in every fourth bin from 460 up
    * - reset_core, reset_axil, reset_both
-     - three snapshots, with the bench's resets before and during them.
-       reset_axil then writes ``THRESHOLD`` as its last transfer, resets the
-       core and then the host port alone, and expects ``THRESHOLD`` at its
-       reset value, because the core must not serve the held transfer again
+     - three snapshots, with the bench's resets before and during them, each
+       at its minimum low time. A reset either falls after a falling
+       ``clk_core`` edge or just after a rising edge of its own clock, which
+       its synchronizer then sees on one edge fewer, as after a missed
+       capture. At every release the port's ready and valid outputs must be
+       low. reset_axil first holds a response over a host-port reset, starts
+       a read at the first ``clk_axil`` edge after one, cuts a histogram clear
+       with one, and writes ``THRESHOLD``, ``CTRL``, ``WINDOW`` and
+       ``HIST_CFG`` as the last transfer before a core reset and a host-port
+       reset, expecting each at its reset value, because the core must not
+       serve the held transfer again
 
 .. list-table::
    :header-rows: 1
