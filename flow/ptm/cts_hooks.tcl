@@ -498,6 +498,21 @@ proc cts_after_tree {} {
     puts [format "%s clock pin on its own buffer from %s, beside a leaf buffer %.1f um away" $name \
       [$feed getName] [expr {double($best_distance) / $dbu}]]
   }
+
+  # Route the clock nets at the default spacing
+  # The builder gives the root nets of each tree twice the default spacing on every layer (278 nets
+  # here). With the rule the detailed router's first pass over the top took twice as long, and the
+  # markers left at the end of routing sat on those nets; the ECO stage clears the rule anyway
+  # before it routes.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "non-default rule cleared on $cleared clock nets"
+
   # Hold repair after the tree may use the kit's hold buffers
   # The flow's list of cells not to use bars every cell with a fractional drive, the kit's delay
   # cells HB1xp67 to HB4xp67 among them, so hold repair strings BUFx2 cells instead: 5,038 of them
