@@ -54,6 +54,25 @@ from an empty cache", whose databases are release 1.1's:
      - 36,585, 5,482.3 um2, 15.5%
      - 31,933, 5,185.2 um2, 16.2%
 
+Three faults of the top level are mended on main (run record "Host-port
+reset and alarm race"). The minimum low time of ``rst_axil_n`` is now
+4 ``clk_axil`` cycles (7.5 ns) instead of 2, because at 2 cycles a reset whose
+first edge the synchronizer misses left a waiting response valid after the
+release, could lose a read started right after it, and let the core serve the
+last host transfer again (interface, Resets; specification, Minimum reset
+length). You must hold ``rst_axil_n`` low at least that long. An alarm that
+arrives as the telemetry engine takes the waiting one now replaces it and
+leaves once, where it used to leave twice. The documents also give the
+tracker's latency (155 or 221 cycles from ``fit_valid``), the longest host
+access (about 520 ``clk_core`` cycles), the reciprocal's seed table and the
+gain constants, and answer seven questions that they left open. Neither the
+RTL change nor the reset length has been through layout yet.
+
+The shared ECO stage now legalizes new and resized cells one site clear of the
+others and clears the clock tree's non-default rule before routing at both
+levels, and the swap stage's slew step speeds up the driver of an input pin
+instead of the pin's own cell; 1.1 listed both among its known weaknesses.
+
 The top's flow findings of 1.1's known weaknesses were also changed: the input
 ports' hold lead is computed in the ECO stage (it came out at -3.0 ps, so the
 ports keep the constraints' reference), the ECO's remedies no longer rename

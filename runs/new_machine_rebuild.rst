@@ -1,0 +1,65 @@
+Rebuild on a new machine
+========================
+
+The stage cache began empty on a new machine, so both levels are built again
+from synthesis in ``/work/main``, the lane as ``make gds-ptm_lane
+abstract-ptm_lane NUM_CORES=8``, the thread count of its recorded builds. The
+lane's RTL, constraints and stage scripts are those of release 1.1 except the
+shared ECO and swap scripts, which changed (commit fd5ad18) before the lane
+reached them: the ECO legalizes its new and resized cells one site clear of
+the others and clears the clock tree's non-default rule before it routes, and
+the swap stage's slew step speeds up the driver of an input pin. The top is
+built from synthesis, because its RTL changed (run record "Host-port reset
+and alarm race").
+
+Lane to global routing
+----------------------
+
+Every lane stage up to global routing gave the figures of "Rebuild from an
+empty cache" exactly: 157,541 placed cells at -0.4 ps of setup at SS, a tree
+balanced within 14.3 ps with 8 buffers (setup -7.9 ps at SS, hold +11.0 ps at
+FF, 2,329 hold repair cells) and 267 hold buffers at global routing.
+Synthesis took 6 min, placement 11 min, the tree 6 min and global routing
+25 min.
+
+The first detailed route was killed by the kernel's out-of-memory killer
+after 28 min 26 s, at a peak of 39.6 GB, near the end of its first pass
+(18,696 markers at 90%), because two trial routes of the top (below) ran
+beside it at about 15 GB each. The route stage ran again alone from 09:48,
+with its processes' OOM score lowered. Detailed routing of the lane needs
+about 40 GB on 8 threads, so nothing else large may run beside it.
+
+Top route rule trial
+--------------------
+
+The top was placed and given its tree ahead of the lane, on the lane's views
+from its clock-tree stage (``make abstract_cts-ptm_lane``, then the top's
+stages to global routing with ``FLOW_OUT`` and ``FLOW_LANE_VIEWS`` set to a
+scratch folder), to try the changed clock-tree hooks and to find why the
+top's detailed routing takes about 2 h 30 min on 12 threads. The tree builder
+gives the root nets of each tree (278 nets) twice the default spacing on every
+layer, and the last markers of past routes sat on those nets. The global route
+of that top was routed twice side by side on 3 threads each, as it was and with
+the rule cleared on every net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - first detailed routing pass
+     - with the rule
+     - rule cleared
+   * - elapsed time
+     - 34 min 5 s
+     - 16 min 6 s
+   * - CPU time
+     - 1 h 40 min 37 s
+     - 47 min 1 s
+   * - markers after the pass
+     - 13,586
+     - 11,481
+
+Both were stopped after that pass. The top's tree hooks now clear the rule on
+the tree's nets after the tree, so that the top's clock nets are routed at the
+default spacing, as the ECO stage already routed any clock net that it ripped
+up. No check here judges coupling between clock nets and their neighbours.

@@ -36,14 +36,19 @@ repair, failed the flat timing at FF by 2.7 ps on `scan_in[1]`. In release
 from the flat mean clock arrival. Detailed routing does not repeat exactly,
 so figures after routing move between rebuilds.
 
-Since release 1.1, main rebuilds the top on a clock structure designed from
-the data flow (specification, section Clock tree; run record "Top clock
-structure"): at the clock-tree stage the balancing target fell from 589.5 to
-405.0 ps at SS and hold repair cells from 5,353 to 2,148, and the routed
-top's mean `clk_core` insertion at SS from 566.9 to 371.8 ps. That rebuild is
-not signed off yet: its first sign-off run fails the electrical check on three
-slews over the limit (release notes, section Work after release 1.1). The
-figures below stay release 1.1's until it is.
+Since release 1.1, main has changed in ways that are not signed off yet
+(release notes, section Work after release 1.1). The top is built on a clock
+structure designed from the data flow (specification, section Clock tree; run
+record "Top clock structure"): at the clock-tree stage the balancing target
+fell from 589.5 to 405.0 ps at SS and hold repair cells from 5,353 to 2,148,
+and the routed top's mean `clk_core` insertion at SS from 566.9 to 371.8 ps.
+The first sign-off run of that top failed its electrical check on three slews
+over the limit. Since then the minimum low time of `rst_axil_n` has become
+4 `clk_axil` cycles, an alarm that meets the telemetry engine's take leaves
+once (run record "Host-port reset and alarm race"), and the slew stage buffers
+a wire whose driver it can't size. Main's layout is being rebuilt from an empty
+cache with these changes (run record "Rebuild on a new machine"). The figures
+below stay release 1.1's until main is signed off.
 
 The figures below come from that `make signoff` run at 00523ca (sign-off of
 both levels and the own checks on the same databases). Setup and hold are
@@ -155,20 +160,22 @@ recorded insertion) by its mean arrival at SS, and delays the early ones with
 buffers where their tree starts, so that every branch meets the latest one
 within 15 ps. At the top, clk_axil's branches aim 20 ps ahead of the others,
 since their balancing buffers keep their delay once routed while clk_core's
-long wires get faster. The ECO stage repairs the last setup and hold misses on
-the routed database; at the top its own script (`flow/ptm/eco.tcl`) wraps the
-shared one, legalizes new cells one site clear of the others and clears the
-clock tree's non-default rule before the router runs again (run record
-"Register pairing rebuild", section Top, ECO stage), and repairs hold at the
-clk_core input ports against a reference 8 ps earlier than the constraints
-pick, the lane registers' pull on the mean clock arrival when the block is
-timed flat (run record "Rebuild from an empty cache", section Probe). The
-ports and their delays come from the session's own constraints, and are put
-back after the repair. The top's slew stage then
-sizes up the drivers of pins near the slew limit, or buffers a long wire, on
-the ECO's finished database and routes only those nets again. The swap stage
-then changes cells between threshold flavours, without touching a wire, for
-the misses that rerouting left.
+long wires get faster. At the top the tree's root nets then lose the tree
+builder's non-default rule, so that they route at the default spacing (run
+record "Rebuild on a new machine", section Top route rule trial). The ECO
+stage repairs the last setup and hold misses on the routed database. It
+legalizes its new cells one site clear of the others and clears the clock
+tree's non-default rule before the router runs again (run record "Register
+pairing rebuild", section Top, ECO stage). At the top its own script
+(`flow/ptm/eco.tcl`) wraps the shared one and repairs hold at the clk_core
+input ports against the flat mean clock arrival, which counts the lane's
+registers and is worked out in the same session (run record "Top clock
+structure"); the ports' constraints are put back after the repair. The top's
+slew stage then sizes up the drivers of pins near the slew limit, or buffers
+the wire where no size serves or sizing would make timing worse, on the ECO's
+finished database and routes only those nets again. The swap stage then
+changes cells between threshold flavours, without touching a wire, for the
+misses that rerouting left.
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
