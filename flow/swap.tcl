@@ -142,11 +142,27 @@ proc repair {side margin step} {
   return [list $swapped $unmet]
 }
 
+# Repeat the swaps while they leave misses and still make progress
+# A round walks each endpoint's worst path as it stood before the round's swaps, so a swap can
+# hand the endpoint to another path that the same round does not see.
+proc repair_rounds {side margin step} {
+  set total 0
+  set unmet {}
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [repair $side $margin $step] swapped unmet
+    incr total $swapped
+    if {!$swapped || ![llength $unmet]} {
+      break
+    }
+  }
+  return [list $total $unmet]
+}
+
 # Slow the cells on each hold miss, then speed up those on each setup miss
-lassign [repair min $hold_margin 1] slowed unmet_hold
+lassign [repair_rounds min $hold_margin 1] slowed unmet_hold
 progress "$slowed cells slowed, [llength $unmet_hold] endpoints below $hold_margin ps of hold: [join $unmet_hold {, }]"
 progress "timed: [summary_text [timing_summary]]"
-lassign [repair max 0.0 -1] quickened_setup unmet_setup
+lassign [repair_rounds max 0.0 -1] quickened_setup unmet_setup
 progress "$quickened_setup cells sped up, [llength $unmet_setup] endpoints below 0 ps of setup: [join $unmet_setup {, }]"
 progress "timed: [summary_text [timing_summary]]"
 
