@@ -29,6 +29,48 @@ beside it at about 15 GB each. The route stage ran again alone from 09:48,
 with its processes' OOM score lowered. Detailed routing of the lane needs
 about 40 GB on 8 threads, so nothing else large may run beside it.
 
+Lane detailed routing, ECO and swap stages
+------------------------------------------
+
+Alone, detailed routing took 1 h 10 min 46 s at a peak of 41.6 GB and ended
+with no marker. On the routed lane, with the final report's extraction, the
+ECO stage read setup +0.6 ps at SS and hold +4.8 ps at FF, resized 4 cells,
+added 1 and cleared the clock tree's non-default rule on 32 nets. Its
+incremental route of 12 nets stopped with DRT-1231 on
+``neighbour_r[35]$_DFF_P_/SE``, a pin that the ECO did not touch, so the
+shared script routed every signal net again. That reroute ended with no
+marker after passes of 40,560, 4,309, 2,628, 46, 3, 3 and 0, where the same
+fallback in "Rebuild from an empty cache" sat at 64 markers on the rule's
+nets through 64 passes (1 h 47 min). The ECO stage took 67 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - lane, flow's timing on the final extraction
+     - setup at SS
+     - hold at FF
+   * - routed, before the ECO
+     - +0.6 ps
+     - +4.8 ps
+   * - after the ECO's reroute
+     - -5.4 ps (1 failing)
+     - +6.7 ps
+   * - after the swap stage, one pass
+     - -2.9 ps (1 failing)
+     - +6.7 ps
+   * - after the swap stage, in rounds
+     - +3.3 ps
+     - +6.7 ps
+
+The swap stage's single pass swapped the launching flop of the worst path to
+``u_terms/direction_high[0][20]$_DFF_P_/D`` as it stood before the pass, and
+the endpoint's worst path then came from another flop
+(``neighbour_n[8]$_DFF_P_``, SDFHx1 in LVT, 96 ps from clock to QN). The stage
+now repeats its passes while they make progress and leave misses (commit
+cb17134): the second round swapped that flop and an AND2 to SLVT. The stage
+ran again, with the GDS and the views after it.
+
 Top route rule trial
 --------------------
 
