@@ -71,7 +71,14 @@ RTL change nor the reset length has been through layout yet.
 The shared ECO stage now legalizes new and resized cells one site clear of the
 others and clears the clock tree's non-default rule before routing at both
 levels, and the swap stage's slew step speeds up the driver of an input pin
-instead of the pin's own cell; 1.1 listed both among its known weaknesses.
+instead of the pin's own cell; 1.1 listed both among its known weaknesses. The
+swap stage also repeats its passes while they make progress, and the top's
+clock nets are routed at the default spacing. On a new machine the lane was
+rebuilt with these stages and signs off (``SIGNOFF PASS ptm_lane``, 27 passed,
+setup +3.290 ps at SS, hold +6.589 ps at FF). Its ECO stage still met DRT-1231
+and routed every net again, but that reroute ended clean in 7 passes instead of
+64. The top with the new RTL reached global routing (run record "Rebuild on a
+new machine").
 
 The top's flow findings of 1.1's known weaknesses were also changed: the input
 ports' hold lead is computed in the ECO stage (it came out at -3.0 ps, so the

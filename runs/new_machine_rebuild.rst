@@ -71,6 +71,33 @@ now repeats its passes while they make progress and leave misses (commit
 cb17134): the second round swapped that flop and an AND2 to SLVT. The stage
 ran again, with the GDS and the views after it.
 
+Lane sign-off
+-------------
+
+``signoff run signoff/ptm_lane.toml -j 6`` on these databases gave ``SIGNOFF
+PASS ptm_lane: 27 passed`` in 26 min, the record check among them. Its
+figures: setup +3.290 ps at SS and hold +6.589 ps at FF (release 1.1: +0.697
+and +11.1 ps), 161,650 placed cells in 21,796 um2, 548,136 um of wire with no
+router marker, drc and lvs passing, 18.260 mW on the ``sustained`` workload
+and 0.13% of static IR drop. The mean ``clk_core`` arrival at the registers is
+258.2 ps at SS and 176.0 ps at FF, with 33.7 ps of skew.
+
+Top to global routing
+---------------------
+
+The top ran from its floorplan to global routing on the lane's new views as
+``make grt-ptm NUM_CORES=8`` in 10 minutes, its synthesis having run earlier
+on the same RTL. Placement left 27,794 cells at -18.3 ps of setup at SS with
+ideal clocks. The tree stage built the trunk of the specification's Clock tree
+(5 trunk buffers for 20 gates on ``clk_core``, the fit's 20 and the tracker's
+79 inferred gates on 2 and 8 fan buffers), cleared the non-default rule on 255
+clock nets, added 344 balancing buffers and 2,239 hold repair cells, and read
+setup -2.4 ps at SS and hold -4.4 ps at FF. Global routing had no overflow
+(13.9% of the resources used), and its repair took setup to +4.7 ps with 371
+hold buffers. Detailed routing of the top did not start in this session: it
+needs about 25 GB, which the lane's sign-off run beside it left no room for,
+and it could not end before the session's runs stop.
+
 Top route rule trial
 --------------------
 

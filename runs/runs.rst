@@ -321,10 +321,33 @@ reports (macros included at the top).
      - 0 (route, ECO and slew stages); sign-off's drc passes
      - 5,185 (sign-off's cell area)
      - 31,933 (sign-off's placed cells; 36,585 in release 1.1's release run)
+   * - rebuild on a new machine, lane
+     - ptm_lane
+     - synthesis to views from an empty cache, then full sign-off
+     - fd5ad18 ECO, cb17134 swap stage; release 1.1's for the rest
+     - +3.3 (sign-off +3.290)
+     - 0.0
+     - +6.7 (sign-off +6.589)
+     - 0
+     - 0 (route and ECO stages); sign-off's drc passes
+     - 21,796 (sign-off's cell area)
+     - 161,650 (sign-off's placed cells)
+   * - rebuild on a new machine, top to global routing
+     - ptm
+     - synthesis to global routing on the lane above
+     - ca1c452 (new RTL, tree hooks without the clock rule)
+     - +4.7 (global routing repair)
+     - not read
+     - hold repaired to its 10 ps margin with 371 buffers
+     - 0
+     - not run
+     - not read
+     - 27,794 at placement
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
 "Lane clock tree and global route", "Lane routing and sign-off", "Top
 routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
 ratio", "Release 1.0", "Register pairing rebuild", "Rebuild from an empty
-cache", "Release 1.1" and "Top clock structure".
+cache", "Release 1.1", "Top clock structure", "Host-port reset and alarm
+race" and "Rebuild on a new machine".

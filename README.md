@@ -46,9 +46,12 @@ The first sign-off run of that top failed its electrical check on three slews
 over the limit. Since then the minimum low time of `rst_axil_n` has become
 4 `clk_axil` cycles, an alarm that meets the telemetry engine's take leaves
 once (run record "Host-port reset and alarm race"), and the slew stage buffers
-a wire whose driver it can't size. Main's layout is being rebuilt from an empty
-cache with these changes (run record "Rebuild on a new machine"). The figures
-below stay release 1.1's until main is signed off.
+a wire whose driver it can't size. On a new machine with an empty cache, the
+lane was rebuilt from synthesis with main's shared ECO and swap stages and gave
+SIGNOFF PASS ptm_lane (27 passed; setup +3.290 ps at SS, hold +6.589 ps at
+FF), and the top with the new RTL was built to global routing; its detailed
+routing, ECO stages and sign-off are still to run (run record "Rebuild on a
+new machine"). The figures below stay release 1.1's until main is signed off.
 
 The figures below come from that `make signoff` run at 00523ca (sign-off of
 both levels and the own checks on the same databases). Setup and hold are
