@@ -500,10 +500,9 @@ proc cts_after_tree {} {
   }
 
   # Route the clock nets at the default spacing
-  # The builder gives the root nets of each tree twice the default spacing on every layer (278 nets
-  # here). With the rule the detailed router's first pass over the top took twice as long, and the
-  # markers left at the end of routing sat on those nets; the ECO stage clears the rule anyway
-  # before it routes.
+  # The builder gives the root nets of each tree twice the default spacing on every layer. With the
+  # rule the detailed router's first pass over the top took twice as long, and the markers left at
+  # the end of routing sat on those nets; the ECO stage clears the rule anyway before it routes.
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
