@@ -80,7 +80,9 @@ figures: setup +3.290 ps at SS and hold +6.589 ps at FF (release 1.1: +0.697
 and +11.1 ps), 161,650 placed cells in 21,796 um2, 548,136 um of wire with no
 router marker, drc and lvs passing, 18.260 mW on the ``sustained`` workload
 and 0.13% of static IR drop. The mean ``clk_core`` arrival at the registers is
-258.2 ps at SS and 176.0 ps at FF, with 33.7 ps of skew.
+258.2 ps at SS and 176.0 ps at FF, with 33.7 ps of skew. The lane's routed
+picture in the README's folder of images (``ptm_lane_routed.png``) was drawn
+again from these databases by ``make picture-ptm_lane``.
 
 Top to global routing
 ---------------------

@@ -321,6 +321,42 @@ reports (macros included at the top).
      - 0 (route, ECO and slew stages); sign-off's drc passes
      - 5,185 (sign-off's cell area)
      - 31,933 (sign-off's placed cells; 36,585 in release 1.1's release run)
+   * - rebuild on a new machine, lane, first detailed route
+     - ptm_lane
+     - detailed routing, killed by the kernel for memory after 28 min
+       (39.6 GB) beside two trial routes of the top
+     - release 1.1's lane
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 18,696 at 90% of the first pass
+     - not read
+     - not read
+   * - trial top on the lane's clock-tree views
+     - ptm
+     - synthesis to global routing in a scratch folder, then the first two
+       detailed routing passes twice (with and without the clock rule),
+       stopped
+     - 09e9b63 hooks, new RTL
+     - -12.6 (global routing repair, lane's clock-tree views)
+     - not read
+     - hold repaired with 324 buffers
+     - 0
+     - 13,586 with the rule and 11,481 without it after the first pass
+     - not read
+     - not read
+   * - rebuild on a new machine, lane, swap stage in one pass
+     - ptm_lane
+     - ECO and swap stages, GDS and views, replaced by the row below
+     - fd5ad18 ECO and swap stages
+     - -2.9 (1 failing)
+     - -2.9
+     - +6.7
+     - 0
+     - 0 (ECO stage's full reroute)
+     - not read
+     - not read
    * - rebuild on a new machine, lane
      - ptm_lane
      - synthesis to views from an empty cache, then full sign-off
