@@ -9,12 +9,13 @@
 #
 # The same changes made in the ECO stage before legalization made its incremental route stop with
 # DRT-1231 on an untouched scan-enable pin, so they are made here, on the routed and finished
-# database in a session of its own, and only the changed cells' nets are routed again. The
-# router's thread count is fixed, so that the stage repeats exactly.
+# database in a session of its own, and only the changed cells' nets are routed again, unless the
+# router stops with that error here too (see the routing below). The router's thread count is
+# fixed, so that the stage repeats exactly.
 source [file join [file dirname [info script]] .. load.tcl]
 set slew_margin 10
 set slew_buffer BUFx12f_ASAP7_75t_R
-set slew_threads 6
+set slew_threads 12
 set slew_start [clock seconds]
 
 proc progress {message} {
@@ -244,6 +245,233 @@ proc repair_slews {} {
 
 lassign [repair_slews] pins_before resized buffers pins_after
 
+# Port registers: the top's clk_core registers that capture from a data input or launch to an
+# output. The clock, reset and test-control inputs are left out, as they have no port budget.
+proc port_registers {registers} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk_core|clk_axil|rst_core_n|rst_axil_n|scan_en|test_mode)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    foreach cell [get_cells -quiet -of_objects $pin] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    foreach cell [get_cells -quiet -of_objects $pin] {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set found {}
+  dict for {name pin} $registers {
+    if {[dict exists $cells [file dirname $name]]} {
+      dict set found $name $pin
+    }
+  }
+  return $found
+}
+
+# The gate or port that starts a clock net's branch, walked back through the tree's buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Move the clock pin of each port register that arrives further than the bound from the mean
+# clk_core arrival onto a nearby net of the same branch of the tree that reaches it closer to the
+# mean. The specification's Clock tree keeps registers on port paths within 30 ps of the mean,
+# which the port budgets count from. On the rebuilt top the tree put the end of scan chain 1,
+# u_histogram/queue[0][3], on a leaf fed by a long wire, 67.7 ps after the mean at SS, and three
+# u_ingest port registers 30.0 to 34.7 ps ahead of it (run record "Rebuild on a new machine",
+# section Top detailed routing and ECO stages). The candidates are the branch's nets with a load
+# pin within port_reach of the register, each expected to bring the register to the arrival at
+# that nearest load on the final extraction. Of those that leave port_wire_room of the bound for
+# the new wire and the route, the one that moves the register least is taken. An early register
+# gets a buffer in front of its clock pin instead, which delays it by about the buffer's delay
+# where a nearby net would carry it past the mean. Clock nets are not estimated here:
+# the platform's clock wire resistance would shift every register on them, so the moved register's
+# own arrival and its paths' hold are read with its new net's extracted wires.
+set port_bound 30.0
+set port_reach 25.0
+set port_wire_room 10.0
+set port_clock_buffer BUFx2_ASAP7_75t_SL
+proc rehang_port_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set registers {}
+  foreach pin [all_registers -rise_clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $ref] && ![string match ptm_lane* $ref]} {
+      dict set registers [get_full_name $pin] $pin
+    }
+  }
+  set total 0.0
+  dict for {name pin} $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [dict size $registers]}]
+  set ports [port_registers $registers]
+  puts "slew: clk_core mean arrival [format %.1f $mean] ps at SS over [dict size $registers] registers,\
+    [dict size $ports] port registers"
+
+  # The clock nets of the tree: the register clock pins' nets and every net above them
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] $net
+    }
+  }
+  set moved 0
+  dict for {name pin} $ports {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) <= $::port_bound} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old [$iterm getNet]
+    set root [clock_root $old]
+    lassign [$iterm getAvgXY] -> x y
+    set reach [expr {$::port_reach * $dbu}]
+    set candidates {}
+    dict for {net_name net} $clock_nets {
+      if {$net eq $old} {
+        continue
+      }
+      set nearest ""
+      set nearest_distance $reach
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] && ![$load isClocked]} {
+          continue
+        }
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        lassign [$load getAvgXY] -> lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance <= $nearest_distance} {
+          set nearest $load
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      set load_pin [get_pins -quiet "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"]
+      if {[llength $load_pin] != 1} {
+        continue
+      }
+      set time [get_property $load_pin arrival_max_rise]
+      if {![string is double -strict $time] || abs($time - $mean) >= abs($offset)} {
+        continue
+      }
+      if {[clock_root $net] ne $root} {
+        continue
+      }
+      lappend candidates [list [expr {abs($time - $mean)}] $net $time $nearest_distance]
+    }
+    # of the nets within the bound less the room, the one that moves the register least
+    set net ""
+    set change 1e9
+    foreach candidate $candidates {
+      lassign $candidate -> other time other_distance
+      if {abs($time - $mean) <= $::port_bound - $::port_wire_room && abs($time - $mean - $offset) < $change} {
+        set net $other
+        set expected $time
+        set distance $other_distance
+        set change [expr {abs($time - $mean - $offset)}]
+      }
+    }
+    if {$offset < 0} {
+      # an early register gets a buffer in front of its clock pin instead
+      set buffer [insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pin \
+        -buffer_name eco_port_clock_$moved -net_name eco_port_clock_$moved]
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      sta::arrivals_invalid
+      puts "slew: $name arrived [format %+.1f $offset] ps from the mean; $::port_clock_buffer in front of\
+        its clock pin, now [format %+.1f [expr {[get_property $pin arrival_max_rise] - $mean}]] ps"
+      incr moved
+      continue
+    }
+    if {$net eq ""} {
+      puts "slew: $name arrives [format %+.1f $offset] ps from the mean, and no nearby net of its branch\
+        reaches it within [format %.0f [expr {$::port_bound - $::port_wire_room}]] ps of it"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    sta::arrivals_invalid
+    puts "slew: $name arrived [format %+.1f $offset] ps from the mean; moved from [$old getName] to\
+      [$net getName], whose load [format %.1f [expr {$distance / double($dbu)}]] um away arrives\
+      [format %+.1f [expr {$expected - $mean}]] ps from it"
+    incr moved
+  }
+  return $moved
+}
+set rehung [rehang_port_registers]
+
+# Put a delay cell in front of each hold miss, at either corner, that the ECO's route left
+# The ECO repairs hold on estimated wires before it routes; its route left one input-port path,
+# scan_in[1] to u_tracker/current_pmd[12]'s scan input, 3.9 ps under at FF on the final extraction.
+# Here only the new cells' nets are estimated, so the margin is half the ECO's. Only endpoints with
+# room in setup for the cell get one, and a cell goes in each round while the endpoint misses.
+set hold_margin 5.0
+proc repair_hold_left {} {
+  set inserted 0
+  for {set round 0} {$round < 5} {incr round} {
+    sta::arrivals_invalid
+    set misses {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000000 \
+                    -slack_max $::hold_margin] {
+      if {![dict exists $misses [get_full_name [$path pin]]]} {
+        dict set misses [get_full_name [$path pin]] [$path pin]
+      }
+    }
+    set placed 0
+    dict for {name pin} $misses {
+      set hold [get_property $pin slack_min]
+      if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN_PS) + $::env(ECO_DELAY_ROOM_PS)} {
+        puts "slew: $name at [format %.1f $hold] ps of hold, without room for a delay cell"
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_$inserted]
+      foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+        est::estimate_parasitic_net $net
+      }
+      sta::arrivals_invalid
+      puts "slew: $::env(ECO_DELAY_CELL) in front of $name, hold [format %.1f $hold] ->\
+        [format %.1f [get_property $pin slack_min]] ps"
+      incr inserted
+      incr placed
+    }
+    if {!$placed} {
+      break
+    }
+  }
+  return $inserted
+}
+set hold_cells [repair_hold_left]
+set timing_after [summary_text [timing_guard]]
+progress "$rehung port registers moved, $hold_cells delay cells; $timing_after"
+
 # The changed cells are legalized one site clear of the others, as in the ECO stage
 set padded {}
 foreach inst [$block getInsts] {
@@ -292,8 +520,33 @@ global_route -end_incremental
 progress "[dict size $moved] cells changed, [llength $rerouted] nets to route again"
 set_thread_count $slew_threads
 file delete $::env(REPORTS_DIR)/5_4_slew_drc.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# As in the ECO stage, a stop with DRT-1231 (a pin without access point) on a net that was not
+# touched unroutes every signal net, which is then routed again from its guides; first with the
+# clock tree's wires kept, so that its arrivals stay as extracted. On the top the
+# incremental route of this stage's 10 nets stopped so on u_tracker/window_valid[10]'s scan-enable
+# pin, 2 minutes into its first pass (run record "Rebuild on a new machine", section Top detailed
+# routing and ECO stages).
+set route_attempts 0
+while {1} {
+  incr route_attempts
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_drc.rpt \
+                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  if {$route_attempts == 3 || ![string match *DRT-1231* $message]} {
+    error "detailed routing failed: $message"
+  }
+  # the second attempt keeps the clock nets' wires, and so their delays; the third routes them too
+  set kinds [expr {$route_attempts == 1 ? "signal net but the clock tree's" : "signal net"}]
+  progress "a pin without access point stopped the router, so every $kinds is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ($route_attempts == 2 || [$net getSigType] ne "CLOCK")} {
+      lappend rerouted [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "unrouted nets left after the slew repair"
 }
@@ -306,7 +559,7 @@ if {[file exists $::env(REPORTS_DIR)/5_4_slew_drc.rpt]} {
 if {$markers} {
   error "$markers router markers left after the slew repair"
 }
-progress "routed"
+progress "routed in $route_attempts attempts"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -315,7 +568,8 @@ write_db $::env(RESULTS_DIR)/5_4_slew.odb
 
 set report [open $::env(REPORTS_DIR)/6_slew.rpt w]
 puts $report "timing before (final extraction): $timing_before"
-puts $report "timing after (estimate on the changed nets): [summary_text [timing_guard]]"
+puts $report "timing after the repairs (estimate on the changed nets): $timing_after"
+puts $report "port registers moved to another leaf $rehung, delay cells for hold $hold_cells"
 puts $report "pins within $slew_margin ps of the slew limit before: [llength $pins_before]: [join $pins_before {, }]"
 puts $report "drivers sized up $resized, buffers added $buffers"
 puts $report "pins within $slew_margin ps of the limit after, on the estimate: [llength $pins_after]: [join $pins_after {, }]"
