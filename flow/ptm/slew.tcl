@@ -295,25 +295,29 @@ proc clock_root {net} {
   return ""
 }
 
-# Move the clock pin of each port register that arrives further than the bound from the mean
-# clk_core arrival onto a nearby net of the same branch of the tree that reaches it closer to the
-# mean. The specification's Clock tree keeps registers on port paths within 30 ps of the mean,
-# which the port budgets count from. On the rebuilt top the tree put the end of scan chain 1,
-# u_histogram/queue[0][3], on a leaf fed by a long wire, 67.7 ps after the mean at SS, and three
-# u_ingest port registers 30.0 to 34.7 ps ahead of it (run record "Rebuild on a new machine",
-# section Top detailed routing and ECO stages). The candidates are the branch's nets with a load
-# pin within port_reach of the register, each expected to bring the register to the arrival at
-# that nearest load on the final extraction. Of those that leave port_wire_room of the bound for
-# the new wire and the route, the one that moves the register least is taken. An early register
-# gets a buffer in front of its clock pin instead, which delays it by about the buffer's delay
-# where a nearby net would carry it past the mean. Clock nets are not estimated here:
-# the platform's clock wire resistance would shift every register on them, so the moved register's
-# own arrival and its paths' hold are read with its new net's extracted wires.
+# Give each port register that arrives further than the bound from the mean clk_core arrival a
+# buffer of its own in front of its clock pin. The specification's Clock tree keeps registers on
+# port paths within 30 ps of the mean, which the port budgets count from. On the rebuilt top the
+# tree put the end of scan chain 1, u_histogram/queue[0][3], on a leaf fed by a long wire, 67.7 ps
+# after the mean at SS, and three u_ingest port registers 30.0 to 34.7 ps ahead of it (run record
+# "Rebuild on a new machine", section Top detailed routing and ECO stages).
+# An early register's buffer stays on its own leaf net and delays it by about the buffer's delay.
+# A late register's buffer is fed from a nearby net of the same branch of the tree: each net with a
+# load pin within port_reach of the register is expected to bring it to the arrival at that load,
+# on the final extraction, plus port_buffer_delay, and the net that brings it closest to the mean
+# is taken if that leaves port_wire_room of the bound for the new wire and the route. The register
+# is not hung on such a net directly: a branch net's far end has a slow edge (hung on one, the
+# register's clock pin saw 119.9 ps of slew at TT against the limit of 60). Clock nets are not
+# estimated here, since the platform's clock wire resistance would shift every register on them:
+# only the buffer's own output net is.
 set port_bound 30.0
 set port_reach 25.0
 set port_wire_room 10.0
 set port_clock_buffer BUFx2_ASAP7_75t_SL
-proc rehang_port_registers {} {
+# the delay at SS that the buffer added in front of the three early u_ingest registers, 20.8 ps,
+# rounded
+set port_buffer_delay 20.0
+proc buffer_port_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set registers {}
@@ -332,14 +336,13 @@ proc rehang_port_registers {} {
   puts "slew: clk_core mean arrival [format %.1f $mean] ps at SS over [dict size $registers] registers,\
     [dict size $ports] port registers"
 
-  # The clock nets of the tree: the register clock pins' nets and every net above them
   set clock_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
       dict set clock_nets [$net getName] $net
     }
   }
-  set moved 0
+  set buffered 0
   dict for {name pin} $ports {
     set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
     if {abs($offset) <= $::port_bound} {
@@ -347,85 +350,77 @@ proc rehang_port_registers {} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set old [$iterm getNet]
-    set root [clock_root $old]
+    set feed $old
+    set expected ""
+    if {$offset > 0} {
+      # the nearby net of the same branch that brings the register closest to the mean
+      set root [clock_root $old]
+      lassign [$iterm getAvgXY] -> x y
+      set reach [expr {$::port_reach * $dbu}]
+      set feed ""
+      set best 1e9
+      dict for {net_name net} $clock_nets {
+        if {$net eq $old} {
+          continue
+        }
+        set nearest ""
+        set nearest_distance $reach
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal] || (![$load isInputSignal] && ![$load isClocked])} {
+            continue
+          }
+          lassign [$load getAvgXY] -> lx ly
+          set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+          if {$distance <= $nearest_distance} {
+            set nearest $load
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq ""} {
+          continue
+        }
+        set load_pin [get_pins -quiet "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"]
+        if {[llength $load_pin] != 1} {
+          continue
+        }
+        set time [get_property $load_pin arrival_max_rise]
+        if {![string is double -strict $time]} {
+          continue
+        }
+        set arrival [expr {$time + $::port_buffer_delay - $mean}]
+        if {abs($arrival) < $best && [clock_root $net] eq $root} {
+          set feed $net
+          set best [expr {abs($arrival)}]
+          set expected $arrival
+          set feed_distance $nearest_distance
+        }
+      }
+      if {$feed eq "" || $best > $::port_bound - $::port_wire_room} {
+        puts "slew: $name arrives [format %+.1f $offset] ps from the mean, and no nearby net of its branch\
+          would bring it within [format %.0f [expr {$::port_bound - $::port_wire_room}]] ps of it"
+        continue
+      }
+    }
     lassign [$iterm getAvgXY] -> x y
-    set reach [expr {$::port_reach * $dbu}]
-    set candidates {}
-    dict for {net_name net} $clock_nets {
-      if {$net eq $old} {
-        continue
-      }
-      set nearest ""
-      set nearest_distance $reach
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] && ![$load isClocked]} {
-          continue
-        }
-        if {[$load isOutputSignal]} {
-          continue
-        }
-        lassign [$load getAvgXY] -> lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance <= $nearest_distance} {
-          set nearest $load
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest eq ""} {
-        continue
-      }
-      set load_pin [get_pins -quiet "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"]
-      if {[llength $load_pin] != 1} {
-        continue
-      }
-      set time [get_property $load_pin arrival_max_rise]
-      if {![string is double -strict $time] || abs($time - $mean) >= abs($offset)} {
-        continue
-      }
-      if {[clock_root $net] ne $root} {
-        continue
-      }
-      lappend candidates [list [expr {abs($time - $mean)}] $net $time $nearest_distance]
+    set buffer [insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_clock_$buffered -net_name eco_port_clock_$buffered]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    if {$feed ne $old} {
+      $input disconnect
+      $input connect $feed
     }
-    # of the nets within the bound less the room, the one that moves the register least
-    set net ""
-    set change 1e9
-    foreach candidate $candidates {
-      lassign $candidate -> other time other_distance
-      if {abs($time - $mean) <= $::port_bound - $::port_wire_room && abs($time - $mean - $offset) < $change} {
-        set net $other
-        set expected $time
-        set distance $other_distance
-        set change [expr {abs($time - $mean - $offset)}]
-      }
-    }
-    if {$offset < 0} {
-      # an early register gets a buffer in front of its clock pin instead
-      set buffer [insert_buffer -buffer_cell $::port_clock_buffer -load_pins $pin \
-        -buffer_name eco_port_clock_$moved -net_name eco_port_clock_$moved]
-      est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-      sta::arrivals_invalid
-      puts "slew: $name arrived [format %+.1f $offset] ps from the mean; $::port_clock_buffer in front of\
-        its clock pin, now [format %+.1f [expr {[get_property $pin arrival_max_rise] - $mean}]] ps"
-      incr moved
-      continue
-    }
-    if {$net eq ""} {
-      puts "slew: $name arrives [format %+.1f $offset] ps from the mean, and no nearby net of its branch\
-        reaches it within [format %.0f [expr {$::port_bound - $::port_wire_room}]] ps of it"
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     sta::arrivals_invalid
-    puts "slew: $name arrived [format %+.1f $offset] ps from the mean; moved from [$old getName] to\
-      [$net getName], whose load [format %.1f [expr {$distance / double($dbu)}]] um away arrives\
-      [format %+.1f [expr {$expected - $mean}]] ps from it"
-    incr moved
+    set from [expr {$feed eq $old ? "its own net [$old getName]" : "[$feed getName], whose load\
+      [format %.1f [expr {$feed_distance / double($dbu)}]] um away gives [format %+.1f $expected] ps with the buffer"}]
+    puts "slew: $name arrived [format %+.1f $offset] ps from the mean; $::port_clock_buffer in front of\
+      its clock pin, fed from $from; now [format %+.1f [expr {[get_property $pin arrival_max_rise] - $mean}]] ps"
+    incr buffered
   }
-  return $moved
+  return $buffered
 }
-set rehung [rehang_port_registers]
+set port_buffers [buffer_port_registers]
 
 # Put a delay cell in front of each hold miss, at either corner, that the ECO's route left
 # The ECO repairs hold on estimated wires before it routes; its route left one input-port path,
@@ -470,7 +465,7 @@ proc repair_hold_left {} {
 }
 set hold_cells [repair_hold_left]
 set timing_after [summary_text [timing_guard]]
-progress "$rehung port registers moved, $hold_cells delay cells; $timing_after"
+progress "$port_buffers port register clock buffers, $hold_cells delay cells; $timing_after"
 
 # The changed cells are legalized one site clear of the others, as in the ECO stage
 set padded {}
@@ -569,7 +564,7 @@ write_db $::env(RESULTS_DIR)/5_4_slew.odb
 set report [open $::env(REPORTS_DIR)/6_slew.rpt w]
 puts $report "timing before (final extraction): $timing_before"
 puts $report "timing after the repairs (estimate on the changed nets): $timing_after"
-puts $report "port registers moved to another leaf $rehung, delay cells for hold $hold_cells"
+puts $report "port registers given a clock buffer $port_buffers, delay cells for hold $hold_cells"
 puts $report "pins within $slew_margin ps of the slew limit before: [llength $pins_before]: [join $pins_before {, }]"
 puts $report "drivers sized up $resized, buffers added $buffers"
 puts $report "pins within $slew_margin ps of the limit after, on the estimate: [llength $pins_after]: [join $pins_after {, }]"
