@@ -87,7 +87,11 @@ signoff: gds-ptm_lane abstract-ptm_lane gds-ptm
 	exit $$status
 
 # the project's own checks of the routed block
+# The scan shift reads the final databases here, since the clock-tree stage stitches the chains
+# again and the top's slew stage adds cells on scan inputs and clock pins.
 own-checks: xcheck scan-shift-ptm_lane scan-shift-ptm layout-checks power-ratio gate-check-netlist
+own-checks: SCAN_SHIFT_LANE_ODB = $(FLOW_ROOT)/build/ptm_lane/6_final.odb
+own-checks: SCAN_SHIFT_TOP_ODB = $(FLOW_ROOT)/build/ptm/6_final.odb
 
 # own Verilator build of the top-level bench: make sim TEST=sustained
 TEST ?= sustained
