@@ -8,16 +8,16 @@ Work after release 1.1 (not released)
 -------------------------------------
 
 Main holds the top rebuilt on a clock structure designed from the data flow
-(specification, section Clock tree; run record "Top clock structure"), with the
-lane's databases carried over unchanged. It is not a release: the rebuilt top's
-first sign-off run (``SIGNOFF FAIL ptm``, 28 passed) fails its electrical check
-on three ``u_ingest`` outputs whose slew at SS reaches 331.3 ps against the
-320 ps limit, which the slew stage did not size because sizing made timing
-worse, and its record check on figures that moved with the rebuild; setup
-is +18.873 ps at SS and hold +1.663 ps at FF there. The release bars have not
-been run on it. Figures so far,
-against release 1.1's, all from "Top clock structure" and, for 1.1, "Rebuild
-from an empty cache", whose databases are release 1.1's:
+(specification, section Clock tree; run record "Top clock structure") and the
+three mended faults below, with both levels rebuilt from synthesis on a new
+machine (run record "Rebuild on a new machine"). It is signed off but not a
+release: on its databases ``signoff run`` gave ``SIGNOFF PASS ptm_lane`` (27
+passed; setup +3.290 ps at SS, hold +6.589 ps at FF) and ``SIGNOFF PASS ptm``
+(30 passed; setup +11.065 ps, hold +4.404 ps), and every own check passed. The release bars and the hand-off
+have not been run on it, and the integration guide's figures are still release
+1.1's. Figures against release 1.1's, for 1.1 from "Rebuild from an empty
+cache", whose databases are release 1.1's, and for main from "Rebuild on a new
+machine":
 
 .. list-table::
    :header-rows: 1
@@ -28,31 +28,31 @@ from an empty cache", whose databases are release 1.1's:
      - main
    * - balancing target at the clock-tree stage, SS, placement parasitics
      - 589.5 ps
-     - 405.0 ps
+     - 410.4 ps
    * - balancing buffers
      - 735
-     - 367
-   * - hold buffers at the tree, global routing and ECO stages
+     - 344
+   * - hold cells at the tree, global routing, ECO and slew stages
      - 5,353 + 625 + 438 = 6,416
-     - 2,148 + 188 + 134 = 2,470
+     - 2,239 + 371 + 69 + 4 = 2,683
    * - setup and hold on the routed database, before the ECO
      - +5.9 ps (0 failing), -16.7 ps (57 failing)
-     - -17.2 ps (2 failing), -11.1 ps (22 failing)
-   * - after the swap stage, flow's timing
-     - setup +7.8 ps, hold +3.4 ps
-     - setup +18.9 ps, hold +1.7 ps
+     - -17.5 ps (2 failing), -11.7 ps (56 failing)
+   * - sign-off's setup at SS and hold at FF, top
+     - +7.8 ps, +3.4 ps
+     - +11.065 ps, +4.404 ps
    * - ``clk_core`` mean insertion at SS, own clock check
      - 566.9 ps, skew 69.1 ps
-     - 371.8 ps, skew 94.0 ps
+     - 377.0 ps, skew 134.3 ps
    * - the top's idle and full-load standard-cell power, own power check
      - 5.637 and 9.479 mW
-     - 4.781 and 8.154 mW
+     - 4.793 and 8.179 mW
    * - idle over full load, both levels
      - 5.33%
-     - 4.67%
-   * - the top's logic cells, cell area, SLVT share
+     - 4.68%
+   * - the top's placed cells, cell area, SLVT share
      - 36,585, 5,482.3 um2, 15.5%
-     - 31,933, 5,185.2 um2, 16.2%
+     - 31,940, 5,202.7 um2, 15.2%
 
 Three faults of the top level are mended on main (run record "Host-port
 reset and alarm race"). The minimum low time of ``rst_axil_n`` is now
@@ -65,27 +65,44 @@ arrives as the telemetry engine takes the waiting one now replaces it and
 leaves once, where it used to leave twice. The documents also give the
 tracker's latency (155 or 221 cycles from ``fit_valid``), the longest host
 access (about 520 ``clk_core`` cycles), the reciprocal's seed table and the
-gain constants, and answer seven questions that they left open. Neither the
-RTL change nor the reset length has been through layout yet.
+gain constants, and answer seven questions that they left open.
 
 The shared ECO stage now legalizes new and resized cells one site clear of the
 others and clears the clock tree's non-default rule before routing at both
 levels, and the swap stage's slew step speeds up the driver of an input pin
 instead of the pin's own cell; 1.1 listed both among its known weaknesses. The
 swap stage also repeats its passes while they make progress, and the top's
-clock nets are routed at the default spacing. On a new machine the lane was
-rebuilt with these stages and signs off (``SIGNOFF PASS ptm_lane``, 27 passed,
-setup +3.290 ps at SS, hold +6.589 ps at FF). Its ECO stage still met DRT-1231
-and routed every net again, but that reroute ended clean in 7 passes instead of
-64. The top with the new RTL reached global routing (run record "Rebuild on a
-new machine").
+clock nets are routed at the default spacing, which took the top's detailed
+routing from about 2 h to 14 min 33 s. The top's slew stage now also gives a
+port register more than 30 ps from the mean ``clk_core`` arrival a clock buffer
+of its own, and puts delay cells on hold misses below 5 ps that the ECO's
+route left. Without them the rebuilt top failed sign-off on the end of scan
+chain 1 (68.2 ps of port skew at SS) and on 4.462 ps of hold at FF.
 
 The top's flow findings of 1.1's known weaknesses were also changed: the input
-ports' hold lead is computed in the ECO stage (it came out at -3.0 ps, so the
-ports keep the constraints' reference), the ECO's remedies no longer rename
-OpenROAD's commands, the min input delays are read in both of write_sdc's
-forms, and the slew stage takes its record and slew procedures from the ECO
-and swap scripts instead of copies.
+ports' hold lead is computed in the ECO stage (on main's top it came out at
++0.6 ps), the ECO's remedies no longer rename OpenROAD's commands, the min
+input delays are read in both of write_sdc's forms, and the slew stage takes
+its record and slew procedures from the ECO and swap scripts instead of
+copies.
+
+Weaknesses seen on main, not yet mended:
+
+- Every incremental route of the top, in the ECO stage and in the slew stage,
+  stopped with DRT-1231 on a pin that the stage had not touched. Each stage
+  then routed every signal net again, about 20 minutes each, and that reroute
+  moves timing: it left the hold miss that the slew stage mended.
+- The top's ``clk_core`` registers spread over 134.3 ps at SS (94.0 ps on the
+  top of "Top clock structure"). The area of the histogram queue arrives about
+  70 ps after the mean. Only the port registers are bounded, by the slew
+  stage's clock buffers.
+- The slew stage's delay-cell step repeats the shape of the ECO's, and the
+  clearing of the tree's non-default rule is written in both the top's tree
+  hooks and the ECO stage. The shared ECO script is an input of the lane's
+  stages, so merging them reruns the lane's ECO.
+- The four-state reset check (a locked file) pulses ``rst_axil_n`` for
+  4 ``clk_core`` cycles, half the new minimum, and no test cuts an event-log
+  read with a host-port reset (a histogram clear is cut).
 
 Release 1.1
 -----------

@@ -1227,6 +1227,10 @@ the write inputs margin against the SRAM's 50 ps hold time and gives the read
 path the same time. The ``clk_axil`` tree is balanced to the same target, which
 puts its crossing registers at the insertion delay of ``clk_core``, and
 registers on port paths are kept within 30 ps of their clock's mean arrival.
+At the top, a port register still outside that bound on the routed database
+gets a clock buffer of its own in the slew stage. An early one's buffer is fed
+from its own leaf. A late one's buffer is fed from a nearby net of the same
+branch, the one that brings it closest to the mean.
 
 Once the tree is built, the scan chains are stitched again leaf by leaf. The
 flip-flops of one leaf follow each other in a chain, so most shift paths launch

@@ -379,6 +379,39 @@ reports (macros included at the top).
      - not run
      - not read
      - 27,794 at placement
+   * - rebuild on a new machine, top route and ECO stages
+     - ptm
+     - detailed routing, ECO, slew (with the DRT-1231 fallback added), swap, GDS; first sign-off
+     - ca1c452; slew stage with the DRT-1231 fallback alone (committed only with the rest, in 285575e)
+     - +5.3 (flow), sign-off not read
+     - 0.0
+     - -3.3 at FF (flow); sign-off -4.462, FAIL slack, clocks (port skew 68.2), record
+     - 0
+     - 0 markers; sign-off's drc passes
+     - 5,202.1 (sign-off)
+     - not read
+   * - rebuild on a new machine, top slew stage hanging a port register on a branch net
+     - ptm
+     - slew (285575e), swap, GDS; sign-off stopped after clocks
+     - ca1c452, slew stage 285575e
+     - +4.4 (flow)
+     - 0.0
+     - +5.3 at FF (flow); sign-off slack passes, clocks fails (clock slew 119.88 ps at TT)
+     - 0
+     - 0 markers
+     - not read
+     - not read
+   * - rebuild on a new machine, top as signed off
+     - ptm
+     - slew (d7e1d69), swap, GDS; full sign-off and own checks
+     - ca1c452, slew stage d7e1d69
+     - +11.1 (sign-off +11.065)
+     - 0.0
+     - +4.4 (sign-off +4.404)
+     - 0
+     - 0 markers; sign-off's drc passes
+     - 5,202.7 (sign-off's cell area)
+     - 31,940 (sign-off's placed cells)
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",

@@ -5,19 +5,19 @@ ptm,bench_load_from_ns,330.291
 ptm,bench_load_to_ns,4568.56
 ptm,bench_lone_summary_cycles,785
 ptm,bench_snapshot_cycles,512
-ptm,cell_area_um2,5482.34
+ptm,cell_area_um2,5202.7
 ptm,core_area_um2,62563.8
 ptm,die_area_um2,64743.6
-ptm,excepted_endpoints,2464
+ptm,excepted_endpoints,2460
 ptm,exceptions,3
-ptm,hold_slack_ns,0.003375
+ptm,hold_slack_ns,0.004404
 ptm,max_delays_ns,10.941
 ptm,period_ns,0.941
-ptm,power_mw,52.3177
-ptm,setup_slack_ns,0.007756
-ptm,synth_cells,26739
-ptm,timed_endpoints,30396
-ptm,wire_length_um,342326
+ptm,power_mw,51.3482
+ptm,setup_slack_ns,0.011065
+ptm,synth_cells,26546
+ptm,timed_endpoints,30394
+ptm,wire_length_um,328011
 ptm_lane,bench_idle_from_ns,1726.73
 ptm_lane,bench_idle_to_ns,5490.73
 ptm_lane,bench_load_from_ns,330.291

@@ -36,42 +36,44 @@ repair, failed the flat timing at FF by 2.7 ps on `scan_in[1]`. In release
 from the flat mean clock arrival. Detailed routing does not repeat exactly,
 so figures after routing move between rebuilds.
 
-Since release 1.1, main has changed in ways that are not signed off yet
-(release notes, section Work after release 1.1). The top is built on a clock
-structure designed from the data flow (specification, section Clock tree; run
-record "Top clock structure"): at the clock-tree stage the balancing target
-fell from 589.5 to 405.0 ps at SS and hold repair cells from 5,353 to 2,148,
-and the routed top's mean `clk_core` insertion at SS from 566.9 to 371.8 ps.
-The first sign-off run of that top failed its electrical check on three slews
-over the limit. Since then the minimum low time of `rst_axil_n` has become
-4 `clk_axil` cycles, an alarm that meets the telemetry engine's take leaves
-once (run record "Host-port reset and alarm race"), and the slew stage buffers
-a wire whose driver it can't size. On a new machine with an empty cache, the
-lane was rebuilt from synthesis with main's shared ECO and swap stages and gave
-SIGNOFF PASS ptm_lane (27 passed; setup +3.290 ps at SS, hold +6.589 ps at
-FF), and the top with the new RTL was built to global routing; its detailed
-routing, ECO stages and sign-off are still to run (run record "Rebuild on a
-new machine"). The figures below stay release 1.1's until main is signed off.
+Since release 1.1, main has changed, and main as it stands is signed off at
+both levels but not released (release notes, section Work after release 1.1).
+The top is built on a clock structure designed from the data flow
+(specification, section Clock tree; run record "Top clock structure"). The
+minimum low time of `rst_axil_n` is now 4 `clk_axil` cycles, and an alarm that
+meets the telemetry engine's take leaves once (run record "Host-port reset and
+alarm race"). On a new machine with an empty cache both levels were rebuilt
+from synthesis, the top with the new RTL. The top's slew stage now also gives
+port registers far from the mean clock arrival a clock buffer of their own and
+repairs the last hold misses. On those databases `signoff run` gave SIGNOFF
+PASS ptm_lane (27 passed) and SIGNOFF PASS ptm (30 passed; 29 in the run
+that renewed the sign-off table, whose record check does not apply), and
+every own check passed (run record "Rebuild
+on a new machine", sections Top as signed off and Own checks on these
+databases). The release bars and `make handoff` have not been run on them.
 
-The figures below come from that `make signoff` run at 00523ca (sign-off of
-both levels and the own checks on the same databases). Setup and hold are
-sign-off's figures.
+The figures below come from those runs on main (the lane's sign-off and the
+top's, both levels' own checks, all on the same databases). Setup and hold are
+sign-off's figures. Release 1.1's figures are in the run record "Rebuild
+from an empty cache". These runs were started one by one (the stages with
+`make gds-ptm`, then each `signoff run`, then `make -k own-checks`), not as
+one `make signoff`.
 
 ## Targets and measured results
 
 | target | specification | measured |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +0.7 ps, top +7.8 ps; flat timing of both levels +0.7 ps |
-| hold at FF, 8 ps uncertainty | no violation | lane +11.1 ps, top +3.4 ps; flat timing of both levels +3.4 ps |
-| lane registers against the top's clock | within about 20 ps | +4.6 ps at SS, -10.8 ps at FF (flat timing) |
-| clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels |
-| port registers from the mean arrival | within 30 ps | sign-off's clocks passes at both levels; `clk_axil`'s crossing registers -10.1 to +8.0 ps at SS, -29.4 to -14.2 ps at FF (own clock check) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | lane +3.290 ps, top +11.065 ps; flat timing of both levels +3.3 ps |
+| hold at FF, 8 ps uncertainty | no violation | lane +6.589 ps, top +4.404 ps; flat timing of both levels +4.4 ps |
+| lane registers against the top's clock | within about 20 ps | +8.0 ps at SS, -0.9 ps at FF (flat timing) |
+| clock-pin slew at TT | at most 60 ps | sign-off's clocks passes at both levels (worst 30.0 ps lane, 35.9 ps top) |
+| port registers from the mean arrival | within 30 ps | sign-off's port skew 9.8 ps lane, 22.6 ps top; `clk_axil`'s crossing registers +2.9 to +11.7 ps at SS, -11.5 to -7.2 ps at FF (own clock check) |
 | snapshot period | 512 / lanes cycles | 512 cycles (one lane) |
-| cells, hold repair included | about 50,000 | lane 157,541 placed (size passes, limit 300,000); top 24,799 besides the lane by sign-off's count, buffers and ties aside (size passes, 54,000 planned) |
-| SLVT share | at most 35% | 23.0% over both levels (lane 24.7%, top 15.5%) |
+| cells, hold repair included | about 50,000 | lane 161,650 placed (size passes: 147,552 besides buffers and ties, limit 300,000); top 31,940 placed besides the lane, 24,618 by sign-off's count, buffers and ties aside (size passes, 54,000 planned) |
+| SLVT share | at most 35% | 23.1% over both levels (lane 24.7%, top 15.2%) |
 | outline | near-square, aspect at most 1.3, 48% utilization | 47.80% at the floorplan, aspect 1.003; die 254.016 x 254.880 um |
-| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.11% VDD, 0.13% VSS; top 1.20% VDD, 1.06% VSS (sign-off's ir) |
-| idle power | at most 14% of full load | 5.33% (6.4 of 119.5 mW over both levels, basis in "Power basis of the idle ratio") |
+| static IR drop | 3% per rail, 0.9% lane and 2.0% top | lane 0.11% VDD, 0.13% VSS; top 1.20% VDD, 1.17% VSS (sign-off's ir) |
+| idle power | at most 14% of full load | 4.68% (5.5 of 118.2 mW over both levels, basis in "Power basis of the idle ratio") |
 | DRC, LVS, antennas | clean | lane and top: drc and lvs pass (the kit has no antenna rules) |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top PASS |
 
@@ -148,7 +150,7 @@ in about 80 minutes and needs about 41 GB.
 
 | target | what it does |
 |---|---|
-| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, for the top `slew` (slew repair on the ECO's finished database), `swap` (threshold swaps, no wire changed), `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
+| `make <stage>-ptm_lane`, `make <stage>-ptm` | flow stages `synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`, for the top `slew` (slews, port-register clocks and the last hold misses on the ECO's finished database), `swap` (threshold swaps, no wire changed), `gds`, and for the lane `abstract` (views from the routed lane, one corner a session); a stage reruns when its inputs' content changes |
 | `make abstract_cts-ptm_lane` | early lane views from its clock-tree stage, for trials only: the top is built on the routed lane's views |
 | `make check-ptm_lane`, `make check-ptm` | floorplan and scan check of a placed level |
 | `make picture-ptm_lane`, `make picture-ptm` | layout picture of a routed level (`PICTURE_STAGE=5_place PICTURE_NAME=placed PICTURE_WIRES=0` for a placed one) |
@@ -174,9 +176,15 @@ pairing rebuild", section Top, ECO stage). At the top its own script
 input ports against the flat mean clock arrival, which counts the lane's
 registers and is worked out in the same session (run record "Top clock
 structure"); the ports' constraints are put back after the repair. The top's
-slew stage then sizes up the drivers of pins near the slew limit, or buffers
-the wire where no size serves or sizing would make timing worse, on the ECO's
-finished database and routes only those nets again. The swap stage then
+slew stage then works on the ECO's finished database. It sizes up the drivers
+of pins near the slew limit, or buffers the wire where no size serves or
+sizing would make timing worse. It gives a port register more than 30 ps from
+the mean `clk_core` arrival a clock buffer of its own, and puts a delay cell in
+front of each hold miss below 5 ps that the ECO's route left. It then routes
+the changed nets again. Where the router stops with DRT-1231 on an untouched
+pin, as the ECO's and this stage's incremental routes of the top did every
+time, both stages route every signal net again; this stage keeps the clock
+tree's wires. The swap stage then
 changes cells between threshold flavours, without touching a wire, for the
 misses that rerouting left.
 
@@ -204,6 +212,12 @@ rebuild"), where an ECO run was once killed by the kernel when a CI run
 started beside it. Fewer than 8 threads were not measured; the router's
 memory grows less with threads than with the lane's size.
 
+On main, with the clock tree's non-default rule cleared, the top's detailed
+routing took 14 min 33 s at a peak of 20.9 GB on 12 threads. Its ECO stage
+and its slew stage each met DRT-1231 and routed every signal net again, in
+about 20 minutes each (run record "Rebuild on a new machine"). The lane's
+stages ran as in the table.
+
 The stage cache carries a rebuild across sessions. Each stage writes its
 database and then a stamp that hashes the content of its inputs (its sources
 and scripts, its part of the level's settings, and the stamp of the stage
@@ -218,7 +232,7 @@ that was stopped midway starts from its beginning.
 | target | what it checks | bad-input target |
 |---|---|---|
 | `make xcheck` | four-state Icarus run: no control output, lane valid bit or clock-gate enable unknown after power-up or any reset (L2) | `make xcheck-bad` |
-| `make scan-shift-ptm_lane`, `make scan-shift-ptm` | a pseudo-random stream through every scan chain of the placed netlists, against each chain's traced length and inversion | `make scan-shift-bad` |
+| `make scan-shift-ptm_lane`, `make scan-shift-ptm` | a pseudo-random stream through every scan chain of the placed netlists (in `make own-checks`, of the final ones), against each chain's traced length and inversion | `make scan-shift-bad` |
 | `make power-ratio` | idle and full-load standard-cell power of both levels from the bench's `idle` and `sustained` windows, on the final netlists with parasitics; at most 14% | `make power-ratio-bad` |
 | `make check-utilization` | utilization (standard cells of both levels plus SRAMs over the top's core) and aspect at the floorplan | `make check-utilization-bad` |
 | `make check-vt-share` | SLVT share of the standard cells over both levels, at most 35% | `make check-vt-share-bad` |
