@@ -100,6 +100,10 @@ Weaknesses seen on main, not yet mended:
   clearing of the tree's non-default rule is written in both the top's tree
   hooks and the ECO stage. The shared ECO script is an input of the lane's
   stages, so merging them reruns the lane's ECO.
+- Until commit 7ad5fe8, ``make own-checks`` ran the scan shift check on the
+  placed databases, so release 1.1's scan shift result is of the chains as
+  stitched at placement, before the clock-tree stage stitched them again. On
+  main's databases it was run on the final ones as well and passed.
 - The four-state reset check (a locked file) pulses ``rst_axil_n`` for
   4 ``clk_core`` cycles, half the new minimum, and no test cuts an event-log
   read with a host-port reset (a histogram clear is cut).
