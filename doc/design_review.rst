@@ -135,9 +135,8 @@ Limits, errors and mode changes
        request, and the host side keeps its ready outputs low until the two are
        equal after both resets. The core finishes an access already handed
        to it without answering and holds the next request until it has, so
-       the minimum rst_axil_n length (two clk_axil cycles) need not cover the
-       longest host access; the first transfer after a host reset can wait
-       for it instead.
+       the minimum rst_axil_n length need not cover the longest host access;
+       the first transfer after a host reset can wait for it instead.
      - reset_axil, reset_core and reset_both runs, with the reset in each cycle
        of a host transfer
    * - L2
