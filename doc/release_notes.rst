@@ -104,9 +104,8 @@ Weaknesses seen on main, not yet mended:
   placed databases, so release 1.1's scan shift result is of the chains as
   stitched at placement, before the clock-tree stage stitched them again. On
   main's databases it was run on the final ones as well and passed.
-- The four-state reset check (a locked file) pulses ``rst_axil_n`` for
-  4 ``clk_core`` cycles, half the new minimum, and no test cuts an event-log
-  read with a host-port reset (a histogram clear is cut).
+- No test cuts an event-log read with a host-port reset (a histogram clear is
+  cut).
 
 Release 1.1
 -----------

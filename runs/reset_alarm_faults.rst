@@ -88,6 +88,4 @@ behavioural SRAM and clock-gate models, seed 1:
      - BENCH PASS
 
 Not covered: the event-log path of an access cut by a host-port reset (the
-histogram path is). The four-state reset check
-(``tb/ptm_xcheck_tb.sv``, in the lock) still pulses ``rst_axil_n`` for
-4 ``clk_core`` cycles, half the new minimum.
+histogram path is).

@@ -7,7 +7,8 @@ module ptm_xcheck_tb;
   localparam int CORE_HIGH_PS = 470;
   localparam int CORE_LOW_PS = 471;
   localparam int CORE_PERIOD_PS = CORE_HIGH_PS + CORE_LOW_PS;
-  localparam int RESET_PS = 4 * CORE_PERIOD_PS;
+  localparam int CORE_RESET_PS = 4 * CORE_PERIOD_PS;
+  localparam int AXIL_RESET_PS = 8 * CORE_PERIOD_PS;
   localparam int SETTLE_CYCLES = 2;
   localparam int POWER_UP_IDLE_CYCLES = 1000;
   localparam int IDLE_CYCLES = 600;
@@ -266,8 +267,9 @@ module ptm_xcheck_tb;
     #(offset_ps);
     if (core) rst_core_n = 1'b0;
     if (axil) rst_axil_n = 1'b0;
-    #(RESET_PS);
+    #(CORE_RESET_PS);
     rst_core_n = 1'b1;
+    #(AXIL_RESET_PS - CORE_RESET_PS);
     rst_axil_n = 1'b1;
     $display("[%0d] %s: released at %0t ps", cycle, phase, $time);
     repeat (IDLE_CYCLES) @(posedge clk_core);
@@ -278,12 +280,13 @@ module ptm_xcheck_tb;
   initial begin : run
     name_probes();
     for (int index = 0; index < PROBES; index++) unknown_samples[index] = 0;
-    $display("[%0d] xcheck: %0d probes, core period %0d ps, reset low %0d ps, settle %0d cycles",
-             cycle, PROBES, CORE_PERIOD_PS, RESET_PS, SETTLE_CYCLES);
+    $display("[%0d] xcheck: %0d probes, core period %0d ps, reset low %0d ps (core) and %0d ps (host), settle %0d cycles",
+             cycle, PROBES, CORE_PERIOD_PS, CORE_RESET_PS, AXIL_RESET_PS, SETTLE_CYCLES);
 
     // power up with both resets low and every register unknown
-    #(RESET_PS);
+    #(CORE_RESET_PS);
     rst_core_n = 1'b1;
+    #(AXIL_RESET_PS - CORE_RESET_PS);
     rst_axil_n = 1'b1;
     $display("[%0d] %s: released at %0t ps", cycle, phase, $time);
     repeat (SETTLE_CYCLES) @(posedge clk_core);
