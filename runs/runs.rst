@@ -412,6 +412,39 @@ reports (macros included at the top).
      - 0 markers; sign-off's drc passes
      - 5,202.7 (sign-off's cell area)
      - 31,940 (sign-off's placed cells)
+   * - four-state check at the minimum reset length, top sign-off
+     - ptm
+     - sign-off only, on the databases of the row above
+     - ca1c452, slew stage d7e1d69; bench e26c9c8
+     - +11.065 (sign-off)
+     - 0.0
+     - +4.404 (sign-off)
+     - not run
+     - sign-off's drc passes
+     - 5,202.7 (sign-off's cell area)
+     - 31,940 (sign-off's placed cells)
+   * - four-state check at the minimum reset length, lane sign-off beside other runs
+     - ptm_lane
+     - sign-off only, ended by the out-of-memory killer after crossings
+     - as "rebuild on a new machine, lane"
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not read
+     - not read
+   * - four-state check at the minimum reset length, lane sign-off
+     - ptm_lane
+     - sign-off only, on the databases of "rebuild on a new machine, lane"
+     - as "rebuild on a new machine, lane"
+     - +3.290 (sign-off)
+     - 0.0
+     - +6.589 (sign-off)
+     - not run
+     - sign-off's drc passes
+     - 21,796 (sign-off's cell area)
+     - 161,650 (sign-off's placed cells)
 
 The runs that decided something each have a record beside this table:
 "Lane trial placement", "Lane placement", "Lane count", "Top placement",
@@ -419,4 +452,5 @@ The runs that decided something each have a record beside this table:
 routing", "Lane rebuild", "Top clock tree trials", "Top rebuild", "Power basis of the idle
 ratio", "Release 1.0", "Register pairing rebuild", "Rebuild from an empty
 cache", "Release 1.1", "Top clock structure", "Host-port reset and alarm
-race" and "Rebuild on a new machine".
+race", "Rebuild on a new machine" and "Four-state check at the minimum
+reset length".

@@ -51,6 +51,10 @@ that renewed the sign-off table, whose record check does not apply), and
 every own check passed (run record "Rebuild
 on a new machine", sections Top as signed off and Own checks on these
 databases). The release bars and `make handoff` have not been run on them.
+At commit e26c9c8, where the four-state reset check holds each reset for its
+minimum low time and no stage input changed, both sign-off runs passed again
+on the same databases (run record "Four-state check at the minimum reset
+length").
 
 The figures below come from those runs on main (the lane's sign-off and the
 top's, both levels' own checks, all on the same databases). Setup and hold are
