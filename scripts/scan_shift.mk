@@ -1,6 +1,7 @@
 # Scan shift simulation
-# Each level's netlist is written from its placed database, or taken as given by
-# SCAN_SHIFT_<LEVEL>_NETLIST. The top links the lane's netlist.
+# Each level's netlist is written from the database SCAN_SHIFT_<LEVEL>_ODB (the placed
+# one unless a target names another), or taken as given by SCAN_SHIFT_<LEVEL>_NETLIST.
+# The top links the lane's netlist.
 
 SCAN_SHIFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_SHIFT_OUT ?= $(SCAN_SHIFT_ROOT)/build/scan_shift
